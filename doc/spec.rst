@@ -1,0 +1,632 @@
+=================================================
+Posadas-CEP event processor specification
+=================================================
+
+1. Design
+=========
+
+Posadas-CEP is the event processor of the neutron camera readout chip. It
+takes pixel hits from the matrix periphery, groups them into clusters, finds
+the neutron capture point of each cluster at 1/16 pixel, sends one 64-bit
+event per cluster and counts every event in a time-of-flight histogram of
+4096 bins. It is one flat block in sky130 (sky130_fd_sc_hd cells and twelve
+OpenRAM macros), with a core clock ``clk`` of 108 MHz and an APB
+configuration port on its own 25 MHz clock ``pclk``.
+
+The data flow is hit ingress, cluster builder, pixel store, close queue,
+close lanes, event output and histogram. The number of close lanes is the
+package parameter ``LANES`` (2 to 4, built with 4).
+
+Revision A is the first closure. Revision B re-closes the frozen revision A
+netlist in an outline that is 5% narrower, with every north and west pin at
+the same coordinates.
+
+2. Interfaces
+=============
+
+2.1 Ports
+---------
+
+The ports are listed below. Every port except ``pclk``, ``presetn`` and the
+APB group is synchronous to ``clk``.
+
+=================  =====  =====  ======  ==========================================
+Port               Dir    Width  Edge    Function
+=================  =====  =====  ======  ==========================================
+clk                in     1      west    core clock, 108 MHz
+rst_n              in     1      west    core reset, low active, asynchronous assert
+t0                 in     1      west    time-of-flight start strobe
+hit_valid          in     1      north   hit word offered
+hit_ready          out    1      north   hit word accepted when both high
+hit_data           in     48     north   hit word
+event_valid        out    1      north   event word offered
+event_ready        in     1      north   event word taken when both high
+event_data         out    64     north   event word
+hist_valid         out    1      north   histogram readout word offered
+hist_ready         in     1      north   readout word taken when both high
+hist_data          out    32     north   histogram bin count
+pclk               in     1      west    APB clock, 25 MHz, asynchronous to clk
+presetn            in     1      west    APB reset, low active, asynchronous assert
+apb_sel            in     1      west    APB select
+apb_enable         in     1      west    APB access phase
+apb_write          in     1      west    APB write
+apb_addr           in     12     west    APB byte address
+apb_wdata          in     32     west    APB write data
+apb_rdata          out    32     west    APB read data
+apb_ready          out    1      west    APB ready
+apb_slverr         out    1      west    APB error
+scan_en            in     1      west    scan shift enable
+scan_mode          in     1      west    scan test mode
+scan_in            in     16     west    scan chain inputs
+scan_out           out    16     west    scan chain outputs
+=================  =====  =====  ======  ==========================================
+
+2.2 Hit word
+------------
+
+The hit word fields are listed below.
+
+=======  ====  =========================================
+Bits     Name  Meaning
+=======  ====  =========================================
+47:40    col   pixel column, 0 to 255
+39:32    row   pixel row, 0 to 255
+31:12    toa   time of arrival in time-base ticks
+11:2     tot   time over threshold, the hit's charge
+1:0      flag  periphery flags
+=======  ====  =========================================
+
+2.3 Event word
+--------------
+
+The event word fields are listed below.
+
+=======  ======  ===============================================
+Bits     Name    Meaning
+=======  ======  ===============================================
+63:52    x16     capture column in 1/16 pixel, 0 to 4095
+51:40    y16     capture row in 1/16 pixel, 0 to 4095
+39:20    toa     earliest seed ToA of the cluster (7.3)
+19:10    count   number of hits, saturating at 1023
+9:4      asym    asymmetry index, 0 to 63
+3:2      flags   OR of the flags of the cluster's hits
+1:0      status  bit 0 overflow close, bit 1 zero charge
+=======  ======  ===============================================
+
+2.4 Handshakes
+--------------
+
+All three streams use valid/ready. A word transfers at a rising edge of
+``clk`` where valid and ready are both high. Once valid is high, the word and
+valid are held until the transfer. Every input is registered at its pin and
+every output comes from a flip-flop at its pin. ``event_ready`` and
+``hist_ready`` drive the hold enable of their own bus's pin flip-flops
+directly, so that the output word changes only at an edge where it
+transfers. ``hit_ready`` comes from a flip-flop, and up to four hits offered
+after it falls are still taken into the skid buffer.
+
+2.5 North pin order
+-------------------
+
+The north edge carries 150 pins in the periphery's order, from west to
+east: ``hit_data[0]`` to ``hit_data[47]``, ``hit_valid``, ``hit_ready``,
+``hist_ready``, ``hist_valid``, ``hist_data[0]`` to ``hist_data[31]``,
+``event_ready``, ``event_valid``, ``event_data[0]`` to ``event_data[63]``.
+Every north pin lies west of the line at 95% of the revision A width.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. Setup is timed at ss_100C_1v60 and hold at
+ss_100C_1v60 and ff_n40C_1v95.
+
+=====  ===========  ===========  ======================
+Clock  func period  shift period Uncertainty setup/hold
+=====  ===========  ===========  ======================
+clk    9.259 ns     40 ns        0.28 ns / 0.05 ns
+pclk   40 ns        40 ns        1.0 ns / 1.0 ns
+=====  ===========  ===========  ======================
+
+The two clocks are asynchronous. The only crossing is the APB bridge
+(3.4).
+
+3.2 Modes
+---------
+
+In mode func, ``scan_en`` and ``scan_mode`` are 0. In mode shift both are 1,
+both clocks run at 25 MHz from the tester, and each scan chain stays in one
+clock domain. In ``scan_mode`` both reset synchronizers are bypassed, so that
+the tester controls every reset directly.
+
+3.3 Resets
+----------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in
+its own domain. The minimum low time of each reset is listed below. It
+covers the synchronizers and the APB handshake.
+
+=========  ==============  ==================================================
+Reset      Minimum low     Set by
+=========  ==============  ==================================================
+rst_n      200 ns          4 pclk periods for the bridge to see the core reset, plus 4 clk periods
+presetn    160 ns          4 pclk periods
+=========  ==============  ==================================================
+
+A core reset alone (``rst_n``) clears every cluster, lane, event and
+histogram operation in flight and returns all configuration registers of
+section 4 to their reset values. After the synchronizer releases, the
+histogram clears all 4096 bins in a sweep of 512 cycles. During the reset
+and the sweep, ``hit_ready``, ``event_valid`` and ``hist_valid`` are low. An
+APB access that reaches the core while it is in reset completes with
+``apb_slverr`` and has no effect. The APB port keeps working.
+
+An APB reset alone (``presetn``) clears the pclk half of the bridge. An
+access in flight is abandoned. A write in flight may or may not take effect.
+``apb_ready`` is low while ``presetn`` is low. The core keeps working.
+
+3.4 APB bridge
+--------------
+
+An access is taken in the pclk domain, held in pclk registers, and raises a
+request level that is synchronized into the clk domain by two stages. The
+clk side performs the access in one cycle and raises an acknowledge level
+that is synchronized back by two stages, while ``apb_ready`` is held low.
+The request then falls, and the acknowledge falls after it (four-phase
+handshake). Address, write data and read data are held stable while they
+cross, so the crossing is qualified by the request and acknowledge
+synchronizers.
+
+After a core reset, the clk side performs no access until it has seen the
+request low, so that a request raised before the reset is never performed
+late. The core's reset state is synchronized into the pclk domain. An
+access that starts, or is waiting, while the core is in reset completes with
+``apb_slverr``.
+
+An access takes about 7 pclk cycles.
+
+4. Registers
+============
+
+All registers are in the clk domain. A write takes effect at the end of the
+clk cycle in which the bridge performs it. Addresses that are not listed,
+unaligned addresses and writes to read-only registers complete with
+``apb_slverr`` and have no effect. Reads of write-only registers return 0.
+
+==========  ===========  ====  ==========  ============================================
+Address     Name         Type  Reset       Fields
+==========  ===========  ====  ==========  ============================================
+0x000       ID           RO    0x5043_01LL [7:0] LANES
+0x004       CONTROL      WO    0           [0] FLUSH, [1] READOUT, [2] CLEAR, [3] CAPTURE_ARM
+0x008       STATUS       RO    0           see 4.1
+0x00C       TICK         RW    4           [2:0] P, tick of 2^P cycles
+0x010       WINDOW       RW    8           [11:0] W, ToA window in ticks
+0x014       MARGIN       RW    16          [11:0] M, close latency margin in ticks
+0x018       TIME         RO    0           [19:0] time base
+0x01C       TIME_ADJUST  WO    0           [19:0] added to the time base, modulo 2^20
+0x020       CAPTURE_TOA  RO    0           [19:0] ToA of the captured hit
+0x024       CAPTURE_TIME RO    0           [19:0] time base when that hit was taken
+0x028       TILE         RW    0           [7:0] origin column, [15:8] origin row, [18:16] S
+0x02C       T0_LATEST    RO    0           [19:0] time base at the latest t0
+0x030       T0_PREVIOUS  RO    0           [19:0] time base at the t0 before it
+0x040+4k    TOF_EDGE k   RW    4096 k      [19:0] lower edge of TOF bin k, k = 0 to 15
+0x080       HITS         RO    0           hits accepted, modulo 2^32
+0x084       EVENTS       RO    0           events sent, modulo 2^32
+0x088       OVERFLOWS    RO    0           clusters closed by the overflow rule
+0x08C       BINNED       RO    0           events counted in the histogram
+0x090       UNBINNED     RO    0           events not counted (11.2)
+0x100+4i    OFFSET i     RW    0           [7:0] signed offset in 1/16 pixel, i = 0 to 63
+==========  ===========  ====  ==========  ============================================
+
+4.1 Control and status
+----------------------
+
+The CONTROL bits act once for each write that sets them. FLUSH closes every
+open cluster (7.6). READOUT starts a histogram readout (11.4) unless one is
+running, and CLEAR, written together with READOUT, makes that readout clear
+every bin it reads. CAPTURE_ARM clears the capture and arms it for the next
+hit (5.3).
+
+The STATUS fields are listed below.
+
+====  ==================  ==============================================
+Bit   Name                Meaning
+====  ==================  ==============================================
+0     READOUT_BUSY        a readout is running
+1     SWEEP_BUSY          the clear sweep after a core reset is running
+2     CAPTURE_VALID       CAPTURE_TOA and CAPTURE_TIME hold a capture
+3     T0_LATEST_VALID     a t0 was seen since the core reset
+4     T0_PREVIOUS_VALID   two t0 strobes were seen since the core reset
+5     T0_LATEST_EXPIRED   2^20 ticks or more have passed since the latest t0
+====  ==================  ==============================================
+
+5. Time base
+============
+
+5.1 Count
+---------
+
+The time base is a 20-bit counter in the clk domain. A prescaler counts
+cycles from 0 to 2^P - 1, and the time base advances by one in the cycle in
+which the prescaler reaches 2^P - 1. A write of TICK sets P and restarts the
+prescaler at 0. A write of TIME_ADJUST adds its value to the time base,
+modulo 2^20, together with any advance in that cycle. After a core reset the
+time base and the prescaler start at 0 in the first cycle after the
+synchronizer releases.
+
+The ToA of the periphery uses the same tick. Its count is not aligned with
+the time base by hardware. Software aligns them with the capture registers.
+
+5.2 Alignment
+-------------
+
+After a core reset or a change of P, software writes CAPTURE_ARM, waits for
+CAPTURE_VALID, and writes TIME_ADJUST with CAPTURE_TOA minus CAPTURE_TIME.
+The time base then counts with the periphery's ToA, within the pipeline
+delay of the periphery.
+
+5.3 Capture
+-----------
+
+The first hit taken at the pins after a CAPTURE_ARM write stores its ToA in
+CAPTURE_TOA and the time base of the cycle in which it was taken in
+CAPTURE_TIME, and sets CAPTURE_VALID.
+
+6. Hit ingress
+==============
+
+The pin stage registers ``hit_valid`` and ``hit_data`` every cycle. A hit is
+taken at an edge where ``hit_valid`` and ``hit_ready`` are both high.
+``hit_ready`` is a flip-flop. It is high when the four-entry skid buffer can
+take every hit that may arrive before the builder stops it, and low during a
+core reset and the clear sweep. Taken hits enter the skid buffer in order
+and leave it in order to the builder.
+
+For each taken hit, the lag is the time base of that cycle minus the hit's
+ToA, modulo 2^20. The ingress keeps the lag of the latest taken hit.
+
+6.1 Current time
+----------------
+
+The close rule (7.5) uses the current time, which is the ToA of the oldest
+hit held between the pins and the builder's match stage. In order, that is
+the hit in the match stage, the hit in the prepare stage, the head of the
+skid buffer, the hit in the pin register, and a hit that is waiting on the
+pins with ``hit_valid`` high and ``hit_ready`` low. When none is held, the
+current time is the time base minus the lag of the latest taken hit. A stall
+of the input or an idle cycle therefore never ages a cluster faster than its
+own hits arrive.
+
+Ages are signed 20-bit differences: the age of a ToA ``s`` is
+``now - s`` taken modulo 2^20 and read as a signed number.
+
+7. Cluster builder
+==================
+
+7.1 Entries
+-----------
+
+The builder has 32 entries. Each entry holds the following state.
+
+===========  ======  ====================================================
+Field        Bits    Meaning
+===========  ======  ====================================================
+state        2       free, open or closing
+origin       2 x 9   signed column and row of its 8 x 8 window
+bitmap       64      occupied pixels, bit 8 (row - origin row) + (column - origin column)
+seed         20      seed ToA
+root         5       root entry of its cluster
+fill         6       words stored, 0 to 32
+start        2       bank of its first word
+===========  ======  ====================================================
+
+A cluster is the set of open entries that share a root.
+
+7.2 Match
+---------
+
+A hit at column ``c``, row ``r`` with ToA ``t`` matches an open entry when
+both hold:
+
+- adjacency: a set bitmap pixel ``(c', r')`` has ``|c - c'| <= 1`` and
+  ``|r - r'| <= 1`` (the hit's own pixel included);
+- window: ``t - seed``, taken modulo 2^20 as a signed number, lies in
+  ``[-W, W]``.
+
+The hit's fields, window bounds and neighbour masks are prepared one cycle
+before the match. An entry that the previous hit opened, or a pixel that
+the previous hit set, is not in the prepared data. The match of the next hit
+against that entry is then formed from the two hits' coordinates, and its
+window from the seed that the new entry received (the previous hit's ToA for
+a new root, the reference entry's seed for an extension).
+
+7.3 Merge and record
+--------------------
+
+Let ``M`` be the set of entries that the hit matches. In the same cycle:
+
+1. Every open entry whose root is the root of some entry in ``M`` takes the
+   lowest such root. This is the merge.
+2. The hit is recorded in the lowest-numbered entry of ``M`` whose window
+   contains the pixel and whose fill is below 32.
+3. Otherwise, if ``M`` is not empty, the hit opens an extension entry in the
+   lowest-numbered free entry. Its root is the merged root, its seed is the
+   seed of the reference entry, the lowest-numbered entry of ``M``, and on
+   each axis its origin is the reference origin when the hit lies inside the
+   reference window on that axis, the hit minus 6 when the hit lies below
+   it, and the hit minus 1 when it lies above it.
+4. If ``M`` is empty, the hit opens a new root in the lowest-numbered free
+   entry, with origin ``(c - 3, r - 3)``, seed ``t`` and root equal to its
+   own index.
+
+An opened entry takes start bank ``a``, where ``a`` is a two-bit count that
+advances at every entry that is opened. Recording sets the pixel's bitmap
+bit, writes the pixel word (8.1) and increments the fill.
+
+A cluster's ToA is its earliest seed: the seed ``s`` for which ``s' - s``,
+taken as a signed 20-bit number, is not negative for any other seed ``s'``
+of the cluster. Its latest seed is defined the same way.
+
+7.4 No free entry
+-----------------
+
+When the hit needs a free entry and none is free, it is not consumed and
+waits in the match stage, and ``hit_ready`` falls once the skid buffer
+fills. If any entry is closing, the hit waits until a lane frees one. If
+none is closing, one cluster is closed with the overflow status in that
+cycle: the hit's merged cluster if ``M`` is not empty, otherwise the open
+cluster with the oldest latest seed (the lowest root on a tie). A waiting hit
+does not hold its cluster open.
+
+7.5 Close
+---------
+
+An open cluster closes when the age of its latest seed exceeds ``W + M``,
+compared as signed 20-bit numbers. A cluster that the hit in the match stage
+matches in a cycle does not close in that cycle. Closing moves every entry
+of the cluster to the closing state in one cycle. Closing entries match no
+hit.
+
+7.6 Flush
+---------
+
+A FLUSH write closes every open cluster at the end of the cycle after the
+write, after the hit in the match stage in that cycle is recorded.
+
+7.7 Descriptors
+---------------
+
+For each closed cluster the builder sends one descriptor to the close
+queue, at most one a cycle: the mask of its entries, its earliest seed ToA
+and the overflow bit. Entries return to free when the lane that read them
+releases them.
+
+8. Pixel store
+==============
+
+8.1 Words and banks
+-------------------
+
+The pixel store has four 256 x 32 banks. Entry ``e`` owns rows ``8e`` to
+``8e + 7`` of every bank. The ``k``-th word recorded in entry ``e``
+(``k = 0`` to ``31``) goes to bank ``(start + k) mod 4`` and row
+``8e + floor(k / 4)``, so each entry's words are spread evenly over the four
+banks. A pixel word holds column ``[7:0]``, row ``[15:8]``, ToT ``[25:16]``
+and flags ``[27:26]``, with the other bits zero. The builder writes through
+port 0, at most one word a cycle.
+
+Entry ``e`` holds ``c(e, b) = floor(fill / 4) + 1`` words in bank ``b`` when
+``(b - start) mod 4 < fill mod 4``, and ``floor(fill / 4)`` otherwise, in rows
+``8e`` upwards.
+
+8.2 Lane reads
+--------------
+
+Lanes read through port 1 in a rotation. A two-bit phase advances every
+cycle, and lane ``L`` owns bank ``(phase + L) mod 4`` in the cycle with that
+phase. Read data reaches the lane one cycle after the request.
+
+9. Close queue and lanes
+========================
+
+9.1 Dispatch
+------------
+
+The close queue holds up to 32 descriptors in the order in which clusters
+closed. The oldest goes to the lowest-numbered idle lane. When a lane has
+read its cluster twice, it releases the cluster's entries.
+
+9.2 Read walk
+-------------
+
+A lane walks its cluster with one cursor per bank. The cursor for bank
+``b`` visits the cluster's entries in increasing order and, in each, rows
+``8e`` to ``8e + c(e, b) - 1``, one word in each cycle in which the lane
+owns bank ``b``. A pass ends when every cursor is done. Pass 2 repeats the
+same walk. The order of words within a pass does not change any result.
+
+9.3 Pass 1: moments
+-------------------
+
+For each word with column ``x``, row ``y`` and ToT ``q``, with ``dx`` and
+``dy`` taken from any reference pixel of the cluster, pass 1 forms
+
+- ``S0 = sum q``, ``Sx = sum q dx``, ``Sy = sum q dy``,
+- ``Sxx = sum q dx^2``, ``Syy = sum q dy^2``, ``Sxy = sum q dx dy``,
+- the hit count ``n`` and the OR of the flags.
+
+Every sum is exact. ``S0`` fits 21 bits unsigned and the second moments 37
+bits signed.
+
+9.4 Principal axis
+------------------
+
+The covariance terms are ``Cxx = S0 Sxx - Sx^2``, ``Cyy = S0 Syy - Sy^2``
+and ``Cxy = S0 Sxy - Sx Sy``, all exact. Then ``A = Cxx - Cyy`` and
+``B = 2 Cxy`` (58 bits signed). They do not depend on the reference pixel.
+
+If ``A = B = 0`` the axis is ``(ux, uy) = (16384, 0)``. Otherwise ``k`` is
+the least shift for which ``a = A >>> k`` and ``b = B >>> k`` both lie in
+``[-8192, 8191]`` (``>>>`` is an arithmetic shift, rounding towards minus
+infinity), and two CORDIC runs of 14 iterations each give the axis. Angles
+are in units of 1/65536 of a turn, and ``T[i]`` is
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1 for ``i`` = 0
+to 13.
+
+Vectoring run, on 18-bit signed ``x``, ``y`` and ``z``:
+
+- start: ``(x, y, z) = (a, b, 0)`` if ``a >= 0``; ``(b, -a, 16384)`` if
+  ``a < 0`` and ``b >= 0``; ``(-b, a, -16384)`` otherwise;
+- step ``i``: if ``y >= 0`` then ``x += y >>> i``, ``y -= x >>> i``,
+  ``z += T[i]``, else ``x -= y >>> i``, ``y += x >>> i``, ``z -= T[i]``,
+  with both right sides formed from the values before the step;
+- result: ``theta = z >>> 1``.
+
+Rotation run:
+
+- start: ``(x, y, z) = (9949, 0, theta)``;
+- step ``i``: if ``z >= 0`` then ``x -= y >>> i``, ``y += x >>> i``,
+  ``z -= T[i]``, else ``x += y >>> i``, ``y -= x >>> i``, ``z += T[i]``,
+  again from the values before the step;
+- result: ``(ux, uy) = (x, y)``, the axis in units of 1/16384.
+
+9.5 Pass 2: charge split
+------------------------
+
+For each word pass 2 forms the projection
+``P = ux (S0 dx - Sx) + uy (S0 dy - Sy)``, which does not depend on the
+reference pixel (48 bits signed). Words with ``P >= 0`` add their ToT to
+``QA``. The asymmetry index is ``min(63, floor(64 QA / S0))``.
+
+9.6 Capture point
+-----------------
+
+With ``X = sum q x`` and ``Y = sum q y`` over absolute coordinates, the
+centroid in 1/16 pixel is ``xc = floor((32 X + S0) / (2 S0))`` and
+``yc = floor((32 Y + S0) / (2 S0))``, which is the centroid rounded half up.
+With ``o`` the signed offset table entry at the asymmetry index, read when
+the lane forms the capture point:
+
+- ``x16 = clamp(xc + ((o ux + 8192) >>> 14), 0, 4095)``,
+- ``y16 = clamp(yc + ((o uy + 8192) >>> 14), 0, 4095)``.
+
+9.7 Degenerate clusters
+-----------------------
+
+A cluster with ``S0 = 0`` gives ``x16 = y16 = 0``, asymmetry 0 and status
+bit 1. A cluster of one hit has ``A = B = 0``, so its axis is
+``(16384, 0)``, its projection is 0 and its asymmetry index is 63.
+
+9.8 Event
+---------
+
+The event carries ``x16``, ``y16``, the cluster's earliest seed ToA,
+``min(n, 1023)``, the asymmetry index, the OR of the flags and the status
+(bit 0 for an overflow close, bit 1 for zero charge).
+
+9.9 Close time
+--------------
+
+A lane's work outside its two passes is at most 26 cycles, and a pass over
+a cluster whose words are spread evenly takes at most ``N + 3`` cycles. A
+lane therefore closes such a cluster within ``2N + 48`` cycles of taking its
+descriptor, and an assertion in the lane checks the bound. Section 13 lists
+the clusters for which the spread is not even.
+
+10. Event output
+================
+
+Finished events from the lanes are taken one a cycle in round-robin order,
+pass two pipeline stages and a two-entry skid buffer, and reach the pin
+flip-flops. Events are sent only when the histogram can take them, so an
+event that transfers on the port is always counted. The order of events
+from different lanes is free.
+
+11. Histogram
+=============
+
+11.1 t0
+-------
+
+``t0`` is registered at its pin. At each rising edge of the registered
+strobe, T0_PREVIOUS takes T0_LATEST, and T0_LATEST takes the time base of
+that cycle. A frame counter, restarted at each t0, counts time base
+advances, and sets T0_LATEST_EXPIRED when it reaches 2^20. The expired flag
+moves to the previous latch with its value.
+
+11.2 Bin
+--------
+
+An event is counted in the cycle after it transfers on the event port. Its
+bin is formed as follows.
+
+- Latch: if T0_LATEST is valid and ``toa - T0_LATEST``, taken as a signed
+  20-bit number, is not negative, the latest latch is used. Otherwise the
+  previous latch is used, if valid.
+- TOF: ``toa`` minus the latch, modulo 2^20.
+- TOF bin: the number of edges ``k`` with ``TOF >= TOF_EDGE k`` (unsigned),
+  minus one.
+- Tile column: ``(x16 - 16 origin column) >>> (4 + S)`` as a signed number,
+  with ``S`` limited to 4; tile row likewise from ``y16``.
+- Bin index: tile row ``[11:8]``, tile column ``[7:4]``, TOF bin ``[3:0]``.
+
+The event is not binned, and UNBINNED counts it, when no latch is valid,
+the used latch is expired, no edge is passed, a tile lies outside 0 to 15,
+or the event has status bit 1. Otherwise BINNED counts it.
+
+11.3 Update pipeline
+--------------------
+
+Bank is ``bin[2:0]`` and row ``bin[11:3]``. The banks use port 0 only. Every
+operation, an event update or a readout word, reads its bin and writes it
+back two cycles later, and a later operation on a bin that is still in the
+pipeline takes the forwarded count. An update adds one, saturating at
+2^32 - 1. A bin is written at most six cycles after its event transfers,
+when no other operation holds the bank. When the pipeline cannot take an
+event, the event port is held.
+
+11.4 Readout
+------------
+
+A READOUT write streams all 4096 bins in index order on the histogram
+port. Each readout word is an operation of the update pipeline, which reads
+the bin and, when CLEAR was set, writes zero. An event is therefore counted
+in exactly one readout. When events and readout words are both waiting,
+they take the pipeline in turn.
+
+11.5 Clear sweep
+----------------
+
+After a core reset the histogram writes zero to every row of all eight
+banks in 512 cycles.
+
+12. Throughput and latency
+==========================
+
+A cluster of ``N`` hits takes one builder cycle per hit, and a lane closes
+it within ``2N + 48`` cycles. Four lanes therefore sustain one hit per
+cycle on 24-hit clusters, and two lanes half of that. The sustained
+workload of the testbench measures ``hits_per_kcycle``, 1000 times the hits
+accepted over the cycles of its measured window.
+
+13. Limits
+==========
+
+The limits of the design that verification must know are listed below.
+
+==========================================  ====================================================
+Case                                        Outcome
+==========================================  ====================================================
+More than 32 entries needed                 overflow close (7.4), counted in OVERFLOWS
+Merged cluster with uneven bank spread      each pass takes ``4 max_b C_b + 3`` cycles, where
+                                            ``C_b`` is the cluster's word count in bank ``b``
+Cluster of more than 1023 hits              count saturates
+Ties in entry order                         seeds, origins and overflow choice follow entry
+                                            numbers, so events match a model that numbers
+                                            entries differently only where every hit of a
+                                            cluster lies within W of every seed
+Register write during traffic               a cluster in flight may use either value
+==========================================  ====================================================

@@ -1,0 +1,26 @@
+// =============================================================================
+// reset_sync.sv              Reset synchronizer with scan bypass
+// =============================================================================
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  // Asserted at once, released two edges later
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // The tester drives every reset directly in scan mode
+  assign rst_n_out = scan_mode ? rst_n_in : stage[1];
+
+endmodule

@@ -1,0 +1,26 @@
+// =============================================================================
+// sync_bit.sv                Two-stage bit synchronizer
+// =============================================================================
+
+module sync_bit #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic in,
+  output logic out
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= {2{RESET_VALUE}};
+    end else begin
+      stage <= {stage[0], in};
+    end
+  end
+
+  assign out = stage[1];
+
+endmodule
