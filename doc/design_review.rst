@@ -1,0 +1,98 @@
+=====================================
+Posadas-CEP design review findings
+=====================================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, in three
+independent reads (ordinary operation, limits and mode changes, budgets),
+and once more later on the cases listed in section 3.
+Each finding below was worked through the plan with a concrete case, and
+the plan or the specification was changed as stated. The last column names
+the bench run (``+test=NAME`` of the top-level testbench), assertion or
+layout run that covers the finding.
+
+2. Findings on the plan
+=======================
+
+The findings of the first review are listed below.
+
+====  ========  ============================================  ============================================  ===========================================
+ID    Severity  Failing case                                  Fix                                           Covered by
+====  ========  ============================================  ============================================  ===========================================
+R1    high      A straight line of 200 hits at one ToA takes  A waiting hit does not hold its cluster      run ``lines``: no hang, overflow events as
+                every entry. The next hit matches the line    open. With no free entry, its own cluster     the model gives them, every hit in exactly
+                every cycle, the cluster is never closed and  or else the oldest open cluster is closed     one event
+                ``hit_ready`` stays low.                      with the overflow status (specification
+                                                              7.4).
+R2    high      ``event_ready`` held low for 400 cycles       Closing uses the ToA of the oldest held       run ``stalls``: each cluster gives one
+                while a cluster has 10 of 24 hits. The time   hit, or the time base less the last lag       event
+                base closes it and its tail becomes more      when none is held (specification 6.1).
+                events.
+R3    high      The second hit of a cluster is prepared       The relation to the entry just opened is      run ``tracks``: one-pixel tracks at one
+                against the entry its seed is opening in      formed from the two hits and selected         hit per cycle, second hit in the next
+                the same cycle, and starts a second cluster.  inside the loop (specification 7.2).          cycle
+R4    high      A 24-pixel line took 5 or 6 entries and put   Extension entries grow away from the          lane assertion on ``2N + 48``; run
+                9 of 24 words in one bank, so a close took    matched entry, and words are spread over      ``workload`` prints hits_per_kcycle of at
+                about 100 cycles against 96.                  the banks (specification 7.3, 8.1). Lane      least 1000
+                                                              work outside the passes is at most 26
+                                                              cycles.
+R5    high      A readout clears a bin between the read and   Each readout word is an operation of the      run ``readout``: events to one bin every
+                the write of an update, so one count          update pipeline, with forwarding              cycle around the readout, each counted once
+                appears in two readouts or none.              (specification 11.4).
+R6    high      ``event_ready`` falls while a word is on the  The ready inputs drive the hold enable of    run ``ready``: ready toggled at random on
+                pins. A registered copy of ready moves the    their pin flip-flops directly, behind a       both output buses, no word lost or repeated
+                output on, so a word is lost and the next     two-entry skid buffer (specification 2.4).
+                one is sent twice.
+R7    high      The west block and north band were to hold    Channels and the revision A east strip are    region table in the specification; density
+                0.89 mm2 of cells, over 84% dense.            placement regions, lanes go where there is    by region and congestion from the first
+                                                              room, and no region exceeds 70% in            placement and global route in runs/
+                                                              revision B.
+R8    medium    Tiers with 60 um gaps ended past the 95%      40 um gaps inside a tier, 60 um or more       the CI floorplan check holds every macro
+                line, so revision B could not keep the        between tiers.                                and halo to the 95% line
+                macros.
+R9    medium    The logic budget left out the scan           About 7.4 ns for logic, and the match loop    placed slow-corner timing with the loop's
+                flip-flop's clock-to-output and setup.        budgeted gate by gate.                        worst paths, recorded in runs/
+R10   medium    Lanes of 12,000 cells give 28% for two lanes  Lanes planned at 15,000 cells. The outline    first synthesis cell count by unit in
+                fewer, against the requirements' third.       is recomputed from the first synthesis.       runs/, with LANES set from it
+R11   medium    An event in flight when t0 arrives is         The previous t0 is kept for events whose      run ``t0``: events straddling t0 and one
+                binned 2^20 - 100 ticks out, and frames       ToA precedes the latest one, and a TOF past   frame longer than the span
+                longer than 2^20 cycles wrapped silently.     2^20 ticks is not binned (specification
+                                                              11.1, 11.2).
+R12   medium    One pclk chain of about 90 flip-flops cannot  The 15 clk chains are balanced within 5%      scan shift simulation through every chain,
+                be within 5% of clk chains of several         of each other, and the pclk chain stands      with the chain lengths in its record
+                hundred.                                      alone.
+====  ========  ============================================  ============================================  ===========================================
+
+3. Findings of the second review
+================================
+
+The cases below were found later by reading the plan and the requirements.
+Each was entered in the specification and the test plan before the RTL was
+written.
+
+====  ========  ============================================  ============================================  ===========================================
+ID    Severity  Failing case                                  Fix                                           Covered by
+====  ========  ============================================  ============================================  ===========================================
+S1    high      Nothing aligns the time base with the         TIME_ADJUST adds to the time base, and        run ``registers``: alignment by capture
+                periphery's ToA count. After a core reset     CAPTURE_TOA and CAPTURE_TIME record a hit's   and adjust
+                alone, every TOF is offset and every open     ToA with the time base (specification 5.2).
+                cluster closes at once.
+S2    high      With all 32 entries open and a hit that       A waiting hit closes a cluster only when no   run ``lines``
+                matches none, the overflow rule closes one    entry is closing (specification 7.4).
+                cluster a cycle until every cluster is cut
+                short.
+S3    high      After a stall, hits every second cycle let    The idle time is the time base less the       run ``idle``
+                the current time jump to the time base in     lag of the latest taken hit (specification
+                the idle cycle, so clusters of the backlog    6.1).
+                close early and split.
+S4    high      Four single-hit clusters all wrote bank 0,    Each entry's words rotate over the banks      run ``merges`` with the lane assertion.
+                and a fifth hit merged them, so each pass     from a start bank that advances at every      Merges whose extra words still fall in one
+                took 17 to 20 cycles and the close exceeded   opened entry (specification 8.1).             bank stay a listed limit (specification
+                ``2N + 48``.                                                                                13).
+S5    high      After an extension entry is opened, the       The bypass compares with the seed that the    run ``tracks``: the case with and without
+                bypass compared the next hit with the         new entry receives (specification 7.2).       an idle cycle
+                previous hit's ToA, so an idle cycle changed
+                the events.
+====  ========  ============================================  ============================================  ===========================================
