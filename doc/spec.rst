@@ -184,7 +184,9 @@ After a core reset, the clk side performs no access until it has seen the
 request low, so that a request raised before the reset is never performed
 late. The core's reset state is synchronized into the pclk domain. An
 access that starts, or is waiting, while the core is in reset completes with
-``apb_slverr``.
+``apb_slverr`` once the synchronized reset state has stayed asserted for
+three pclk cycles. The wait lets an access that starts just after a reset
+ends see the released state and complete normally.
 
 An access takes about 7 pclk cycles.
 
