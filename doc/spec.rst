@@ -429,7 +429,9 @@ Entry ``e`` holds ``c(e, b) = floor(fill / 4) + 1`` words in bank ``b`` when
 
 Lanes read through port 1 in a rotation. A two-bit phase advances every
 cycle, and lane ``L`` owns bank ``(phase + L) mod 4`` in the cycle with that
-phase. Read data reaches the lane one cycle after the request.
+phase. The macro takes the address at the end of the request cycle and
+the bank wrapper registers its output one cycle later, so read data reaches
+the lane two cycles after the request.
 
 9. Close queue and lanes
 ========================
@@ -535,8 +537,10 @@ The event carries ``x16``, ``y16``, the cluster's earliest seed ToA,
 A lane's work outside its two passes is at most 26 cycles, and a pass over
 a cluster whose words are spread evenly takes at most ``N + 3`` cycles. A
 lane therefore closes such a cluster within ``2N + 48`` cycles of taking its
-descriptor, and an assertion in the lane checks the bound. Section 13 lists
-the clusters for which the spread is not even.
+descriptor, and an assertion in the lane checks the bound. For a cluster
+whose bank counts differ by more than one, the assertion checks the larger
+of ``2N + 48`` and ``2 (4 max_b C_b + 3) + 26``, which section 13 lists as a
+limit.
 
 10. Event output
 ================
