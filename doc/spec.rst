@@ -15,7 +15,7 @@ configuration port on its own 25 MHz clock ``pclk``.
 
 The data flow is hit ingress, cluster builder, pixel store, close queue,
 close lanes, event output and histogram. The number of close lanes is the
-package parameter ``LANES`` (2 to 4, built with 4).
+package parameter ``LANES`` (2 to 4, built with 2, the value whose synthesized size comes nearest the planned 88,000 cells).
 
 Revision A is the first closure. Revision B re-closes the frozen revision A
 netlist in an outline that is 5% narrower, with every north and west pin at

@@ -5,7 +5,7 @@
 package posadas_pkg;
 
   // Build options
-  localparam int LANES         = 4;
+  localparam int LANES         = 2;
 
   // Cluster builder
   localparam int ENTRIES       = 32;
