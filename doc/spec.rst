@@ -173,8 +173,9 @@ access in flight is abandoned. A write in flight may or may not take effect.
 
 An access is taken in the pclk domain, held in pclk registers, and raises a
 request level that is synchronized into the clk domain by two stages. The
-clk side performs the access in one cycle and raises an acknowledge level
-that is synchronized back by two stages, while ``apb_ready`` is held low.
+clk side performs a write in one cycle and a read in two, and then raises an
+acknowledge level that is synchronized back by two stages, while
+``apb_ready`` is held low.
 The request then falls, and the acknowledge falls after it (four-phase
 handshake). Address, write data and read data are held stable while they
 cross, so the crossing is qualified by the request and acknowledge
@@ -220,7 +221,7 @@ Address     Name         Type  Reset       Fields
 0x088       OVERFLOWS    RO    0           clusters closed by the overflow rule
 0x08C       BINNED       RO    0           events counted in the histogram
 0x090       UNBINNED     RO    0           events not counted (11.2)
-0x100+4i    OFFSET i     RW    0           [7:0] signed offset in 1/16 pixel, i = 0 to 63
+0x100+4i    OFFSET i     RW    0           [7:0] signed offset in 1/16 pixel, read sign-extended
 ==========  ===========  ====  ==========  ============================================
 
 4.1 Control and status
@@ -378,19 +379,24 @@ of the cluster. Its latest seed is defined the same way.
 When the hit needs a free entry and none is free, it is not consumed and
 waits in the match stage, and ``hit_ready`` falls once the skid buffer
 fills. If any entry is closing, the hit waits until a lane frees one. If
-none is closing, one cluster is closed with the overflow status in that
-cycle: the hit's merged cluster if ``M`` is not empty, otherwise the open
-cluster with the oldest latest seed (the lowest root on a tie). A waiting hit
-does not hold its cluster open.
+none is closing, one cluster is closed with the overflow status: the hit's
+merged cluster if ``M`` is not empty, otherwise the open cluster with the
+oldest latest seed (the lowest root on a tie). The merged cluster is chosen
+in that cycle and closes in the next (7.5). Closes by age take precedence:
+when a cluster is judged old in the cycle in which the overflow close is
+chosen, or in which the oldest cluster search starts, the overflow close is
+not made and the hit waits for the freed entries. A waiting hit does not hold
+its cluster open.
 
 7.5 Close
 ---------
 
 An open cluster closes when the age of its latest seed exceeds ``W + M``,
-compared as signed 20-bit numbers. A cluster that the hit in the match stage
-matches in a cycle does not close in that cycle. Closing moves every entry
-of the cluster to the closing state in one cycle. Closing entries match no
-hit.
+compared as signed 20-bit numbers. The age is judged in one cycle and the
+cluster closes in the next. A cluster that the hit in the match stage
+matches in a cycle is not judged old in that cycle. Closing moves every entry
+of the cluster to the closing state in one cycle. Closing entries, and the
+entries of a cluster judged old in the previous cycle, match no hit.
 
 7.6 Flush
 ---------

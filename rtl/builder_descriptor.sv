@@ -34,25 +34,46 @@ module builder_descriptor
   // ---------------------------------------------------------------------------
 
   logic                  busy;
+  logic                  start;
   logic [ENTRIES-1:0]    lead;
+  logic [ENTRY_BITS-1:0] lead_root_next;
   logic [ENTRY_BITS-1:0] lead_root;
+  logic                  lead_valid;
   logic [ENTRIES-1:0]    same_root;
 
   assign lead = lowest_one(pending);
 
   always_comb begin
-    lead_root = '0;
+    lead_root_next = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (lead[entry]) begin
-        lead_root = lead_root | roots[entry*ENTRY_BITS +: ENTRY_BITS];
+        lead_root_next = lead_root_next | roots[entry*ENTRY_BITS +: ENTRY_BITS];
       end
     end
+  end
+
+  // The lead root is registered, so a cluster is taken one cycle after its
+  // entries turn pending. A cluster enters pending whole and keeps its root
+  // until release. The scan after a take lasts at least one cycle, which
+  // lets the lead drop the taken cluster before the next take.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_root  <= '0;
+      lead_valid <= 1'b0;
+    end else begin
+      lead_root  <= lead_root_next;
+      lead_valid <= pending != '0;
+    end
+  end
+
+  always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       same_root[entry] = (roots[entry*ENTRY_BITS +: ENTRY_BITS] == lead_root);
     end
   end
 
-  assign take = busy ? '0 : (pending & same_root);
+  assign start = !busy && lead_valid;
+  assign take  = start ? (pending & same_root) : '0;
 
   // ---------------------------------------------------------------------------
   // Earliest seed, one entry a cycle
@@ -94,7 +115,7 @@ module builder_descriptor
       mask             <= '0;
       cluster_overflow <= 1'b0;
     end else if (!busy) begin
-      if (pending != '0) begin
+      if (start) begin
         busy             <= 1'b1;
         remaining        <= take;
         have_seed        <= 1'b0;

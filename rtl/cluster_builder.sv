@@ -83,10 +83,13 @@ module cluster_builder
 
   logic [ENTRIES-1:0]    entry_free;
   logic [ENTRIES-1:0]    entry_open;
+  logic [ENTRIES-1:0]    entry_live;
   logic [ENTRIES-1:0]    entry_closing;
   logic [ENTRIES-1:0]    entry_pending;
   logic [ENTRIES-1:0]    entry_overflow;
   logic [ENTRIES-1:0]    entry_aged;
+  logic [ENTRIES-1:0]    timed_next;
+  logic [ENTRIES-1:0]    overflow_next;
   logic [ENTRIES-1:0]    entry_prepare_window;
   logic [ENTRIES-1:0]    entry_adjacent;
   logic [ENTRIES-1:0]    entry_window;
@@ -108,6 +111,9 @@ module cluster_builder
       root_select[entry] = ENTRIES'(1) << entry_root[entry];
     end
   end
+
+  // An entry marked to close in this cycle takes no hit
+  assign entry_live = entry_open & ~timed_next & ~overflow_next;
 
   // ---------------------------------------------------------------------------
   // Prepare stage
@@ -195,10 +201,10 @@ module cluster_builder
   //   last gate at the root flip-flop                           0.2
   //   logic                                                     6.2
   //   left for wire across the entry array                      1.2
-  // The record path (recordable, lowest entry, pick, write bit) and the
-  // close path (aged, young roots, close roots, entry state) take 6.0 ns
-  // each. Every entry field the match reads was formed in the prepare stage,
-  // and the previous hit's writes are folded in when the stage loads.
+  // The record path (recordable, lowest entry, pick, write bit) takes
+  // 6.0 ns. Every entry field the match reads was formed in the prepare
+  // stage, and the previous hit's writes are folded in when the stage loads.
+  // Close decisions are registered and applied a cycle later, off this loop.
 
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] recordable;
@@ -213,7 +219,7 @@ module cluster_builder
   logic               open_any;
   logic               consumed;
 
-  assign match         = {ENTRIES{match_valid}} & entry_open & entry_adjacent & entry_window;
+  assign match         = {ENTRIES{match_valid}} & entry_live & entry_adjacent & entry_window;
   assign recordable    = match & entry_inside & ~entry_full;
   assign match_any     = |match;
   assign record_any    = |recordable;
@@ -221,7 +227,7 @@ module cluster_builder
   assign record_select = lowest_one(recordable);
   assign free_any      = |entry_free;
   assign free_select   = lowest_one(entry_free);
-  assign closing_any   = |entry_closing;
+  assign closing_any   = |entry_closing || |timed_next || |overflow_next;
   assign needs_free    = match_valid && !record_any;
   assign open_any      = needs_free && free_any;
   assign open_select   = open_any ? free_select : '0;
@@ -381,9 +387,10 @@ module cluster_builder
   // Close
   // ---------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SEARCH_IDLE,
     SEARCH_TRY,
+    SEARCH_SETTLE,
     SEARCH_JUDGE,
     SEARCH_CLOSE
   } search_state_t;
@@ -400,10 +407,14 @@ module cluster_builder
   logic               new_root_aged;
   logic [ENTRIES-1:0] aged_effective;
   logic [ENTRIES-1:0] young_root;
-  logic [ENTRIES-1:0] close_root;
-  logic [ENTRIES-1:0] timed_close;
+  logic [ENTRIES-1:0] old_root;
+  logic [ENTRIES-1:0] timed_mark;
   logic               timed_enable;
   logic               overflow_match;
+  logic [ENTRIES-1:0] overflow_mark;
+  logic               overflow_kept;
+  logic [ENTRIES-1:0] close_next;
+  logic [ENTRIES-1:0] close_next_overflow;
   logic [ENTRIES-1:0] victim_close;
   logic               flush_request;
   logic               flush_fire;
@@ -439,18 +450,20 @@ module cluster_builder
   always_comb begin
     young_root = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_open[entry] && !aged_effective[entry]) begin
+      if (entry_live[entry] && !aged_effective[entry]) begin
         young_root = young_root | root_select[entry];
       end
     end
   end
 
-  assign timed_enable = !search_busy && !search_start;
-  assign close_root   = ~young_root & ~matched_root & {ENTRIES{timed_enable}};
+  assign timed_enable = !search_busy;
+  assign old_root     = ~young_root & {ENTRIES{timed_enable}};
 
+  // The matched cluster is left out through merged, which every entry of
+  // that cluster has set.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      timed_close[entry]  = entry_open[entry] && |(root_select[entry] & close_root);
+      timed_mark[entry]   = entry_live[entry] && |(root_select[entry] & old_root) && !merged[entry];
       victim_close[entry] = victim_fire && entry_open[entry] && (entry_root[entry] == victim_root);
     end
   end
@@ -458,6 +471,27 @@ module cluster_builder
   // With no entry free, close the hit's own cluster or search for the oldest
   assign overflow_match = waiting && match_any && !closing_any;
   assign search_start   = waiting && !match_any && !closing_any && (search_state == SEARCH_IDLE);
+  assign overflow_mark  = merged & {ENTRIES{overflow_match}};
+
+  // Timed and overflow closes are marked here and take effect in the next
+  // cycle. Marked entries count as closing and match no hit meanwhile, and
+  // their cluster cannot change, since every change needs a match.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timed_next    <= '0;
+      overflow_next <= '0;
+    end else begin
+      timed_next    <= timed_mark;
+      overflow_next <= overflow_mark;
+    end
+  end
+
+  // An overflow close marked together with a timed close is dropped, because
+  // the timed close will free entries for the waiting hit. A search started
+  // in such a cycle is abandoned for the same reason.
+  assign overflow_kept       = timed_next == '0;
+  assign close_next_overflow = overflow_next & {ENTRIES{overflow_kept}};
+  assign close_next          = timed_next | close_next_overflow;
 
   // Flush waits while a search holds the entries still
   assign flush_fire = flush_request && timed_enable;
@@ -470,17 +504,16 @@ module cluster_builder
     end
   end
 
-  assign close_write    = timed_close
-                        | (merged & {ENTRIES{overflow_match}})
+  assign close_write    = close_next
                         | victim_close
                         | ((entry_open | open_select) & {ENTRIES{flush_fire}});
-  assign close_overflow = (merged & {ENTRIES{overflow_match}}) | victim_close;
+  assign close_overflow = close_next_overflow | victim_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_close <= 1'b0;
     end else begin
-      overflow_close <= overflow_match || victim_fire;
+      overflow_close <= |(close_next_overflow & entry_open) || victim_fire;
     end
   end
 
@@ -489,21 +522,25 @@ module cluster_builder
   // ---------------------------------------------------------------------------
 
   // With no free entry, nothing closing and no match, the cluster with the
-  // oldest latest seed is found bit by bit from the age comparators, two
-  // cycles a bit. The entries cannot change meanwhile, because the waiting
+  // oldest latest seed is found bit by bit from the age comparators, three
+  // cycles a bit. The old roots of a trial are registered in the settle
+  // cycle and judged in the next. The entries cannot change meanwhile, because the waiting
   // hit stops the pipeline and timed closes and flush are held back. Ages
   // are searched from -2^18 to 2^18 - 1, the range in which the modular
   // comparators order them correctly.
   localparam int SEARCH_BITS = TOA_BITS - 1;
 
+  logic                   search_abort;
   logic [4:0]             search_bit;
   logic                   search_last;
   logic [SEARCH_BITS-1:0] search_result;
   logic [SEARCH_BITS-1:0] search_trial;
-  logic [ENTRIES-1:0]  root_in_use;
-  logic [ENTRIES-1:0]  all_aged_root;
+  logic [ENTRIES-1:0]     root_in_use;
+  logic [ENTRIES-1:0]     all_aged_root;
 
-  assign search_busy = (search_state == SEARCH_TRY) || (search_state == SEARCH_JUDGE);
+  assign search_busy = (search_state == SEARCH_TRY)
+                    || (search_state == SEARCH_SETTLE)
+                    || (search_state == SEARCH_JUDGE);
   assign victim_fire = (search_state == SEARCH_CLOSE);
 
   // Offset binary, so the signed age is the trial with its top bit flipped
@@ -516,11 +553,18 @@ module cluster_builder
     end
   end
 
-  assign all_aged_root = root_in_use & ~young_root;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_aged_root <= '0;
+    end else begin
+      all_aged_root <= root_in_use & ~young_root;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_state  <= SEARCH_IDLE;
+      search_abort  <= 1'b0;
       search_bit    <= 5'd0;
       search_last   <= 1'b0;
       search_result <= '0;
@@ -536,7 +580,11 @@ module cluster_builder
           end
         end
         SEARCH_TRY: begin
-          search_state <= SEARCH_JUDGE;
+          search_abort <= closing_any;
+          search_state <= SEARCH_SETTLE;
+        end
+        SEARCH_SETTLE: begin
+          search_state <= search_abort ? SEARCH_IDLE : SEARCH_JUDGE;
         end
         SEARCH_JUDGE: begin
           if (search_last) begin

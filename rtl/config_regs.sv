@@ -70,7 +70,7 @@ module config_regs
   logic                 listed;
   logic                 read_only;
   logic                 access_error;
-  logic [31:0]          read_value;
+  logic [31:0]          named_value;
   logic [TOA_BITS-1:0]  tof_read;
   logic [7:0]           offset_read;
   logic [5:0]           status;
@@ -103,76 +103,72 @@ module config_regs
                    sweep_busy,
                    readout_busy};
 
-  // Read value and access rights
+  // Read value of the named registers and access rights
   always_comb begin
-    listed     = 1'b1;
-    read_only  = 1'b1;
-    read_value = '0;
-    if (tof_select) begin
-      read_only  = 1'b0;
-      read_value = 32'(tof_read);
-    end else if (offset_select) begin
-      read_only  = 1'b0;
-      read_value = 32'(offset_read);
+    listed      = 1'b1;
+    read_only   = 1'b1;
+    named_value = '0;
+    if (tof_select || offset_select) begin
+      read_only = 1'b0;
     end else begin
       case (reg_addr)
         REG_ID: begin
-          read_value = {ID_VALUE[31:8], 8'(LANES)};
+          named_value = {ID_VALUE[31:8], 8'(LANES)};
         end
         REG_CONTROL: begin
           read_only = 1'b0;
         end
         REG_STATUS: begin
-          read_value = 32'(status);
+          named_value = 32'(status);
         end
         REG_TICK: begin
           read_only  = 1'b0;
-          read_value = 32'(cfg_tick_exp);
+          named_value = 32'(cfg_tick_exp);
         end
         REG_WINDOW: begin
           read_only  = 1'b0;
-          read_value = 32'(cfg_window);
+          named_value = 32'(cfg_window);
         end
         REG_MARGIN: begin
           read_only  = 1'b0;
-          read_value = 32'(cfg_margin);
+          named_value = 32'(cfg_margin);
         end
         REG_TIME: begin
-          read_value = 32'(time_now);
+          named_value = 32'(time_now);
         end
         REG_TIME_ADJUST: begin
           read_only = 1'b0;
         end
         REG_CAPTURE_TOA: begin
-          read_value = 32'(capture_toa);
+          named_value = 32'(capture_toa);
         end
         REG_CAPTURE_TIME: begin
-          read_value = 32'(capture_time);
+          named_value = 32'(capture_time);
         end
         REG_TILE: begin
           read_only  = 1'b0;
-          read_value = {13'd0, cfg_tile_shift, cfg_origin_row, cfg_origin_col};
+          named_value = {13'd0, cfg_tile_shift, cfg_origin_row, cfg_origin_col};
         end
         REG_T0_LATEST: begin
-          read_value = 32'(t0_latest);
+          named_value = 32'(t0_latest);
         end
         REG_T0_PREVIOUS: begin
-          read_value = 32'(t0_previous);
+          named_value = 32'(t0_previous);
         end
         REG_HITS: begin
-          read_value = hits_count;
+          named_value = hits_count;
         end
         REG_EVENTS: begin
-          read_value = events_count;
+          named_value = events_count;
         end
         REG_OVERFLOWS: begin
-          read_value = overflows_count;
+          named_value = overflows_count;
         end
         REG_BINNED: begin
-          read_value = binned_count;
+          named_value = binned_count;
         end
         REG_UNBINNED: begin
-          read_value = unbinned_count;
+          named_value = unbinned_count;
         end
         default: begin
           listed = 1'b0;
@@ -196,18 +192,50 @@ module config_regs
   // Answer
   // ---------------------------------------------------------------------------
 
+  // The read takes two cycles. The three sources are registered in the cycle
+  // of the request and joined in the next, which the bridge allows because
+  // it waits for reg_done and holds the address until the acknowledge.
+  logic                read_stage;
+  logic                read_error;
+  logic                read_tof;
+  logic                read_offset;
+  logic [TOA_BITS-1:0] read_tof_value;
+  logic [7:0]          read_offset_value;
+  logic [31:0]         read_named_value;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_done <= 1'b0;
+      read_stage <= 1'b0;
+      reg_done   <= 1'b0;
     end else begin
-      reg_done <= reg_req;
+      read_stage <= reg_req;
+      reg_done   <= read_stage;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reg_req) begin
-      reg_error <= access_error;
-      reg_rdata <= access_error ? 32'd0 : read_value;
+      read_error        <= access_error;
+      read_tof          <= tof_select;
+      read_offset       <= offset_select;
+      read_tof_value    <= tof_read;
+      read_offset_value <= offset_read;
+      read_named_value  <= named_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_stage) begin
+      reg_error <= read_error;
+      if (read_error) begin
+        reg_rdata <= '0;
+      end else if (read_tof) begin
+        reg_rdata <= 32'(read_tof_value);
+      end else if (read_offset) begin
+        reg_rdata <= {{24{read_offset_value[7]}}, read_offset_value};
+      end else begin
+        reg_rdata <= read_named_value;
+      end
     end
   end
 

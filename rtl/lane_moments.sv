@@ -30,19 +30,22 @@ module lane_moments
   // ---------------------------------------------------------------------------
 
   logic products_valid;
+  logic difference_valid;
   logic moments_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      products_valid <= 1'b0;
+      products_valid   <= 1'b0;
+      difference_valid <= 1'b0;
     end else begin
-      products_valid <= word_valid;
+      products_valid   <= word_valid;
+      difference_valid <= products_valid;
     end
   end
 
   clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (clear | word_valid | products_valid),
+    .enable    (clear | word_valid | products_valid | difference_valid),
     .scan_en   (scan_en),
     .gated_clk (moments_clk)
   );
@@ -84,28 +87,45 @@ module lane_moments
   logic [25:0]        moment_xy;
   logic signed [26:0] difference;
 
-  assign square_x   = word_x * word_column;
-  assign square_y   = word_y * word_row;
-  assign moment_xy  = word_x * word_row;
-  assign difference = $signed({1'b0, square_x}) - $signed({1'b0, square_y});
+  assign square_x  = word_x * word_column;
+  assign square_y  = word_y * word_row;
+  assign moment_xy = word_x * word_row;
 
   always_ff @(posedge moments_clk) begin
     if (clear) begin
-      charge         <= '0;
-      sum_x          <= '0;
-      sum_y          <= '0;
-      sum_difference <= '0;
-      sum_cross      <= '0;
-      hits           <= '0;
-      flags          <= '0;
+      charge    <= '0;
+      sum_x     <= '0;
+      sum_y     <= '0;
+      sum_cross <= '0;
+      hits      <= '0;
+      flags     <= '0;
     end else if (products_valid) begin
-      charge         <= charge + 20'(word_tot);
-      sum_x          <= sum_x + 28'(word_x);
-      sum_y          <= sum_y + 28'(word_y);
+      charge    <= charge + 20'(word_tot);
+      sum_x     <= sum_x + 28'(word_x);
+      sum_y     <= sum_y + 28'(word_y);
+      sum_cross <= sum_cross + 36'(moment_xy);
+      hits      <= hits + 11'd1;
+      flags     <= flags | word_flags;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage C: square difference
+  // ---------------------------------------------------------------------------
+
+  // The difference of the squares is summed a cycle after the other sums.
+  // The lane reads it one step after them, so the extra stage costs no time.
+  always_ff @(posedge moments_clk) begin
+    if (products_valid) begin
+      difference <= $signed({1'b0, square_x}) - $signed({1'b0, square_y});
+    end
+  end
+
+  always_ff @(posedge moments_clk) begin
+    if (clear) begin
+      sum_difference <= '0;
+    end else if (difference_valid) begin
       sum_difference <= sum_difference + 37'(difference);
-      sum_cross      <= sum_cross + 36'(moment_xy);
-      hits           <= hits + 11'd1;
-      flags          <= flags | word_flags;
     end
   end
 

@@ -48,14 +48,19 @@ module lane_walk
   logic [1:0]                        bank_offset;
   logic [PIX_BANKS-1:0][ENTRIES-1:0] present;
   logic [ENTRIES-1:0][2:0]           final_row;
+  logic [1:0]                        next_bank;
 
-  // The owned bank is registered from the phase of the previous cycle so
-  // that the cursor logic does not wait for the pixel store.
+  // The request of each cycle is formed a cycle ahead, for the bank that the
+  // lane owns next, so that rd_en and rd_row leave flip-flops. The cursor of
+  // that bank is not moved in the cycle that looks at it, because the lane
+  // owns another bank then.
+  assign next_bank = read_phase + 2'(LANE_INDEX + 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_bank <= 2'(LANE_INDEX);
     end else begin
-      rd_bank <= read_phase + 2'(LANE_INDEX + 1);
+      rd_bank <= next_bank;
     end
   end
 
@@ -69,41 +74,78 @@ module lane_walk
         bank_offset   = 2'(b) - start_bank[e];
         present[b][e] = fill[e] > FILL_BITS'(bank_offset);
       end
-      offset[e]    = rd_bank - start_bank[e];
+      offset[e]    = next_bank - start_bank[e];
       final_row[e] = 3'((fill[e] - 6'd1 - FILL_BITS'(offset[e])) >> 2);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Cursor of the owned bank
+  // Cursor of the next owned bank
   // ---------------------------------------------------------------------------
 
   logic [ENTRIES-1:0] remaining [PIX_BANKS];
   logic [2:0]         row       [PIX_BANKS];
 
-  logic [ENTRIES-1:0] current;
-  logic [ENTRIES-1:0] lowest;
-  logic [4:0]         entry;
-  logic [2:0]         entry_final_row;
-  logic               entry_done;
-  logic               bank_done;
-  logic               others_done;
+  logic [ENTRIES-1:0] next_current;
+  logic [2:0]         next_row;
+  logic [ENTRIES-1:0] next_lowest;
+  logic [4:0]         next_entry;
+  logic [2:0]         next_final_row;
+  logic               next_entry_done;
+  logic               next_bank_done;
+  logic               next_active;
 
   always_comb begin
-    current         = remaining[rd_bank];
-    lowest          = current & (~current + 1'b1);
-    entry           = '0;
-    entry_final_row = '0;
+    if (load) begin
+      next_current = load_mask & present[next_bank];
+      next_row     = '0;
+    end else begin
+      next_current = remaining[next_bank];
+      next_row     = row[next_bank];
+    end
+    next_lowest    = next_current & (~next_current + 1'b1);
+    next_entry     = '0;
+    next_final_row = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (lowest[e]) begin
-        entry           = 5'(e);
-        entry_final_row = final_row[e];
+      if (next_lowest[e]) begin
+        next_entry     = 5'(e);
+        next_final_row = final_row[e];
       end
     end
-    entry_done = row[rd_bank] == entry_final_row;
+    next_entry_done = next_row == next_final_row;
 
-    // Cursors empty after this cycle's read
-    bank_done   = current == '0 || (entry_done && (current & (current - 1'b1)) == '0);
+    // Cursor empty after that cycle's read
+    next_bank_done = next_current == '0
+                  || (next_entry_done && (next_current & (next_current - 1'b1)) == '0);
+  end
+
+  assign next_active = load || (active && !last);
+
+  // ---------------------------------------------------------------------------
+  // Request of the owned bank
+  // ---------------------------------------------------------------------------
+
+  logic               entry_done;
+  logic               bank_done;
+  logic [ENTRIES-1:0] after_read;
+  logic               others_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+    end else begin
+      rd_en <= next_active && next_current != '0;
+    end
+  end
+
+  always_ff @(posedge walk_clk) begin
+    rd_row     <= {next_entry, next_row};
+    entry_done <= next_entry_done;
+    bank_done  <= next_bank_done;
+    after_read <= next_current & ~next_lowest;
+  end
+
+  always_comb begin
     others_done = 1'b1;
     for (int b = 0; b < PIX_BANKS; b++) begin
       if (2'(b) != rd_bank && remaining[b] != '0) begin
@@ -112,9 +154,11 @@ module lane_walk
     end
   end
 
-  assign rd_en  = active && current != '0;
-  assign rd_row = {entry, row[rd_bank]};
-  assign last   = active && bank_done && others_done;
+  assign last = active && bank_done && others_done;
+
+  // ---------------------------------------------------------------------------
+  // Cursor update
+  // ---------------------------------------------------------------------------
 
   always_ff @(posedge walk_clk) begin
     if (load) begin
@@ -124,7 +168,7 @@ module lane_walk
       end
     end else if (rd_en) begin
       if (entry_done) begin
-        remaining[rd_bank] <= current & ~lowest;
+        remaining[rd_bank] <= after_read;
         row[rd_bank]       <= '0;
       end else begin
         row[rd_bank]       <= row[rd_bank] + 3'd1;
