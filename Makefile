@@ -1,0 +1,171 @@
+# =============================================================================
+# Makefile                   Synthesis, layout and sign-off of posadas
+# =============================================================================
+
+REV        ?= a
+BUILD      := build/posadas_$(REV)
+BUILD_A    := build/posadas_a
+RESULTS     = $(BUILD)/results/sky130hd/posadas/base
+RESULTS_A   = $(BUILD_A)/results/sky130hd/posadas/base
+FLOW_SDC   := constraints/posadas_func.sdc
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/posadas.json"))["files"]))')
+
+PDK_LIBS   := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB   := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB   := $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_LIBS  := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
+                $(PDK_LIBS)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
+
+# Scripts of the project's own that make signoff runs after the sign-off
+# command, one command each
+SIGNOFF_SCRIPTS ?=
+
+include tools/flow.mk
+
+.PHONY: synth views netlist floorplan place cts grt route final ci-flow ci \
+        signoff eqcheck timing picture clean-layout FORCE
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Revision B is laid out from revision A's scan-stitched netlist
+ifeq ($(REV),a)
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.inputs: FORCE
+	@tclsh scripts/stamp.tcl $@ $(RTL_FILES) $(FLOW_SDC) designs/posadas.json $(SYNTH_FILES)
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	mkdir -p $(BUILD)/logs
+	$(call SYNTH_RUN,$(BUILD)/synth.tmp.v,$(BUILD)/reports/synth,$(BUILD)/synth_stages) \
+	    > $(BUILD)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/logs/synth.log; exit 1)
+	scripts/copy_if_changed.sh $(BUILD)/synth.tmp.v $@
+	touch $@
+	cat $(BUILD)/reports/synth/synth_units.txt
+else
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: FORCE
+	$(MAKE) REV=a place
+	scripts/copy_if_changed.sh $(RESULTS_A)/3_1_scan.v $@
+endif
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+ifeq ($(REV),a)
+FLOW_CONFIG := flow/config.mk
+PIN_INPUTS  := flow/pins.tcl flow/scan_swap.tcl
+PIN_SOURCE  :=
+else
+FLOW_CONFIG := flow/config_b.mk
+PIN_INPUTS  := flow/pins_from_def.tcl $(BUILD_A)/final.def
+PIN_SOURCE  := $(BUILD_A)/final.def
+endif
+
+# The flow's own rules go by dates, and its first netlist and constraints
+# would be made again by its synthesis on every call. Both are kept out of
+# its rules, and scripts/stage_check.tcl drops a stage only when the content
+# of what it reads has changed.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
+       BUILD_DIR=$(abspath $(BUILD)) REV=$(REV) NUM_CORES=$(NUM_CORES) $(LAYOUT_VARS) \
+       -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+
+STAGE_INPUTS = \
+    1_synth               "$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
+                           $(wildcard $(BUILD)/views/*)" \
+    2_1_floorplan         "$(sort flow/config.mk $(FLOW_CONFIG)) $(BUILD)/layout_vars.txt $(PIN_INPUTS)" \
+    2_2_floorplan_macro   "flow/macros.tcl" \
+    2_3_floorplan_tapcell "flow/tapcell.tcl" \
+    2_4_floorplan_pdn     "flow/pdn.tcl" \
+    3_1_place_gp_skip_io  "flow/scan_stitch.tcl" \
+    3_5_place_dp          "flow/detail_place_pre.tcl" \
+    4_1_cts               "flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC)" \
+    5_1_grt               "flow/grt_pre.tcl flow/antenna.tcl"
+
+views:
+	tclsh scripts/sram_views.tcl $(BUILD)/views
+
+netlist: synth views $(PIN_SOURCE)
+	echo '$(LAYOUT_VARS)' > $(BUILD)/layout_vars.tmp
+	scripts/copy_if_changed.sh $(BUILD)/layout_vars.tmp $(BUILD)/layout_vars.txt
+	scripts/copy_if_changed.sh $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
+	scripts/copy_if_changed.sh $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	tclsh scripts/stage_check.tcl $(RESULTS) $(STAGE_INPUTS)
+
+floorplan: netlist
+	$(FLOW) floorplan
+
+place: netlist
+	$(FLOW) place
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(BUILD)/placed.def $(LAYOUT_RUN) scripts/write_def.tcl
+
+cts: netlist
+	$(FLOW) cts
+
+grt: netlist
+	$(FLOW) grt
+
+route: netlist
+	$(FLOW) route
+
+final: netlist
+	$(FLOW) finish
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+
+$(BUILD_A)/final.def:
+	$(MAKE) REV=a final
+
+clean-layout:
+	rm -rf $(BUILD)/results $(BUILD)/logs/sky130hd $(BUILD)/reports/sky130hd $(BUILD)/objects
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# CI runs both revisions through detailed routing. Revision B takes its pins
+# from revision A's final layout, so A runs to the end.
+ci-flow:
+	$(MAKE) REV=a final
+	$(MAKE) REV=b route
+
+# Late paths of a saved stage summed by unit, as in make timing STAGE=3_place
+STAGE ?= 3_place
+
+timing:
+	mkdir -p $(BUILD)/reports
+	SLOW_LIB_FILES="$(SLOW_LIB) $(wildcard $(BUILD)/views/*_slow.lib)" \
+	FAST_LIB_FILES="$(FAST_LIB) $(wildcard $(BUILD)/views/*_fast.lib)" \
+	ODB_FILE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(RESULTS)/$(STAGE).sdc SDC_SCAN_FREE=1 \
+	PATHS_FILE=$(BUILD)/reports/$(STAGE)_paths.tsv \
+	    $(LAYOUT_RUN) $(PATHS_SCRIPT) > $(BUILD)/reports/$(STAGE)_timing.txt
+	tclsh scripts/unit_paths.tcl $(BUILD)/reports/$(STAGE)_paths.tsv >> $(BUILD)/reports/$(STAGE)_timing.txt
+	grep -v "^\[INFO" $(BUILD)/reports/$(STAGE)_timing.txt
+
+eqcheck:
+	$(call EQUIV_RUN,$(RESULTS)/6_final.v,$(BUILD)/eqcheck,$(BUILD_A)/synth_stages)
+
+signoff:
+	$(MAKE) REV=a final
+	$(MAKE) REV=b final
+	signoff run signoff/posadas_a.toml
+	signoff run signoff/posadas_b.toml
+	for script in $(SIGNOFF_SCRIPTS); do $$script || exit 1; done
+
+picture:
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def PNG_FILE=doc/posadas_$(REV).png \
+	    MACRO_LEFS="$(wildcard $(BUILD)/views/*.lef)" openroad -exit -no_init -no_splash scripts/picture.tcl
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh

@@ -1,0 +1,6 @@
+# =============================================================================
+# detail_place_pre.tcl       Legalization spacing
+# =============================================================================
+
+# conb_1 beside some cells breaks the kit's npc.2 rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

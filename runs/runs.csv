@@ -1,0 +1,2 @@
+run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
+002_first_layout,2026-12-24,global route (failed),-1.72,,0.05,156380,,131829,3979100

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh                      Landing checks of both revisions
+# =============================================================================
+
+# Each step passes, or fails with a key that signoff/pending lists as an
+# open item; any other failure fails the run.
+
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+listed=0
+
+listed_key() {
+  grep -Eq "^$1[[:space:]]" signoff/pending
+}
+
+step() {
+  local key=$1
+  shift
+  local log="$OUT/$key.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    printf '%-28s pass    %5d s\n' "$key" $((SECONDS - start))
+    passed=$((passed + 1))
+  elif listed_key "$key"; then
+    printf '%-28s open    %5d s   listed in signoff/pending\n' "$key" $((SECONDS - start))
+    tail -3 "$log" | sed 's/^/    /'
+    listed=$((listed + 1))
+  else
+    printf '%-28s FAIL    %5d s   see %s\n' "$key" $((SECONDS - start)) "$log"
+    tail -15 "$log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# A sign-off run whose verdict is PARTIAL or OPEN exits 0, and FAIL exits 1
+signoff_step() {
+  local key=$1
+  shift
+  step "$key" signoff run "$@"
+}
+
+# Lock, design and bench
+signoff_step signoff_a_function signoff/posadas_a.toml --only lock,design,bench --out "$OUT/so_a_function"
+
+# Revision A layout as far as it goes
+step flow_a_place      make REV=a place
+signoff_step signoff_a_early signoff/posadas_a.toml --early build/posadas_a/placed.def --out "$OUT/so_a_early"
+step floorplan_a       python3 scripts/check_floorplan.py build/posadas_a/placed.def --revision a \
+                         --config flow/config.mk --netlist build/posadas_a/synth.v
+step flow_a_route      make REV=a final
+step eqcheck_a         make REV=a eqcheck
+
+# Revision B starts from revision A's final layout
+step flow_b_route      make REV=b route
+step pins_b            python3 scripts/compare_pins.py build/posadas_a/final.def build/posadas_b/final.def
+
+printf '%d open items listed in signoff/pending\n' "$listed"
+printf '%d passed, %d failed\n' "$passed" "$failed"
+[ "$failed" -eq 0 ]
