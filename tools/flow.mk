@@ -1,0 +1,40 @@
+# =============================================================================
+# flow.mk                    Tool commands and options of the build
+# =============================================================================
+
+NUM_CORES := 8
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_FILES := tools/synth.tcl
+
+# Arguments: netlist, report folder, stage folder
+SYNTH_RUN = NUM_CORES=$(NUM_CORES) POSADAS_RTL="$(RTL_FILES)" POSADAS_SDC=$(FLOW_SDC) \
+            POSADAS_NETLIST=$(1) POSADAS_REPORTS=$(2) POSADAS_STAGES=$(3) \
+            gatesyn tools/synth.tcl
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+LAYOUT_EXE := /usr/local/bin/laypnr
+
+# The tree builder trades skew for slack unless it is bounded; port
+# registers must stay near the mean clock arrival.
+LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) \
+              CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 0.15"
+
+LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# Arguments: netlist, work folder, stage folder
+EQUIV_RUN = NUM_CORES=$(NUM_CORES) POSADAS_RTL="$(RTL_FILES)" \
+            POSADAS_LIBS="$(EQUIV_LIBS)" tools/eqcheck/run.sh $(1) $(2) $(3)
+
+# Late paths of a saved stage, by register
+PATHS_SCRIPT := tools/failing_paths.tcl
