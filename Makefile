@@ -24,7 +24,7 @@ SIGNOFF_SCRIPTS ?=
 include tools/flow.mk
 
 .PHONY: synth views netlist floorplan place cts grt route final ci-flow ci \
-        signoff eqcheck timing picture clean-layout FORCE
+        signoff equivalence timing picture clean-layout FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -147,8 +147,8 @@ timing:
 	tclsh scripts/unit_paths.tcl $(BUILD)/reports/$(STAGE)_paths.tsv >> $(BUILD)/reports/$(STAGE)_timing.txt
 	grep -v "^\[INFO" $(BUILD)/reports/$(STAGE)_timing.txt
 
-eqcheck:
-	$(call EQUIV_RUN,$(RESULTS)/6_final.v,$(BUILD)/eqcheck,$(BUILD_A)/synth_stages)
+equivalence:
+	$(call EQUIV_RUN,$(RESULTS)/6_final.v,$(BUILD)/equivalence,$(BUILD_A)/synth_stages)
 
 signoff:
 	$(MAKE) REV=a final

@@ -63,7 +63,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=overflow",
+      "+test=stalls",
+      "+test=tracks",
+      "+test=readout",
+      "+test=toggle",
+      "+test=t0frame",
+      "+test=resets",
+      "+test=config",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

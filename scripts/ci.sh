@@ -54,7 +54,7 @@ signoff_step signoff_a_early signoff/posadas_a.toml --early build/posadas_a/plac
 step floorplan_a       python3 scripts/check_floorplan.py build/posadas_a/placed.def --revision a \
                          --config flow/config.mk --netlist build/posadas_a/synth.v
 step flow_a_route      make REV=a final
-step eqcheck_a         make REV=a eqcheck
+step equivalence_a     make REV=a equivalence
 
 # Revision B starts from revision A's final layout
 step flow_b_route      make REV=b route

@@ -1,0 +1,2275 @@
+// =============================================================================
+// posadas_tb.sv              Self-checking testbench of the event processor
+// =============================================================================
+
+module posadas_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import posadas_model_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL      = 12'h004;
+  localparam logic [11:0] ADDR_STATUS       = 12'h008;
+  localparam logic [11:0] ADDR_TICK         = 12'h00C;
+  localparam logic [11:0] ADDR_WINDOW       = 12'h010;
+  localparam logic [11:0] ADDR_MARGIN       = 12'h014;
+  localparam logic [11:0] ADDR_TIME         = 12'h018;
+  localparam logic [11:0] ADDR_TIME_ADJUST  = 12'h01C;
+  localparam logic [11:0] ADDR_CAPTURE_TOA  = 12'h020;
+  localparam logic [11:0] ADDR_CAPTURE_TIME = 12'h024;
+  localparam logic [11:0] ADDR_TILE         = 12'h028;
+  localparam logic [11:0] ADDR_T0_LATEST    = 12'h02C;
+  localparam logic [11:0] ADDR_T0_PREVIOUS  = 12'h030;
+  localparam logic [11:0] ADDR_TOF_EDGE     = 12'h040;
+  localparam logic [11:0] ADDR_HITS         = 12'h080;
+  localparam logic [11:0] ADDR_EVENTS       = 12'h084;
+  localparam logic [11:0] ADDR_OVERFLOWS    = 12'h088;
+  localparam logic [11:0] ADDR_BINNED       = 12'h08C;
+  localparam logic [11:0] ADDR_UNBINNED     = 12'h090;
+  localparam logic [11:0] ADDR_OFFSET       = 12'h100;
+
+  localparam logic [31:0] CONTROL_FLUSH       = 32'h1;
+  localparam logic [31:0] CONTROL_READOUT     = 32'h2;
+  localparam logic [31:0] CONTROL_CLEAR       = 32'h4;
+  localparam logic [31:0] CONTROL_CAPTURE_ARM = 32'h8;
+
+  localparam int STATUS_READOUT_BUSY    = 0;
+  localparam int STATUS_SWEEP_BUSY      = 1;
+  localparam int STATUS_CAPTURE_VALID   = 2;
+  localparam int STATUS_LATEST_VALID    = 3;
+  localparam int STATUS_PREVIOUS_VALID  = 4;
+  localparam int STATUS_LATEST_EXPIRED  = 5;
+
+  localparam logic [31:0] ID_EXPECTED = {24'h504301, 8'(posadas_pkg::LANES)};
+
+  // ---------------------------------------------------------------------------
+  // Bench constants
+  // ---------------------------------------------------------------------------
+
+  localparam int     SWEEP_CYCLES    = 512;
+  localparam int     APB_TIMEOUT     = 100;
+  localparam int     READOUT_WORDS   = 4096;
+  localparam realtime CORE_RESET_MIN = 200.0;
+  localparam realtime APB_RESET_MIN  = 160.0;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        t0;
+  logic        hit_valid;
+  logic        hit_ready;
+  logic [47:0] hit_data;
+  logic        event_valid;
+  logic        event_ready;
+  logic [63:0] event_data;
+  logic        hist_valid;
+  logic        hist_ready;
+  logic [31:0] hist_data;
+  logic        pclk;
+  logic        presetn;
+  logic        apb_sel;
+  logic        apb_enable;
+  logic        apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  posadas dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .t0          (t0),
+    .hit_valid   (hit_valid),
+    .hit_ready   (hit_ready),
+    .hit_data    (hit_data),
+    .event_valid (event_valid),
+    .event_ready (event_ready),
+    .event_data  (event_data),
+    .hist_valid  (hist_valid),
+    .hist_ready  (hist_ready),
+    .hist_data   (hist_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_sel     (apb_sel),
+    .apb_enable  (apb_enable),
+    .apb_write   (apb_write),
+    .apb_addr    (apb_addr),
+    .apb_wdata   (apb_wdata),
+    .apb_rdata   (apb_rdata),
+    .apb_ready   (apb_ready),
+    .apb_slverr  (apb_slverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real    clk_period_ns = 9.259;
+  longint clk_high_ps   = 4630;
+  longint clk_low_ps    = 4629;
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ps = longint'(clk_period_ns * 500.0);
+    clk_low_ps  = longint'(clk_period_ns * 1000.0) - clk_high_ps;
+    clk = 1'b0;
+    forever begin
+      #(clk_low_ps * 1ps);
+      clk = 1'b1;
+      #(clk_high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at an offset that keeps its edges moving against clk
+  initial begin : apb_clock
+    pclk = 1'b0;
+    #13.717ns;
+    forever begin
+      #20ns;
+      pclk = ~pclk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Random numbers and messages
+  // ---------------------------------------------------------------------------
+
+  // Class methods are compiled once, where module functions called from a
+  // timed process are expanded at every call site.
+  class bench_log;
+    static int errors = 0;
+
+    static function void fail(string message);
+      errors++;
+      if (errors <= 40) begin
+        $display("ERROR at %t: %s", $realtime, message);
+      end
+    endfunction
+
+    static function string event_text(logic [63:0] word);
+      return $sformatf("x16 %0d y16 %0d toa %0d count %0d asym %0d flags %0d status %0d",
+                       word[63:52], word[51:40], word[39:20], word[19:10], word[9:4],
+                       word[3:2], word[1:0]);
+    endfunction
+  endclass
+
+  class bench_random;
+    static int unsigned state = 32'h2545_F491;
+
+    static function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    static function int below(int limit);
+      return int'(next() % int'(limit));
+    endfunction
+
+    static function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+  endclass
+
+  string test_name = "workload";
+
+  function automatic void fail(string message);
+    bench_log::fail(message);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return bench_random::below(limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return bench_random::range(low, high);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cycle count and bench tick
+  // ---------------------------------------------------------------------------
+
+  // The bench tick stands for the periphery ToA count. It uses the same 2^P
+  // cycle tick as the time base, but its phase is not tied to the design.
+  longint      cycle              = 0;
+  int          tick_exponent      = 4;
+  int          prescaler          = 0;
+  logic [19:0] bench_tick         = '0;
+  int          tick_restart_asked = 0;
+  int          tick_restart_done  = 0;
+  int          tick_jump_asked    = 0;
+  int          tick_jump_done     = 0;
+  logic [19:0] tick_jump_value    = '0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (tick_jump_asked != tick_jump_done) begin
+      tick_jump_done <= tick_jump_asked;
+      bench_tick     <= tick_jump_value;
+      prescaler      <= 0;
+    end else if (tick_restart_asked != tick_restart_done) begin
+      tick_restart_done <= tick_restart_asked;
+      prescaler         <= 0;
+    end else if (prescaler >= (1 << tick_exponent) - 1) begin
+      prescaler  <= 0;
+      bench_tick <= bench_tick + 20'd1;
+    end else begin
+      prescaler <= prescaler + 1;
+    end
+  end
+
+  task automatic wait_cycles(longint count);
+    longint target;
+    target = cycle + count;
+    if (count > 64) begin
+      #((count - 8) * clk_period_ns * 1ns);
+    end
+    while (cycle < target) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reference model and sb.expected results
+  // ---------------------------------------------------------------------------
+
+  class offset_version;
+    int     offsets[MODEL_OFFSETS];
+    longint valid_from;
+    longint valid_until;
+  endclass
+
+  class readout_record;
+    longint      start_cycle;
+    bit          clear;
+    logic [31:0] value[$];
+    longint      word_cycle[$];
+  endclass
+
+  class scoreboard;
+    builder_model  builder           = new();
+    model_cluster  expected[$];
+    offset_version versions[$];
+    hist_frame     frames[$];
+    readout_record readouts[$];
+    readout_record active_readout    = null;
+    int            readouts_done     = 0;
+
+    logic [63:0]   rx_word[$];
+    longint        rx_cycle[$];
+    int            rx_frame[$];
+
+    longint        hits_accepted     = 0;
+    int            segment           = 0;
+    int            binned_expected   = 0;
+    int            unbinned_expected = 0;
+    longint        bin_cycles[READOUT_WORDS][$];
+    longint        bin_removed[READOUT_WORDS];
+
+    function new();
+      reset(null);
+    endfunction
+
+    function void reset(offset_version first);
+      hist_frame frame;
+      builder.reset();
+      expected.delete();
+      rx_word.delete();
+      rx_cycle.delete();
+      rx_frame.delete();
+      readouts.delete();
+      versions.delete();
+      if (first != null) begin
+        versions.push_back(first);
+      end
+      frame = new();
+      frames.delete();
+      frames.push_back(frame);
+      active_readout = null;
+      hits_accepted  = 0;
+      segment++;
+    endfunction
+
+    function void collect_closed();
+      while (builder.closed.size() > 0) begin
+        expected.push_back(builder.closed.pop_front());
+      end
+    endfunction
+
+    // Each event taken must match exactly one expected cluster. The offset
+    // table may change while a cluster is in a lane, so every offset table in
+    // force between its last hit and its event is accepted.
+    function void check_events(bit complete);
+      logic [63:0] candidate_word[$];
+      int          candidate_cluster[$];
+      longint      candidate_from[$];
+      bit          used[];
+      bit          found;
+      logic [63:0] word;
+      int          missing;
+
+      used = new[expected.size()];
+      foreach (expected[c]) begin
+        used[c] = 0;
+        foreach (versions[v]) begin
+          if (versions[v].valid_until >= expected[c].last_cycle) begin
+            word = event_word(expected[c], versions[v].offsets);
+            candidate_word.push_back(word);
+            candidate_cluster.push_back(c);
+            candidate_from.push_back(versions[v].valid_from);
+          end
+        end
+      end
+
+      foreach (rx_word[r]) begin
+        found = 0;
+        foreach (candidate_word[i]) begin
+          if (!found && candidate_word[i] == rx_word[r] && !used[candidate_cluster[i]] &&
+              candidate_from[i] <= rx_cycle[r]) begin
+            used[candidate_cluster[i]] = 1;
+            found = 1;
+          end
+        end
+        if (!found) begin
+          bench_log::fail($sformatf("unexpected event at cycle %0d: %s", rx_cycle[r], bench_log::event_text(rx_word[r])));
+          foreach (candidate_word[i]) begin
+            if (!used[candidate_cluster[i]] && candidate_word[i][39:20] == rx_word[r][39:20] &&
+                bench_log::errors <= 40) begin
+              $display("  open expectation with that ToA: %s (%0d hits)",
+                       bench_log::event_text(candidate_word[i]), expected[candidate_cluster[i]].hits.size());
+            end
+          end
+        end
+      end
+
+      missing = 0;
+      foreach (expected[c]) begin
+        if (!used[c]) begin
+          missing++;
+          if (complete) begin
+            bench_log::fail($sformatf("missing event: %s (%0d hits from cycle %0d)",
+                           bench_log::event_text(event_word(expected[c], versions[versions.size() - 1].offsets)),
+                           expected[c].hits.size(), expected[c].hits[0].cycle));
+          end
+        end
+      end
+      if (!complete && missing > 0) begin
+        $display("segment %0d: %0d clusters lost in the core reset, as allowed", segment, missing);
+      end
+    endfunction
+
+    function longint count_before(int bin, longint limit);
+      longint count;
+      count = 0;
+      foreach (bin_cycles[bin][i]) begin
+        if (bin_cycles[bin][i] < limit) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Each readout word lies between the count before the readout started and
+    // the count before the word was taken, less what earlier readouts cleared.
+    function void check_histogram();
+      int     bin;
+      longint value;
+      longint low;
+      longint high;
+      int     reported;
+
+      binned_expected   = 0;
+      unbinned_expected = 0;
+      for (int k = 0; k < READOUT_WORDS; k++) begin
+        bin_cycles[k].delete();
+        bin_removed[k] = 0;
+      end
+      foreach (rx_word[r]) begin
+        bin = bin_of(rx_word[r], frames[rx_frame[r]]);
+        if (bin < 0) begin
+          unbinned_expected++;
+        end else begin
+          binned_expected++;
+          bin_cycles[bin].push_back(rx_cycle[r]);
+        end
+      end
+
+      reported = 0;
+      foreach (readouts[n]) begin
+        if (readouts[n].value.size() != READOUT_WORDS) begin
+          continue;
+        end
+        for (int k = 0; k < READOUT_WORDS; k++) begin
+          value = longint'(readouts[n].value[k]);
+          low   = count_before(k, readouts[n].start_cycle) - bin_removed[k];
+          high  = count_before(k, readouts[n].word_cycle[k]) - bin_removed[k];
+          if (value < low || value > high) begin
+            reported++;
+            if (reported <= 8) begin
+              bench_log::fail($sformatf("readout %0d bin %0d reads %0d, expected %0d to %0d",
+                             n, k, readouts[n].value[k], low, high));
+            end
+          end
+          if (readouts[n].clear) begin
+            bin_removed[k] += value;
+          end
+        end
+      end
+      if (reported > 8) begin
+        bench_log::fail($sformatf("%0d histogram bins differ in all", reported));
+      end
+    endfunction
+
+    function void check_segment(bit complete);
+      check_events(complete);
+      check_histogram();
+    endfunction
+  endclass
+
+  scoreboard sb = new();
+
+  longint last_accept_cycle = 0;
+  longint last_event_cycle  = 0;
+
+  // Bench copy of the configuration
+  int             cfg_tick          = 4;
+  int             cfg_offsets[MODEL_OFFSETS];
+  bit             time_aligned      = 0;
+
+  // Capture bookkeeping
+  bit             capture_armed     = 0;
+  bit             capture_seen      = 0;
+  logic [19:0]    capture_toa       = '0;
+
+  function automatic void reset_expectations();
+    offset_version version;
+    cfg_tick      = 4;
+    time_aligned  = 0;
+    capture_armed = 0;
+    capture_seen  = 0;
+    for (int i = 0; i < MODEL_OFFSETS; i++) begin
+      cfg_offsets[i] = 0;
+    end
+    version             = new();
+    version.offsets     = cfg_offsets;
+    version.valid_from  = 0;
+    version.valid_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    sb.reset(version);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Hit stimulus
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int col;
+    int row;
+    int tot;
+    int flags;
+    int group;
+    int toa_offset;
+    int gap;
+  } stim_t;
+
+  logic [19:0] group_base[int];
+  bit          unique_seeds = 0;
+  logic [19:0] last_base    = '0;
+
+  class stimulus_source;
+    stim_t queue[$];
+    stim_t shape[$];
+    stim_t side[$];
+    int    next_group       = 0;
+    int    toa_spread       = 1;
+    int    zero_tot_percent = 0;
+    int    flag_percent     = 6;
+
+    function int new_group();
+      next_group++;
+      return next_group;
+    endfunction
+
+    function int random_tot();
+      if (bench_random::below(100) < zero_tot_percent) begin
+        return 0;
+      end
+      return bench_random::range(1, 1023);
+    endfunction
+
+    function int random_flags();
+      if (bench_random::below(100) < flag_percent) begin
+        return bench_random::range(1, 3);
+      end
+      return 0;
+    endfunction
+
+    function void pixel(int group, int col, int row, int toa_offset);
+      stim_t item;
+      item.col        = col;
+      item.row        = row;
+      item.tot        = random_tot();
+      item.flags      = random_flags();
+      item.group      = group;
+      item.toa_offset = toa_offset;
+      item.gap        = 0;
+      shape.push_back(item);
+    endfunction
+
+    // Compact blob grown from its seed, every hit next to an earlier one
+    function void blob(int group, int col, int row, int size, int half);
+      int pixel_col[$];
+      int pixel_row[$];
+      bit taken[int];
+      int attempts;
+      int pick;
+      int next_col;
+      int next_row;
+      int step_col[8] = '{1, -1, 0, 0, 1, 1, -1, -1};
+      int step_row[8] = '{0, 0, 1, -1, 1, -1, 1, -1};
+
+      pixel_col.push_back(col);
+      pixel_row.push_back(row);
+      taken[256 * col + row] = 1;
+      attempts = 0;
+      while (pixel_col.size() < size && attempts < 4000) begin
+        attempts++;
+        pick     = bench_random::below(pixel_col.size());
+        next_col = pixel_col[pick] + step_col[bench_random::below(8)];
+        next_row = pixel_row[pick] + step_row[bench_random::below(8)];
+        if (next_col < 0 || next_col > 255 || next_row < 0 || next_row > 255) begin
+          continue;
+        end
+        if (next_col < col - half || next_col > col + half + 1 ||
+            next_row < row - half || next_row > row + half + 1) begin
+          continue;
+        end
+        if (taken.exists(256 * next_col + next_row)) begin
+          continue;
+        end
+        taken[256 * next_col + next_row] = 1;
+        pixel_col.push_back(next_col);
+        pixel_row.push_back(next_row);
+      end
+      foreach (pixel_col[i]) begin
+        pixel(group, pixel_col[i], pixel_row[i], i == 0 ? 0 : bench_random::below(toa_spread + 1));
+      end
+    endfunction
+
+    // One-pixel track from (col, row), clipped at the matrix edge
+    function void line(int group, int col, int row, int step_col, int step_row, int length);
+      for (int i = 0; i < length; i++) begin
+        if (col + i * step_col < 0 || col + i * step_col > 255 ||
+            row + i * step_row < 0 || row + i * step_row > 255) begin
+          break;
+        end
+        pixel(group, col + i * step_col, row + i * step_row, 0);
+      end
+    endfunction
+
+    // Two bars with their own seeds, joined by a bridge: 24 hits, one merge
+    function void merged(int group, int col, int row, bit vertical);
+      int along[24];
+      int across[24];
+      int offset[24];
+      int count;
+      count = 0;
+      for (int a = 0; a < 5; a++) begin
+        for (int b = 0; b < 2; b++) begin
+          along[count]  = a;
+          across[count] = b;
+          offset[count] = 0;
+          count++;
+        end
+      end
+      for (int a = 7; a < 12; a++) begin
+        for (int b = 0; b < 2; b++) begin
+          along[count]  = a;
+          across[count] = b;
+          offset[count] = 1;
+          count++;
+        end
+      end
+      for (int a = 5; a < 7; a++) begin
+        for (int b = 0; b < 2; b++) begin
+          along[count]  = a;
+          across[count] = b;
+          offset[count] = bench_random::below(2);
+          count++;
+        end
+      end
+      for (int i = 0; i < 24; i++) begin
+        if (vertical) begin
+          pixel(group, col + across[i], row + along[i], offset[i]);
+        end else begin
+          pixel(group, col + along[i], row + across[i], offset[i]);
+        end
+      end
+    endfunction
+
+    // Four seeds around a centre that joins them: the smallest merged cluster
+    function void diamond(int group, int col, int row);
+      pixel(group, col - 1, row - 1, 0);
+      pixel(group, col + 1, row - 1, 0);
+      pixel(group, col - 1, row + 1, 0);
+      pixel(group, col + 1, row + 1, 0);
+      pixel(group, col, row, 0);
+    endfunction
+
+    function void shuffle();
+      stim_t item;
+      int    pick;
+      for (int i = shape.size() - 1; i > 0; i--) begin
+        pick        = bench_random::below(i + 1);
+        item        = shape[i];
+        shape[i]    = shape[pick];
+        shape[pick] = item;
+      end
+    endfunction
+
+    function void commit(int gap_first);
+      stim_t item;
+      foreach (shape[i]) begin
+        item     = shape[i];
+        item.gap = i == 0 ? gap_first : 0;
+        queue.push_back(item);
+      end
+      shape.delete();
+    endfunction
+
+    function void to_side();
+      foreach (shape[i]) begin
+        side.push_back(shape[i]);
+      end
+      shape.delete();
+    endfunction
+
+    // Alternate hits of the side list with hits of the shape list
+    function void commit_interleaved();
+      while (side.size() > 0 || shape.size() > 0) begin
+        if (side.size() > 0) begin
+          queue.push_back(side.pop_front());
+        end
+        if (shape.size() > 0) begin
+          queue.push_back(shape.pop_front());
+        end
+      end
+    endfunction
+
+    // One cluster of the sustained mix: blobs, tracks and merged clusters
+    function void workload_cluster(int gap_first);
+      int kind;
+      int group;
+      int direction;
+      int step_col[4] = '{1, 0, 1, 1};
+      int step_row[4] = '{0, 1, 1, -1};
+      kind  = bench_random::below(10);
+      group = new_group();
+      if (kind < 6) begin
+        blob(group, bench_random::range(8, 240), bench_random::range(8, 240), 24, 3);
+      end else if (kind < 8) begin
+        direction = bench_random::below(4);
+        line(group, bench_random::range(12, 220), bench_random::range(30, 220),
+                   step_col[direction], step_row[direction], 24);
+      end else begin
+        merged(group, bench_random::range(8, 230), bench_random::range(8, 230), bench_random::below(2) == 1);
+      end
+      commit(gap_first);
+    endfunction
+  endclass
+
+  stimulus_source stim = new();
+
+  // ---------------------------------------------------------------------------
+  // Hit driver
+  // ---------------------------------------------------------------------------
+
+  int hit_flush_asked = 0;
+  int hit_flush_done  = 0;
+  bit hit_pause       = 0;
+  int hit_extra_gap   = 0;
+  int gap_left        = 0;
+  longint quiet_until = 0;
+
+  function automatic logic [47:0] hit_word(stim_t item);
+    logic [19:0] toa;
+    logic [19:0] base;
+    if (item.group < 0) begin
+      toa = 20'(item.toa_offset);
+    end else begin
+      if (!group_base.exists(item.group)) begin
+        base = bench_tick;
+        if (unique_seeds && toa_diff(base, last_base) < 2) begin
+          base = last_base + 20'd2;
+        end
+        group_base[item.group] = base;
+        last_base              = base;
+      end
+      toa = group_base[item.group] + 20'(item.toa_offset);
+    end
+    return {8'(item.col), 8'(item.row), toa, 10'(item.tot), 2'(item.flags)};
+  endfunction
+
+  function automatic void accept_hit(logic [47:0] word);
+    model_hit_t hit;
+    hit.col   = int'(word[47:40]);
+    hit.row   = int'(word[39:32]);
+    hit.toa   = word[31:12];
+    hit.tot   = int'(word[11:2]);
+    hit.flags = int'(word[1:0]);
+    hit.cycle = cycle;
+    sb.builder.take_hit(hit);
+    sb.collect_closed();
+    sb.hits_accepted++;
+    last_accept_cycle = cycle;
+    if (capture_armed) begin
+      capture_armed = 0;
+      capture_seen  = 1;
+      capture_toa   = hit.toa;
+    end
+  endfunction
+
+  initial begin : hit_port
+    bit    accepted;
+    stim_t head;
+    hit_valid = 1'b0;
+    hit_data  = '0;
+    forever begin
+      @(posedge clk);
+      accepted = hit_valid === 1'b1 && hit_ready === 1'b1;
+      if (hit_ready === 1'b1 && (rst_n !== 1'b1 || cycle < quiet_until)) begin
+        fail("hit_ready is high during a core reset or the clear sweep");
+      end
+      if (accepted) begin
+        accept_hit(hit_data);
+      end
+
+      @(negedge clk);
+      if (accepted) begin
+        hit_valid = 1'b0;
+        gap_left  = hit_extra_gap;
+      end
+      if (hit_flush_asked != hit_flush_done) begin
+        hit_flush_done = hit_flush_asked;
+        stim.queue.delete();
+        hit_valid = 1'b0;
+        gap_left  = 0;
+      end
+      if (hit_valid !== 1'b1 && !hit_pause && stim.queue.size() > 0) begin
+        if (gap_left > 0) begin
+          gap_left--;
+        end else if (stim.queue[0].gap > 0) begin
+          head           = stim.queue[0];
+          head.gap       = head.gap - 1;
+          stim.queue[0]  = head;
+        end else begin
+          hit_data  = hit_word(stim.queue.pop_front());
+          hit_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event port
+  // ---------------------------------------------------------------------------
+
+  int event_ready_mode = READY_ALWAYS;
+  bit event_hold       = 0;
+  int core_resets      = 0;
+
+  always @(negedge rst_n) begin
+    core_resets <= core_resets + 1;
+  end
+
+  initial begin : event_port
+    bit          waiting;
+    logic [63:0] waiting_word;
+    int          waiting_reset;
+    event_ready = 1'b0;
+    waiting     = 0;
+    forever begin
+      @(posedge clk);
+      if (waiting && rst_n === 1'b1 && core_resets == waiting_reset &&
+          (event_valid !== 1'b1 || event_data !== waiting_word)) begin
+        fail($sformatf("event word changed or dropped before it was taken (%s)",
+                       bench_log::event_text(waiting_word)));
+      end
+      waiting = 0;
+      if (event_valid === 1'b1 && (rst_n !== 1'b1 || cycle < quiet_until)) begin
+        fail("event_valid is high during a core reset or the clear sweep");
+      end
+      if (rst_n === 1'b1 && event_valid === 1'b1) begin
+        if (event_ready === 1'b1) begin
+          sb.rx_word.push_back(event_data);
+          sb.rx_cycle.push_back(cycle);
+          sb.rx_frame.push_back(sb.frames.size() - 1);
+          last_event_cycle = cycle;
+        end else begin
+          waiting       = 1;
+          waiting_word  = event_data;
+          waiting_reset = core_resets;
+        end
+      end
+
+      @(negedge clk);
+      if (event_hold) begin
+        event_ready = 1'b0;
+      end else if (event_ready_mode == READY_RANDOM) begin
+        event_ready = bench_random::next() % 2 == 1;
+      end else begin
+        event_ready = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Histogram port
+  // ---------------------------------------------------------------------------
+
+  int hist_ready_mode = READY_ALWAYS;
+  bit hist_hold       = 0;
+
+  initial begin : hist_port
+    bit          waiting;
+    logic [31:0] waiting_word;
+    int          waiting_reset;
+    hist_ready = 1'b0;
+    waiting    = 0;
+    forever begin
+      @(posedge clk);
+      if (waiting && rst_n === 1'b1 && core_resets == waiting_reset &&
+          (hist_valid !== 1'b1 || hist_data !== waiting_word)) begin
+        fail("histogram word changed or dropped before it was taken");
+      end
+      waiting = 0;
+      if (hist_valid === 1'b1 && (rst_n !== 1'b1 || cycle < quiet_until)) begin
+        fail("hist_valid is high during a core reset or the clear sweep");
+      end
+      if (rst_n === 1'b1 && hist_valid === 1'b1) begin
+        if (hist_ready === 1'b1) begin
+          if (sb.active_readout == null) begin
+            fail($sformatf("histogram word %0d sent with no readout running", hist_data));
+          end else begin
+            sb.active_readout.value.push_back(hist_data);
+            sb.active_readout.word_cycle.push_back(cycle);
+            if (sb.active_readout.value.size() == READOUT_WORDS) begin
+              sb.active_readout = null;
+              sb.readouts_done++;
+            end
+          end
+        end else begin
+          waiting       = 1;
+          waiting_word  = hist_data;
+          waiting_reset = core_resets;
+        end
+      end
+
+      @(negedge clk);
+      if (hist_hold) begin
+        hist_ready = 1'b0;
+      end else if (hist_ready_mode == READY_RANDOM) begin
+        hist_ready = bench_random::next() % 2 == 1;
+      end else begin
+        hist_ready = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+
+  // One process drives the bus. Tests queue requests and wait for their
+  // turn, which keeps the code that each call site expands to small.
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    bit          bookkeeping;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  int           apb_issued       = 0;
+  int           apb_finished     = 0;
+  logic [31:0]  apb_result_data  = '0;
+  bit           apb_result_error = 0;
+  bit           apb_result_done  = 0;
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0 && apb_ready === 1'b1) begin
+      fail("apb_ready is high while presetn is low");
+    end
+  end
+
+  function automatic bit is_histogram_setting(logic [11:0] addr);
+    return addr == ADDR_TILE || (addr >= ADDR_TOF_EDGE && addr < ADDR_TOF_EDGE + 12'h040);
+  endfunction
+
+  // Bench bookkeeping that a register write implies
+  function automatic void note_write_start(logic [11:0] addr, logic [31:0] data);
+    offset_version version;
+    if (addr == ADDR_CONTROL && data[1] && sb.active_readout == null) begin
+      sb.active_readout             = new();
+      sb.active_readout.start_cycle = cycle;
+      sb.active_readout.clear       = data[2];
+      sb.readouts.push_back(sb.active_readout);
+    end
+    if (addr >= ADDR_OFFSET && addr < ADDR_OFFSET + 12'h100) begin
+      cfg_offsets[(int'(addr) - int'(ADDR_OFFSET)) / 4] = int'($signed(data[7:0]));
+      version             = new();
+      version.offsets     = cfg_offsets;
+      version.valid_from  = cycle;
+      version.valid_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      sb.versions.push_back(version);
+    end
+  endfunction
+
+  function automatic void note_write_done(logic [11:0] addr, logic [31:0] data);
+    hist_frame frame;
+    case (addr)
+      ADDR_WINDOW:  sb.builder.window = int'(data[11:0]);
+      ADDR_MARGIN:  sb.builder.margin = int'(data[11:0]);
+      ADDR_TICK: begin
+        cfg_tick      = int'(data[2:0]);
+        tick_exponent = cfg_tick;
+        tick_restart_asked++;
+        time_aligned  = 0;
+      end
+      ADDR_TIME_ADJUST: time_aligned = 0;
+      ADDR_CONTROL: begin
+        if (data[0]) begin
+          sb.builder.flush();
+          sb.collect_closed();
+        end
+        if (data[3]) begin
+          capture_armed = 1;
+          capture_seen  = 0;
+        end
+      end
+      ADDR_TILE: begin
+        frame            = sb.frames[sb.frames.size() - 1].copy();
+        frame.origin_col = int'(data[7:0]);
+        frame.origin_row = int'(data[15:8]);
+        frame.tile_shift = int'(data[18:16]);
+        sb.frames.push_back(frame);
+      end
+      default: begin
+        if (addr >= ADDR_TOF_EDGE && addr < ADDR_TOF_EDGE + 12'h040) begin
+          frame = sb.frames[sb.frames.size() - 1].copy();
+          frame.edges[(int'(addr) - int'(ADDR_TOF_EDGE)) / 4] = data[19:0];
+          sb.frames.push_back(frame);
+        end
+        if (addr >= ADDR_OFFSET && addr < ADDR_OFFSET + 12'h100) begin
+          sb.versions[sb.versions.size() - 2].valid_until = cycle;
+        end
+      end
+    endcase
+  endfunction
+
+  // A histogram setting is changed only while the event port is held, so
+  // that every event is binned with a known setting. A transfer is
+  // abandoned when presetn falls.
+  initial begin : apb_master
+    apb_request_t request;
+    bit           hold;
+    int           waited;
+    forever begin
+      while (apb_requests.size() == 0) begin
+        @(negedge pclk);
+      end
+      request = apb_requests.pop_front();
+      hold    = request.bookkeeping && request.write && is_histogram_setting(request.addr);
+      if (hold) begin
+        event_hold = 1;
+        repeat (8) @(negedge clk);
+      end
+      apb_result_done  = 0;
+      apb_result_error = 0;
+      apb_result_data  = '0;
+
+      // Setup phase
+      @(negedge pclk);
+      if (request.bookkeeping && request.write) begin
+        note_write_start(request.addr, request.data);
+      end
+      apb_sel    = 1'b1;
+      apb_enable = 1'b0;
+      apb_write  = request.write;
+      apb_addr   = request.addr;
+      apb_wdata  = request.data;
+
+      // Access phase
+      @(negedge pclk);
+      apb_enable = 1'b1;
+      waited     = 0;
+      forever begin
+        @(posedge pclk);
+        if (presetn !== 1'b1) begin
+          break;
+        end
+        if (apb_ready === 1'b1) begin
+          apb_result_done  = 1;
+          apb_result_data  = apb_rdata;
+          apb_result_error = apb_slverr === 1'b1;
+          break;
+        end
+        waited++;
+        if (waited >= APB_TIMEOUT) begin
+          fail($sformatf("APB access to 0x%03h did not complete in %0d pclk cycles",
+                         request.addr, waited));
+          break;
+        end
+      end
+
+      @(negedge pclk);
+      apb_sel    = 1'b0;
+      apb_enable = 1'b0;
+      apb_write  = 1'b0;
+      if (request.bookkeeping && request.write && apb_result_done && !apb_result_error) begin
+        note_write_done(request.addr, request.data);
+      end
+      if (hold) begin
+        repeat (2) @(negedge clk);
+        event_hold = 0;
+      end
+      apb_finished++;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input bit bookkeeping, output logic [31:0] rdata, output bit slverr,
+                              output bit completed);
+    apb_request_t request;
+    int           ticket;
+    request.write       = write;
+    request.addr        = addr;
+    request.data        = wdata;
+    request.bookkeeping = bookkeeping;
+    apb_requests.push_back(request);
+    apb_issued++;
+    ticket = apb_issued;
+    while (apb_finished < ticket) begin
+      @(negedge pclk);
+    end
+    rdata     = apb_result_data;
+    slverr    = apb_result_error;
+    completed = apb_result_done;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          completed;
+    apb_transfer(1, addr, data, 1, rdata, slverr, completed);
+    if (!completed || slverr) begin
+      fail($sformatf("write of 0x%08h to 0x%03h: completed %0d, slverr %0d",
+                     data, addr, completed, slverr));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    bit slverr;
+    bit completed;
+    apb_transfer(0, addr, '0, 0, data, slverr, completed);
+    if (!completed || slverr) begin
+      fail($sformatf("read of 0x%03h: completed %0d, slverr %0d", addr, completed, slverr));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", addr, data, value));
+    end
+  endtask
+
+  task automatic reg_expect_error(bit write, logic [11:0] addr);
+    logic [31:0] data;
+    bit          slverr;
+    bit          completed;
+    apb_transfer(write, addr, 32'hFFFF_FFFF, 0, data, slverr, completed);
+    if (!completed || !slverr) begin
+      fail($sformatf("%s of 0x%03h: completed %0d, slverr %0d, expected an error",
+                     write ? "write" : "read", addr, completed, slverr));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic core_reset_begin();
+    sb.check_segment(0);
+    hit_flush_asked++;
+    reset_expectations();
+    quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+  endtask
+
+  task automatic core_reset_end();
+    quiet_until = cycle + longint'(SWEEP_CYCLES);
+  endtask
+
+  task automatic core_reset_pulse(realtime low_time);
+    rst_n = 1'b0;
+    core_reset_begin();
+    #(low_time * 1ns);
+    rst_n = 1'b1;
+    core_reset_end();
+  endtask
+
+  task automatic wait_hit_ready();
+    longint deadline;
+    deadline = cycle + 2000;
+    while (hit_ready !== 1'b1 && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (hit_ready !== 1'b1) begin
+      fail("hit_ready did not rise after the clear sweep");
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic power_on();
+    rst_n      = 1'b0;
+    presetn    = 1'b0;
+    t0         = 1'b0;
+    apb_sel    = 1'b0;
+    apb_enable = 1'b0;
+    apb_write  = 1'b0;
+    apb_addr   = '0;
+    apb_wdata  = '0;
+    scan_en    = 1'b0;
+    scan_mode  = 1'b0;
+    scan_in    = '0;
+    reset_expectations();
+    quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    #300ns;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_end();
+    wait_hit_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Common sequences
+  // ---------------------------------------------------------------------------
+
+  task automatic configure(int tick, int window, int margin);
+    reg_write(ADDR_TICK, 32'(tick));
+    reg_write(ADDR_WINDOW, 32'(window));
+    reg_write(ADDR_MARGIN, 32'(margin));
+  endtask
+
+  task automatic setup_histogram(int origin_col, int origin_row, int shift, int edge_step);
+    reg_write(ADDR_TILE, {13'd0, 3'(shift), 8'(origin_row), 8'(origin_col)});
+    for (int k = 0; k < MODEL_EDGES; k++) begin
+      reg_write(ADDR_TOF_EDGE + 12'(4 * k), 32'(k * edge_step));
+    end
+  endtask
+
+  task automatic random_offsets(int count, int magnitude);
+    int index;
+    for (int i = 0; i < count; i++) begin
+      index = i < MODEL_OFFSETS && count >= MODEL_OFFSETS ? i : random_below(MODEL_OFFSETS);
+      reg_write(ADDR_OFFSET + 12'(4 * index), {24'd0, 8'(random_range(-magnitude, magnitude))});
+    end
+  endtask
+
+  task automatic wait_stimulus_done();
+    while (stim.queue.size() > 0 || hit_valid === 1'b1) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  // No hit offered, none taken and no event sent for the given cycles
+  task automatic wait_quiet(longint cycles);
+    longint deadline;
+    deadline = cycle + 400000;
+    while ((stim.queue.size() > 0 || hit_valid === 1'b1 || cycle - last_accept_cycle < cycles ||
+            cycle - last_event_cycle < cycles) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (cycle >= deadline) begin
+      fail("traffic did not settle");
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic flush_clusters();
+    wait_quiet(300);
+    reg_write(ADDR_CONTROL, CONTROL_FLUSH);
+  endtask
+
+  // Capture one hit and move the time base onto the bench tick
+  task automatic align_time();
+    logic [31:0] status;
+    logic [31:0] captured_toa;
+    logic [31:0] captured_time;
+    logic [31:0] time_value;
+    logic [19:0] tick_before;
+    longint      deadline;
+    int          group;
+
+    wait_quiet(20);
+    reg_write(ADDR_CONTROL, CONTROL_CAPTURE_ARM);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_CAPTURE_VALID]) begin
+      fail("CAPTURE_VALID is still set after CAPTURE_ARM");
+    end
+
+    group = stim.new_group();
+    stim.pixel(group, 251, 251, 0);
+    stim.commit(0);
+    deadline = cycle + 2000;
+    while (!capture_seen && cycle < deadline) begin
+      @(posedge clk);
+    end
+    for (int poll = 0; poll < 8; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_CAPTURE_VALID]) begin
+        break;
+      end
+    end
+    if (!capture_seen || !status[STATUS_CAPTURE_VALID]) begin
+      fail("CAPTURE_VALID did not rise after the armed hit");
+    end
+
+    reg_read(ADDR_CAPTURE_TOA, captured_toa);
+    if (captured_toa !== {12'd0, capture_toa}) begin
+      fail($sformatf("CAPTURE_TOA is %0d, the armed hit had ToA %0d", captured_toa, capture_toa));
+    end
+    reg_read(ADDR_CAPTURE_TIME, captured_time);
+    reg_write(ADDR_TIME_ADJUST, 32'(20'(captured_toa[19:0] - captured_time[19:0])));
+
+    tick_before = bench_tick;
+    reg_read(ADDR_TIME, time_value);
+    if (toa_diff(time_value[19:0], tick_before) < -2 ||
+        toa_diff(time_value[19:0], bench_tick) > 2) begin
+      fail($sformatf("TIME is %0d after alignment, bench tick %0d to %0d",
+                     time_value, tick_before, bench_tick));
+    end
+    time_aligned = 1;
+  endtask
+
+  // t0 strobe with the event port held, so that each event sees one latch
+  longint t0_cycle = 0;
+
+  task automatic t0_pulse();
+    hist_frame   frame;
+    logic [19:0] tick_at_pulse;
+    logic [31:0] latest;
+    logic [31:0] previous;
+    logic [31:0] status;
+
+    event_hold = 1;
+    repeat (8) @(negedge clk);
+    t0            = 1'b1;
+    t0_cycle      = cycle;
+    tick_at_pulse = bench_tick;
+    repeat (3) @(negedge clk);
+    t0 = 1'b0;
+    repeat (8) @(negedge clk);
+    frame = sb.frames[sb.frames.size() - 1].copy();
+    frame.previous_valid   = frame.latest_valid;
+    frame.previous         = frame.latest;
+    frame.previous_expired = frame.latest_expired;
+    frame.latest_valid     = 1;
+    frame.latest_expired   = 0;
+    sb.frames.push_back(frame);
+    event_hold = 0;
+
+    reg_read(ADDR_T0_LATEST, latest);
+    reg_read(ADDR_T0_PREVIOUS, previous);
+    reg_read(ADDR_STATUS, status);
+    frame.latest = latest[19:0];
+    if (frame.previous_valid && previous[19:0] !== frame.previous) begin
+      fail($sformatf("T0_PREVIOUS is %0d, expected %0d", previous, frame.previous));
+    end
+    if (!status[STATUS_LATEST_VALID] || status[STATUS_PREVIOUS_VALID] !== frame.previous_valid ||
+        status[STATUS_LATEST_EXPIRED]) begin
+      fail($sformatf("STATUS is 0x%02h after a t0 strobe", status));
+    end
+    if (time_aligned && (toa_diff(latest[19:0], tick_at_pulse) < 0 ||
+                         toa_diff(latest[19:0], tick_at_pulse) > 4)) begin
+      fail($sformatf("T0_LATEST is %0d, the bench tick was %0d at the strobe",
+                     latest, tick_at_pulse));
+    end
+  endtask
+
+  task automatic start_readout(bit clear);
+    reg_write(ADDR_CONTROL, CONTROL_READOUT | (clear ? CONTROL_CLEAR : 32'h0));
+  endtask
+
+  task automatic wait_readout();
+    longint deadline;
+    deadline = cycle + 60000;
+    while (sb.active_readout != null && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (sb.active_readout != null) begin
+      fail($sformatf("readout stopped after %0d words", sb.active_readout.value.size()));
+    end
+    @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // Drain, flush, read the counters and the whole histogram, then compare
+  task automatic finish_run();
+    logic [31:0] hits;
+    logic [31:0] events;
+    logic [31:0] overflows;
+    logic [31:0] binned;
+    logic [31:0] unbinned;
+    logic [31:0] status;
+    longint      deadline;
+    longint      counted;
+    longint      carried;
+
+    event_ready_mode = READY_ALWAYS;
+    hist_ready_mode  = READY_ALWAYS;
+    event_hold       = 0;
+    hist_hold        = 0;
+    hit_extra_gap    = 0;
+    wait_stimulus_done();
+    flush_clusters();
+
+    deadline = cycle + 100000;
+    while (sb.rx_word.size() < sb.expected.size() && cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+
+    reg_read(ADDR_HITS, hits);
+    reg_read(ADDR_EVENTS, events);
+    reg_read(ADDR_OVERFLOWS, overflows);
+    reg_read(ADDR_BINNED, binned);
+    reg_read(ADDR_UNBINNED, unbinned);
+    start_readout(1);
+    wait_readout();
+    reg_read(ADDR_STATUS, status);
+
+    sb.check_segment(1);
+
+    carried = 0;
+    foreach (sb.rx_word[r]) begin
+      carried += longint'(sb.rx_word[r][19:10]);
+    end
+    if (hits !== 32'(sb.hits_accepted)) begin
+      fail($sformatf("HITS is %0d, %0d hits were taken", hits, sb.hits_accepted));
+    end
+    counted = 0;
+    foreach (sb.expected[c]) begin
+      counted += longint'(sb.expected[c].hits.size());
+    end
+    if (counted != sb.hits_accepted) begin
+      fail($sformatf("the model holds %0d hits in its clusters, %0d were taken", counted, sb.hits_accepted));
+    end
+    counted = 0;
+    foreach (sb.expected[c]) begin
+      counted += sb.expected[c].hits.size() > 1023 ? 64'd1023 : longint'(sb.expected[c].hits.size());
+    end
+    if (carried != counted) begin
+      fail($sformatf("events carry %0d hits, the model has %0d in its clusters", carried, counted));
+    end
+    if (events !== 32'(sb.rx_word.size())) begin
+      fail($sformatf("EVENTS is %0d, %0d events were taken", events, sb.rx_word.size()));
+    end
+    if (overflows !== 32'(sb.builder.overflow_count)) begin
+      fail($sformatf("OVERFLOWS is %0d, the model closed %0d clusters by overflow",
+                     overflows, sb.builder.overflow_count));
+    end
+    if (binned !== 32'(sb.binned_expected) || unbinned !== 32'(sb.unbinned_expected)) begin
+      fail($sformatf("BINNED %0d and UNBINNED %0d, expected %0d and %0d",
+                     binned, unbinned, sb.binned_expected, sb.unbinned_expected));
+    end
+    if (status[STATUS_READOUT_BUSY] || status[STATUS_SWEEP_BUSY]) begin
+      fail($sformatf("STATUS is 0x%02h after the final readout", status));
+    end
+    $display("segment %0d: %0d hits, %0d events, %0d overflow closes, %0d binned, %0d readouts",
+             sb.segment, sb.hits_accepted, sb.rx_word.size(), sb.builder.overflow_count, sb.binned_expected,
+             sb.readouts.size());
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------------
+
+  // Settings for the figure: P = 0, W = 4 and M = 4 ticks, one hit offered in
+  // every cycle, 24-hit clusters of which 60% are blobs, 20% tracks and 20%
+  // merged pairs. The window is 6000 cycles after 1000 cycles of warm-up.
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_hits;
+    realtime start_time;
+    real    rate;
+
+    configure(0, 4, 4);
+    random_offsets(MODEL_OFFSETS, 40);
+    setup_histogram(0, 0, 4, 512);
+    align_time();
+    t0_pulse();
+
+    for (int i = 0; i < 330; i++) begin
+      stim.workload_cluster(0);
+    end
+    wait_cycles(1000);
+    start_cycle = cycle;
+    start_hits  = sb.hits_accepted;
+    start_time  = $realtime;
+    wait_cycles(6000);
+    rate = 1000.0 * real'(sb.hits_accepted - start_hits) / real'(cycle - start_cycle);
+    $display("workload: %0d hits in %0d cycles (P 0, W 4, M 4)",
+             sb.hits_accepted - start_hits, cycle - start_cycle);
+    $display("FIGURE hits_per_kcycle %.1f", rate);
+    $display("FIGURE workload_start_ns %.1f", start_time);
+    $display("FIGURE workload_end_ns %.1f", $realtime);
+    if (stim.queue.size() == 0) begin
+      fail("the workload ran out of hits inside its window");
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Entry exhaustion by long lines
+  // ---------------------------------------------------------------------------
+
+  task automatic test_overflow();
+    int group;
+    int line_rows[3] = '{4, 18, 32};
+
+    configure(4, 8, 64);
+    setup_histogram(0, 0, 4, 64);
+    align_time();
+    t0_pulse();
+
+    // Lines of 200 hits at one ToA, each woven into a stream of blobs. Seeds
+    // are kept apart so that the oldest cluster is never a tie.
+    unique_seeds = 1;
+    stim.toa_spread   = 0;
+    for (int line = 0; line < 3; line++) begin
+      stim.line(stim.new_group(), 20, line_rows[line], 1, 0, 200);
+      stim.to_side();
+      for (int blob = 0; blob < 9; blob++) begin
+        stim.blob(stim.new_group(), random_range(6, 200), random_range(60, 240), 24, 3);
+      end
+      stim.commit_interleaved();
+    end
+    stim.line(stim.new_group(), 236, 50, 0, 1, 180);
+    stim.to_side();
+    for (int blob = 0; blob < 8; blob++) begin
+      stim.blob(stim.new_group(), random_range(6, 200), random_range(60, 240), 24, 3);
+    end
+    stim.commit_interleaved();
+    wait_stimulus_done();
+    flush_clusters();
+
+    // One cluster of 1024 hits on four pixels fills all 32 entries, and the
+    // hit after it closes the cluster by overflow.
+    wait_quiet(600);
+    group = stim.new_group();
+    for (int i = 0; i < 1025; i++) begin
+      stim.pixel(group, 100 + random_below(2), 120 + random_below(2), 0);
+    end
+    stim.commit(0);
+    wait_stimulus_done();
+    unique_seeds = 0;
+    stim.toa_spread   = 1;
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long output stalls at one hit per cycle
+  // ---------------------------------------------------------------------------
+
+  task automatic test_stalls();
+    configure(1, 8, 16);
+    setup_histogram(0, 0, 4, 256);
+    align_time();
+    t0_pulse();
+
+    for (int i = 0; i < 170; i++) begin
+      stim.workload_cluster(0);
+    end
+
+    // Event port stalled with clusters half sent
+    wait_cycles(300);
+    event_hold = 1;
+    wait_cycles(450);
+    event_hold = 0;
+
+    // Histogram port stalled in a readout
+    wait_cycles(200);
+    start_readout(1);
+    wait_cycles(150);
+    hist_hold = 1;
+    wait_cycles(420);
+    hist_hold = 0;
+
+    // A backlog drained with hits every second cycle
+    wait_cycles(300);
+    event_hold = 1;
+    wait_cycles(600);
+    hit_extra_gap = 1;
+    event_hold    = 0;
+    wait_cycles(500);
+    hit_extra_gap = 0;
+
+    // Both ports stalled together
+    wait_cycles(200);
+    event_hold = 1;
+    hist_hold  = 1;
+    wait_cycles(500);
+    event_hold = 0;
+    hist_hold  = 0;
+    wait_readout();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tracks, the second hit of a cluster, and small merged clusters
+  // ---------------------------------------------------------------------------
+
+  // Entry A holds its seed and four more hits to the edge of its window at
+  // ToA base. H1 (base + 9) lies just outside the window and opens an
+  // extension with seed base. H2 (base + 12) touches only H1 and is outside
+  // the window of that seed, so it must start a cluster of its own.
+  task automatic bypass_case(int col, int row, int h2_offset, int idle);
+    int group;
+    group = stim.new_group();
+    for (int i = 0; i < 5; i++) begin
+      stim.pixel(group, col + i, row, 0);
+    end
+    stim.pixel(group, col + 5, row, 9);
+    stim.pixel(group, col + 6, row, h2_offset);
+    stim.commit(0);
+    stim.queue[stim.queue.size() - 1].gap = idle;
+    wait_stimulus_done();
+    wait_cycles(80);
+  endtask
+
+  task automatic test_tracks();
+    int step_col[8] = '{1, -1, 0, 0, 1, -1, 1, -1};
+    int step_row[8] = '{0, 0, 1, -1, 1, -1, -1, 1};
+    int direction;
+    int group;
+
+    configure(0, 10, 16);
+    random_offsets(MODEL_OFFSETS, 127);
+    setup_histogram(0, 0, 4, 128);
+    align_time();
+    t0_pulse();
+
+    // One-pixel tracks in every direction at one hit per cycle
+    stim.toa_spread = 0;
+    for (int i = 0; i < 48; i++) begin
+      direction = i % 8;
+      stim.line(stim.new_group(), random_range(45, 210), random_range(45, 210),
+                 step_col[direction], step_row[direction], random_range(2, 44));
+      stim.commit(0);
+    end
+    wait_stimulus_done();
+
+    // Second hit straight after the seed, in all eight neighbour places
+    for (int i = 0; i < 32; i++) begin
+      group = stim.new_group();
+      direction = i % 8;
+      stim.pixel(group, 128, 128, 0);
+      stim.pixel(group, 128 + step_col[direction], 128 + step_row[direction], 0);
+      if (i >= 8) begin
+        stim.pixel(group, 128 + 2 * step_col[direction], 128 + 2 * step_row[direction], 0);
+      end
+      stim.commit(12);
+    end
+    wait_stimulus_done();
+    wait_cycles(60);
+
+    // Extension seed across the bypass, with and without an idle cycle
+    bypass_case(60, 60, 12, 0);
+    bypass_case(60, 60, 12, 1);
+    bypass_case(60, 90, 8, 0);
+    bypass_case(60, 90, 8, 1);
+    bypass_case(3, 200, 12, 0);
+
+    // Smallest merged clusters, at the corners and inside
+    stim.toa_spread = 1;
+    stim.diamond(stim.new_group(), 11, 11);
+    stim.commit(0);
+    stim.diamond(stim.new_group(), 1, 1);
+    stim.commit(40);
+    stim.diamond(stim.new_group(), 254, 254);
+    stim.commit(40);
+    stim.diamond(stim.new_group(), 1, 254);
+    stim.commit(40);
+    for (int i = 0; i < 10; i++) begin
+      stim.diamond(stim.new_group(), random_range(20, 230), random_range(20, 230));
+      stim.commit(random_below(3));
+    end
+    wait_stimulus_done();
+
+    // Zero charge, single hits and blobs in random order
+    stim.zero_tot_percent = 100;
+    stim.pixel(stim.new_group(), 40, 40, 0);
+    stim.commit(30);
+    stim.blob(stim.new_group(), 70, 40, 6, 2);
+    stim.commit(30);
+    stim.zero_tot_percent = 50;
+    for (int i = 0; i < 20; i++) begin
+      stim.blob(stim.new_group(), random_range(10, 240), random_range(10, 240), random_range(1, 4), 1);
+      stim.commit(30);
+    end
+    stim.zero_tot_percent = 0;
+    stim.flag_percent     = 40;
+    for (int i = 0; i < 30; i++) begin
+      stim.blob(stim.new_group(), random_range(10, 240), random_range(10, 240), random_range(3, 7), 2);
+      stim.shuffle();
+      stim.commit(30);
+    end
+
+    // Capture points pushed off the matrix by the offsets
+    for (int i = 0; i < 12; i++) begin
+      group = stim.new_group();
+      stim.line(group, i % 2 == 0 ? 0 : 255, random_range(20, 230), 0, 1, random_range(2, 5));
+      stim.commit(30);
+      group = stim.new_group();
+      stim.line(group, random_range(20, 230), i % 2 == 0 ? 0 : 255, 1, 0, random_range(2, 5));
+      stim.commit(30);
+    end
+    stim.flag_percent = 6;
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Readout against updates of one bin
+  // ---------------------------------------------------------------------------
+
+  // All events of this run fall in bin 16 (tile row 0, tile column 1, TOF bin
+  // 0). The readout is held with hist_ready near that bin while a burst of
+  // held events is let go, at a different place in each round.
+  task automatic test_readout();
+    int stop_word[8]  = '{2, 6, 9, 11, 13, 15, 17, 20};
+    int release_lag[8] = '{0, 3, 1, 5, 2, 0, 4, 1};
+    int group;
+    longint deadline;
+
+    configure(4, 2, 2);
+    setup_histogram(0, 0, 4, 4096);
+    align_time();
+    t0_pulse();
+
+    for (int round = 0; round < 8; round++) begin
+      event_hold = 1;
+      group = stim.new_group();
+      for (int i = 0; i < 14; i++) begin
+        stim.pixel(group, 16 + 2 * (i % 7), 2 + 2 * (i / 7) + 4 * (round % 3), 0);
+      end
+      stim.commit(0);
+      wait_stimulus_done();
+      wait_cycles(250);
+
+      start_readout(1);
+      deadline = cycle + 20000;
+      while ((sb.active_readout == null || sb.active_readout.value.size() < stop_word[round]) &&
+             cycle < deadline) begin
+        @(posedge clk);
+      end
+      hist_hold = 1;
+      wait_cycles(6);
+      event_hold = 0;
+      wait_cycles(longint'(release_lag[round]));
+      hist_hold = 0;
+      wait_readout();
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random ready on both output buses
+  // ---------------------------------------------------------------------------
+
+  task automatic test_toggle();
+    configure(0, 4, 4);
+    random_offsets(24, 60);
+    setup_histogram(0, 0, 4, 256);
+    align_time();
+    t0_pulse();
+
+    event_ready_mode = READY_RANDOM;
+    hist_ready_mode  = READY_RANDOM;
+    for (int i = 0; i < 140; i++) begin
+      stim.workload_cluster(0);
+      if (i % 4 == 0) begin
+        stim.pixel(stim.new_group(), random_range(0, 245), random_range(246, 255), 0);
+        stim.commit(random_below(4));
+      end
+    end
+    wait_cycles(700);
+    start_readout(1);
+    wait_readout();
+    start_readout(0);
+    wait_readout();
+    start_readout(1);
+    wait_readout();
+    wait_stimulus_done();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // t0 strobes and a frame longer than the ToA span
+  // ---------------------------------------------------------------------------
+
+  task automatic send_clusters(int count);
+    for (int i = 0; i < count; i++) begin
+      stim.blob(stim.new_group(), random_range(8, 240), random_range(8, 240), random_range(1, 12), 2);
+      stim.commit(random_below(30));
+    end
+  endtask
+
+  task automatic expiry_point(longint expiry_cycle);
+    hist_frame   frame;
+    logic [31:0] status;
+
+    wait_cycles(expiry_cycle - 40 - cycle);
+    event_hold = 1;
+    wait_cycles(80);
+    frame = sb.frames[sb.frames.size() - 1].copy();
+    frame.latest_expired = 1;
+    sb.frames.push_back(frame);
+    event_hold = 0;
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_LATEST_EXPIRED]) begin
+      fail($sformatf("T0_LATEST_EXPIRED is not set 2^20 ticks after t0 (STATUS 0x%02h)", status));
+    end
+  endtask
+
+  task automatic test_t0frame();
+    logic [31:0] status;
+    longint      second_t0;
+
+    configure(0, 4, 8);
+    setup_histogram(0, 0, 4, 1024);
+    align_time();
+
+    // Events before any t0 are not binned
+    send_clusters(6);
+    wait_stimulus_done();
+    wait_cycles(300);
+
+    t0_pulse();
+    send_clusters(30);
+    wait_stimulus_done();
+
+    // Clusters that close before the next t0 but leave after it
+    event_hold = 1;
+    send_clusters(16);
+    wait_stimulus_done();
+    wait_cycles(200);
+    t0_pulse();
+    second_t0 = t0_cycle;
+    event_hold = 1;
+    send_clusters(12);
+    wait_stimulus_done();
+    event_hold = 0;
+    wait_cycles(400);
+
+    // ToA more than 2^19 ticks after the latest t0 reads as before it
+    wait_cycles(600000);
+    send_clusters(8);
+    wait_stimulus_done();
+
+    // Latest latch expired 2^20 ticks after its t0
+    expiry_point(second_t0 + (longint'(1) << 20) + 4);
+    send_clusters(10);
+    wait_stimulus_done();
+    wait_cycles(300);
+
+    // The expired latch moves to the previous one
+    event_hold = 1;
+    send_clusters(6);
+    wait_stimulus_done();
+    wait_cycles(100);
+    t0_pulse();
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_LATEST_EXPIRED] || !status[STATUS_PREVIOUS_VALID]) begin
+      fail($sformatf("STATUS is 0x%02h after the t0 that follows an expired frame", status));
+    end
+    send_clusters(10);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic background_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      stim.workload_cluster(random_below(6));
+    end
+  endtask
+
+  // An access just after a core reset either fails with slverr and has no
+  // effect, or completes and takes effect.
+  task automatic margin_write_after_reset(logic [31:0] value);
+    logic [31:0] data;
+    bit          slverr;
+    bit          completed;
+    apb_transfer(1, ADDR_MARGIN, value, 0, data, slverr, completed);
+    if (!completed) begin
+      fail("APB write after a core reset did not complete");
+    end
+    if (completed && !slverr) begin
+      sb.builder.margin = int'(value[11:0]);
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] expected_margin;
+    bit          slverr;
+    bit          completed;
+
+    configure(0, 4, 8);
+    align_time();
+
+    // Core reset alone, mid-traffic and mid-readout
+    background_traffic(40);
+    wait_cycles(500);
+    start_readout(1);
+    wait_cycles(37);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_begin();
+    #(CORE_RESET_MIN * 1ns);
+    rst_n = 1'b1;
+    core_reset_end();
+    fork
+      margin_write_after_reset(32'd20);
+      begin
+        stim.pixel(stim.new_group(), 77, 77, 0);
+        stim.commit(0);
+      end
+    join
+    reg_read(ADDR_MARGIN, expected_margin);
+    if (expected_margin !== 32'(sb.builder.margin)) begin
+      fail($sformatf("MARGIN reads %0d after the write that followed the reset, expected %0d",
+                     expected_margin, sb.builder.margin));
+    end
+    wait_hit_ready();
+    reg_expect(ADDR_WINDOW, 32'd8);
+    reg_expect(ADDR_TICK, 32'd4);
+    configure(0, 4, 8);
+    align_time();
+    wait_stimulus_done();
+
+    // APB reset alone, mid-traffic and mid-access
+    background_traffic(30);
+    wait_cycles(300);
+    fork
+      apb_transfer(1, ADDR_WINDOW, 32'd4, 0, data, slverr, completed);
+      begin
+        @(negedge pclk);
+        @(negedge pclk);
+        #7ns;
+        presetn = 1'b0;
+        #(APB_RESET_MIN * 1ns);
+        presetn = 1'b1;
+      end
+    join
+    apb_transfer(0, ADDR_ID, '0, 0, data, slverr, completed);
+    if (!completed || slverr || data !== ID_EXPECTED) begin
+      fail($sformatf("first access after an APB reset: completed %0d, slverr %0d, ID 0x%08h",
+                     completed, slverr, data));
+    end
+    reg_expect(ADDR_WINDOW, 32'd4);
+    wait_stimulus_done();
+    wait_quiet(300);
+    finish_run();
+
+    // Both resets together, mid-traffic
+    background_traffic(20);
+    wait_cycles(400);
+    @(negedge clk);
+    #3.1ns;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    core_reset_begin();
+    #(APB_RESET_MIN * 1ns);
+    presetn = 1'b1;
+    fork
+      begin
+        apb_transfer(0, ADDR_ID, '0, 0, data, slverr, completed);
+        if (!completed || (!slverr && data !== ID_EXPECTED)) begin
+          fail($sformatf("access after both resets: completed %0d, slverr %0d, ID 0x%08h",
+                         completed, slverr, data));
+        end
+      end
+      begin
+        #((CORE_RESET_MIN - APB_RESET_MIN) * 1ns);
+        rst_n = 1'b1;
+        core_reset_end();
+        stim.pixel(stim.new_group(), 90, 91, 0);
+        stim.commit(0);
+      end
+    join
+    wait_hit_ready();
+    reg_expect(ADDR_MARGIN, 32'd16);
+
+    // Core reset in each pclk cycle of an APB transfer
+    for (int phase = 0; phase < 10; phase++) begin
+      fork
+        begin
+          apb_transfer(phase % 2 == 0, phase % 2 == 0 ? ADDR_WINDOW : ADDR_ID,
+                       32'h0AB + 32'(phase), 0, data, slverr, completed);
+          if (!completed) begin
+            fail($sformatf("APB access with a core reset in its pclk cycle %0d did not complete",
+                           phase));
+          end
+          if (phase % 2 == 1 && completed && !slverr && data !== ID_EXPECTED) begin
+            fail($sformatf("ID read 0x%08h across a core reset", data));
+          end
+        end
+        begin
+          @(negedge pclk);
+          repeat (phase) @(negedge pclk);
+          #(1.3ns * phase);
+          rst_n = 1'b0;
+          core_reset_begin();
+          #(CORE_RESET_MIN * 1ns);
+          rst_n = 1'b1;
+          core_reset_end();
+        end
+      join
+      wait_hit_ready();
+      reg_expect(ADDR_WINDOW, 32'd8);
+    end
+
+    // Traffic after the last reset
+    configure(0, 4, 8);
+    background_traffic(30);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration changes in traffic and ToA wrap-around
+  // ---------------------------------------------------------------------------
+
+  task automatic test_config();
+    configure(0, 6, 10);
+    random_offsets(12, 50);
+    setup_histogram(0, 0, 4, 256);
+    align_time();
+    t0_pulse();
+
+    // Window, margin, offsets and histogram settings changed under traffic
+    for (int i = 0; i < 150; i++) begin
+      stim.workload_cluster(0);
+    end
+    wait_cycles(500);
+    reg_write(ADDR_WINDOW, 32'd8);
+    reg_write(ADDR_MARGIN, 32'd20);
+    wait_cycles(300);
+    random_offsets(10, 90);
+    wait_cycles(200);
+    reg_write(ADDR_TILE, {13'd0, 3'd3, 8'd16, 8'd8});
+    reg_write(ADDR_TOF_EDGE + 12'h004, 32'd40);
+    reg_write(ADDR_TOF_EDGE + 12'h03C, 32'd900);
+    wait_cycles(300);
+    reg_write(ADDR_WINDOW, 32'd4);
+    reg_write(ADDR_MARGIN, 32'd4);
+    wait_stimulus_done();
+
+    // Tick change at a quiet point, then alignment again
+    flush_clusters();
+    reg_write(ADDR_TICK, 32'd2);
+    align_time();
+    for (int i = 0; i < 40; i++) begin
+      stim.workload_cluster(0);
+    end
+    wait_stimulus_done();
+
+    // The periphery count restarts near the top of the ToA range
+    flush_clusters();
+    reg_write(ADDR_TICK, 32'd0);
+    tick_jump_value = 20'hFFFFF - 20'd1200;
+    tick_jump_asked++;
+    wait_cycles(4);
+    align_time();
+    t0_pulse();
+    for (int i = 0; i < 110; i++) begin
+      stim.workload_cluster(0);
+    end
+    wait_stimulus_done();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] hits_before;
+    longint      cycles_between;
+    int          group;
+    int          events_before;
+    longint      deadline;
+    logic [11:0] unlisted[10] = '{12'h034, 12'h038, 12'h03C, 12'h094, 12'h098, 12'h0FC,
+                                  12'h200, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] unaligned[6] = '{12'h001, 12'h002, 12'h003, 12'h011, 12'h042, 12'h103};
+    logic [11:0] read_only[12] = '{ADDR_ID, ADDR_STATUS, ADDR_TIME, ADDR_CAPTURE_TOA,
+                                   ADDR_CAPTURE_TIME, ADDR_T0_LATEST, ADDR_T0_PREVIOUS,
+                                   ADDR_HITS, ADDR_EVENTS, ADDR_OVERFLOWS, ADDR_BINNED,
+                                   ADDR_UNBINNED};
+
+    // Sweep seen in STATUS right after a core reset
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, data);
+    if (!data[STATUS_SWEEP_BUSY]) begin
+      fail($sformatf("SWEEP_BUSY is clear during the clear sweep (STATUS 0x%02h)", data));
+    end
+    wait_hit_ready();
+
+    // Reset values
+    reg_expect(ADDR_ID, ID_EXPECTED);
+    reg_expect(ADDR_CONTROL, 32'd0);
+    reg_expect(ADDR_STATUS, 32'd0);
+    reg_expect(ADDR_TICK, 32'd4);
+    reg_expect(ADDR_WINDOW, 32'd8);
+    reg_expect(ADDR_MARGIN, 32'd16);
+    reg_expect(ADDR_TIME_ADJUST, 32'd0);
+    reg_expect(ADDR_CAPTURE_TOA, 32'd0);
+    reg_expect(ADDR_CAPTURE_TIME, 32'd0);
+    reg_expect(ADDR_TILE, 32'd0);
+    reg_expect(ADDR_T0_LATEST, 32'd0);
+    reg_expect(ADDR_T0_PREVIOUS, 32'd0);
+    for (int k = 0; k < MODEL_EDGES; k++) begin
+      reg_expect(ADDR_TOF_EDGE + 12'(4 * k), 32'(4096 * k));
+    end
+    reg_expect(ADDR_HITS, 32'd0);
+    reg_expect(ADDR_EVENTS, 32'd0);
+    reg_expect(ADDR_OVERFLOWS, 32'd0);
+    reg_expect(ADDR_BINNED, 32'd0);
+    reg_expect(ADDR_UNBINNED, 32'd0);
+    for (int i = 0; i < MODEL_OFFSETS; i++) begin
+      reg_expect(ADDR_OFFSET + 12'(4 * i), 32'd0);
+    end
+
+    // Time base at the reset tick of 16 cycles
+    reg_read(ADDR_TIME, first);
+    cycles_between = cycle;
+    wait_cycles(1600);
+    reg_read(ADDR_TIME, second);
+    cycles_between = cycle - cycles_between;
+    if (longint'(toa_diff(second[19:0], first[19:0])) < cycles_between / 16 - 3 ||
+        longint'(toa_diff(second[19:0], first[19:0])) > cycles_between / 16 + 3) begin
+      fail($sformatf("TIME moved by %0d in %0d cycles at P = 4",
+                     toa_diff(second[19:0], first[19:0]), cycles_between));
+    end
+
+    // Field widths
+    reg_write(ADDR_TICK, 32'hFFFF_FFFF);
+    reg_expect(ADDR_TICK, 32'h7);
+    reg_write(ADDR_WINDOW, 32'hFFFF_FFFF);
+    reg_expect(ADDR_WINDOW, 32'hFFF);
+    reg_write(ADDR_MARGIN, 32'hFFFF_FFFF);
+    reg_expect(ADDR_MARGIN, 32'hFFF);
+    reg_write(ADDR_TILE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_TILE, 32'h7_FFFF);
+    reg_write(ADDR_TILE, 32'h0005_A5C3);
+    reg_expect(ADDR_TILE, 32'h0005_A5C3);
+    for (int k = 0; k < MODEL_EDGES; k++) begin
+      reg_write(ADDR_TOF_EDGE + 12'(4 * k), 32'hFFF0_0000 | 32'(k * 37 + 5));
+      reg_expect(ADDR_TOF_EDGE + 12'(4 * k), 32'(k * 37 + 5));
+    end
+    reg_write(ADDR_TOF_EDGE + 12'h008, 32'hFFFF_FFFF);
+    reg_expect(ADDR_TOF_EDGE + 12'h008, 32'hF_FFFF);
+    for (int i = 0; i < MODEL_OFFSETS; i++) begin
+      reg_write(ADDR_OFFSET + 12'(4 * i), {24'hFF_FFFF, 8'(i * 3 - 90)});
+      reg_expect(ADDR_OFFSET + 12'(4 * i), {24'd0, 8'(i * 3 - 90)});
+    end
+
+    // Errors: unlisted, unaligned and read-only addresses
+    foreach (unlisted[i]) begin
+      reg_expect_error(0, unlisted[i]);
+      reg_expect_error(1, unlisted[i]);
+    end
+    foreach (unaligned[i]) begin
+      reg_expect_error(1, unaligned[i]);
+      reg_expect_error(0, unaligned[i]);
+    end
+    reg_expect(ADDR_WINDOW, 32'hFFF);
+    reg_expect(ADDR_TOF_EDGE + 12'h000, 32'd5);
+    reg_expect(ADDR_OFFSET + 12'h000, 32'h0000_00A6);
+    foreach (read_only[i]) begin
+      reg_expect_error(1, read_only[i]);
+    end
+    reg_expect(ADDR_ID, ID_EXPECTED);
+    reg_expect(ADDR_TIME_ADJUST, 32'd0);
+    reg_expect(ADDR_CONTROL, 32'd0);
+
+    // Working settings
+    configure(2, 8, 16);
+    setup_histogram(0, 0, 4, 64);
+    random_offsets(MODEL_OFFSETS, 30);
+
+    // Capture arms once and keeps the first hit only
+    align_time();
+    reg_read(ADDR_CAPTURE_TOA, first);
+    group = stim.new_group();
+    stim.pixel(group, 200, 20, 5);
+    stim.commit(0);
+    wait_stimulus_done();
+    reg_expect(ADDR_CAPTURE_TOA, first);
+
+    // TIME_ADJUST wraps modulo 2^20
+    reg_read(ADDR_TIME, first);
+    reg_write(ADDR_TIME_ADJUST, 32'h000F_FF00);
+    reg_read(ADDR_TIME, second);
+    if (toa_diff(second[19:0], first[19:0] - 20'h100) < 0 ||
+        toa_diff(second[19:0], first[19:0] - 20'h100) > 40) begin
+      fail($sformatf("TIME went from %0d to %0d across an adjustment of -256", first, second));
+    end
+    align_time();
+
+    // t0 latches
+    t0_pulse();
+    wait_cycles(500);
+    t0_pulse();
+
+    // Traffic, then FLUSH with a window and margin that never close by age
+    reg_write(ADDR_WINDOW, 32'd4095);
+    reg_write(ADDR_MARGIN, 32'd4095);
+    events_before = sb.rx_word.size();
+    for (int i = 0; i < 12; i++) begin
+      stim.blob(stim.new_group(), 20 + 18 * i, 100 + 9 * (i % 3), 10, 2);
+      stim.commit(3);
+    end
+    wait_stimulus_done();
+    wait_cycles(500);
+    if (sb.rx_word.size() != events_before) begin
+      fail("clusters closed by age with W and M at 4095");
+    end
+    reg_read(ADDR_HITS, hits_before);
+    if (hits_before !== 32'(sb.hits_accepted)) begin
+      fail($sformatf("HITS is %0d, %0d hits were taken", hits_before, sb.hits_accepted));
+    end
+    flush_clusters();
+    deadline = cycle + 3000;
+    while (sb.rx_word.size() < sb.expected.size() && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (sb.rx_word.size() < sb.expected.size()) begin
+      fail("FLUSH did not close the open clusters");
+    end
+    reg_write(ADDR_WINDOW, 32'd8);
+    reg_write(ADDR_MARGIN, 32'd16);
+
+    // CLEAR alone starts nothing, READOUT during a readout is ignored
+    reg_write(ADDR_CONTROL, CONTROL_CLEAR);
+    wait_cycles(50);
+    if (sb.active_readout != null || sb.readouts.size() != 0) begin
+      fail("CLEAR alone started a readout");
+    end
+    start_readout(0);
+    wait_cycles(300);
+    reg_read(ADDR_STATUS, data);
+    if (!data[STATUS_READOUT_BUSY]) begin
+      fail("READOUT_BUSY is clear during a readout");
+    end
+    start_readout(1);
+    wait_readout();
+    wait_cycles(200);
+    reg_read(ADDR_STATUS, data);
+    if (data[STATUS_READOUT_BUSY]) begin
+      fail("READOUT_BUSY is still set after the readout");
+    end
+    start_readout(0);
+    wait_readout();
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection and watchdog
+  // ---------------------------------------------------------------------------
+
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      bench_random::state = bench_random::state ^ (32'(seed) * 32'h9E37_79B9);
+    end
+    if (test_name == "t0frame") begin
+      watchdog_cycles = 1400000;
+    end
+    $timeformat(-9, 1, " ns", 0);
+    $display("posadas_tb: test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period_ns);
+
+    power_on();
+    case (test_name)
+      "workload":  test_workload();
+      "overflow":  test_overflow();
+      "stalls":    test_stalls();
+      "tracks":    test_tracks();
+      "readout":   test_readout();
+      "toggle":    test_toggle();
+      "t0frame":   test_t0frame();
+      "resets":    test_resets();
+      "config":    test_config();
+      "registers": test_registers();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("posadas_tb: test %s ends at cycle %0d", test_name, cycle);
+    if (bench_log::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", bench_log::errors);
+    end
+    $finish;
+  end
+
+endmodule
