@@ -221,7 +221,7 @@ Address     Name         Type  Reset       Fields
 0x088       OVERFLOWS    RO    0           clusters closed by the overflow rule
 0x08C       BINNED       RO    0           events counted in the histogram
 0x090       UNBINNED     RO    0           events not counted (11.2)
-0x100+4i    OFFSET i     RW    0           [7:0] signed offset in 1/16 pixel, read sign-extended
+0x100+4i    OFFSET i     RW    0           [7:0] signed offset in 1/16 pixel
 ==========  ===========  ====  ==========  ============================================
 
 4.1 Control and status

@@ -232,7 +232,7 @@ module config_regs
       end else if (read_tof) begin
         reg_rdata <= 32'(read_tof_value);
       end else if (read_offset) begin
-        reg_rdata <= {{24{read_offset_value[7]}}, read_offset_value};
+        reg_rdata <= 32'(read_offset_value);
       end else begin
         reg_rdata <= read_named_value;
       end
