@@ -21,7 +21,7 @@ The findings of the first review are listed below.
 ====  ========  ============================================  ============================================  ===========================================
 ID    Severity  Failing case                                  Fix                                           Covered by
 ====  ========  ============================================  ============================================  ===========================================
-R1    high      A straight line of 200 hits at one ToA takes  A waiting hit does not hold its cluster      run ``lines``: no hang, overflow events as
+R1    high      A straight line of 200 hits at one ToA takes  A waiting hit does not hold its cluster      run ``overflow``: no hang, overflow events as
                 every entry. The next hit matches the line    open. With no free entry, its own cluster     the model gives them, every hit in exactly
                 every cycle, the cluster is never closed and  or else the oldest open cluster is closed     one event
                 ``hit_ready`` stays low.                      with the overflow status (specification
@@ -34,14 +34,14 @@ R3    high      The second hit of a cluster is prepared       The relation to th
                 against the entry its seed is opening in      formed from the two hits and selected         hit per cycle, second hit in the next
                 the same cycle, and starts a second cluster.  inside the loop (specification 7.2).          cycle
 R4    high      A 24-pixel line took 5 or 6 entries and put   Extension entries grow away from the          lane assertion on ``2N + 48``; run
-                9 of 24 words in one bank, so a close took    matched entry, and words are spread over      ``workload`` prints hits_per_kcycle of at
-                about 100 cycles against 96.                  the banks (specification 7.3, 8.1). Lane      least 1000
+                9 of 24 words in one bank, so a close took    matched entry, and words are spread over      ``workload`` prints hits_per_kcycle (645
+                about 100 cycles against 96.                  the banks (specification 7.3, 8.1). Lane      with two lanes, against 1000 for four)
                                                               work outside the passes is at most 26
                                                               cycles.
 R5    high      A readout clears a bin between the read and   Each readout word is an operation of the      run ``readout``: events to one bin every
                 the write of an update, so one count          update pipeline, with forwarding              cycle around the readout, each counted once
                 appears in two readouts or none.              (specification 11.4).
-R6    high      ``event_ready`` falls while a word is on the  The ready inputs drive the hold enable of    run ``ready``: ready toggled at random on
+R6    high      ``event_ready`` falls while a word is on the  The ready inputs drive the hold enable of    run ``toggle``: ready toggled at random on
                 pins. A registered copy of ready moves the    their pin flip-flops directly, behind a       both output buses, no word lost or repeated
                 output on, so a word is lost and the next     two-entry skid buffer (specification 2.4).
                 one is sent twice.
@@ -56,7 +56,7 @@ R9    medium    The logic budget left out the scan           About 7.4 ns for lo
                 flip-flop's clock-to-output and setup.        budgeted gate by gate.                        worst paths, recorded in runs/
 R10   medium    Lanes of 12,000 cells give 28% for two lanes  Lanes planned at 15,000 cells. The outline    first synthesis cell count by unit in
                 fewer, against the requirements' third.       is recomputed from the first synthesis.       runs/, with LANES set from it
-R11   medium    An event in flight when t0 arrives is         The previous t0 is kept for events whose      run ``t0``: events straddling t0 and one
+R11   medium    An event in flight when t0 arrives is         The previous t0 is kept for events whose      run ``t0frame``: events straddling t0 and one
                 binned 2^20 - 100 ticks out, and frames       ToA precedes the latest one, and a TOF past   frame longer than the span
                 longer than 2^20 cycles wrapped silently.     2^20 ticks is not binned (specification
                                                               11.1, 11.2).
@@ -79,15 +79,15 @@ S1    high      Nothing aligns the time base with the         TIME_ADJUST adds t
                 periphery's ToA count. After a core reset     CAPTURE_TOA and CAPTURE_TIME record a hit's   and adjust
                 alone, every TOF is offset and every open     ToA with the time base (specification 5.2).
                 cluster closes at once.
-S2    high      With all 32 entries open and a hit that       A waiting hit closes a cluster only when no   run ``lines``
+S2    high      With all 32 entries open and a hit that       A waiting hit closes a cluster only when no   run ``overflow``
                 matches none, the overflow rule closes one    entry is closing (specification 7.4).
                 cluster a cycle until every cluster is cut
                 short.
-S3    high      After a stall, hits every second cycle let    The idle time is the time base less the       run ``idle``
+S3    high      After a stall, hits every second cycle let    The idle time is the time base less the       run ``stalls`` (backlog drained at one hit every second cycle)
                 the current time jump to the time base in     lag of the latest taken hit (specification
                 the idle cycle, so clusters of the backlog    6.1).
                 close early and split.
-S4    high      Four single-hit clusters all wrote bank 0,    Each entry's words rotate over the banks      run ``merges`` with the lane assertion.
+S4    high      Four single-hit clusters all wrote bank 0,    Each entry's words rotate over the banks      run ``tracks`` with the lane assertion.
                 and a fifth hit merged them, so each pass     from a start bank that advances at every      Merges whose extra words still fall in one
                 took 17 to 20 cycles and the close exceeded   opened entry (specification 8.1).             bank stay a listed limit (specification
                 ``2N + 48``.                                                                                13).
