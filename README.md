@@ -22,15 +22,15 @@ neither revision has a routed layout, a GDS or a full sign-off run yet.
 Every open item stands in `signoff/pending` with its figure.
 
 The targets against the measured results are listed below. Figures come
-from commit e3de0f0 and later, from the runs named.
+from the runs named; run 004 is the CI placement of commit 5d7d859.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60 | 9.259 ns, WNS >= 0 | WNS -2.62 ns at placement, -1.72 ns after the tree and repair | 002 (previous RTL) |
+| Core clock, ss_100C_1v60 | 9.259 ns, WNS >= 0 | WNS -1.94 ns (TNS -536 ns) at placement | 004 (CI placement at 5d7d859) |
 | Hold, ff_n40C_1v95 | >= 0 | +0.05 ns after repair | 002 |
-| Cells | about 88,000 (limit 176,000) | 95,126 synthesized, LANES = 2 | 001, 002 |
+| Cells | about 88,000 (limit 176,000) | 89,664 synthesized, LANES = 2 | 004 |
 | Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
-| Outline | width 2.2 x height, 50% start in A | 3274.3 x 1488.32 um | 002 |
+| Outline | width 2.2 x height, 50% start in A | 3274.3 x 1488.32 um, 45.6% by the floorplan check | 004 |
 | Global routing overflow | 0 | about 150,000 track edges | 002 |
 | Static IR drop | 2% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |
