@@ -22,11 +22,11 @@ neither revision has a routed layout, a GDS or a full sign-off run yet.
 Every open item stands in `signoff/pending` with its figure.
 
 The targets against the measured results are listed below. Figures come
-from the runs named; run 004 is the CI placement of commit 5d7d859.
+from the runs named; run 004 is the CI placement of commit 0e1fad3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60 | 9.259 ns, WNS >= 0 | WNS -1.94 ns (TNS -536 ns) at placement | 004 (CI placement at 5d7d859) |
+| Core clock, ss_100C_1v60 | 9.259 ns, WNS >= 0 | WNS -1.94 ns (TNS -536 ns) at placement | 004 (CI placement at 0e1fad3) |
 | Hold, ff_n40C_1v95 | >= 0 | +0.05 ns after repair | 002 |
 | Cells | about 88,000 (limit 176,000) | 89,664 synthesized, LANES = 2 | 004 |
 | Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
