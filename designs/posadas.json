@@ -25,6 +25,7 @@
     "rtl/event_output.sv",
     "rtl/hist_t0_frame.sv",
     "rtl/hist_bin_map.sv",
+    "rtl/hist_tof_edges.sv",
     "rtl/histogram.sv",
     "rtl/posadas.sv"
   ],

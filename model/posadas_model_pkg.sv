@@ -10,7 +10,6 @@ package posadas_model_pkg;
 
   localparam int MODEL_ENTRIES   = 32;
   localparam int MODEL_WORDS     = 32;
-  localparam int MODEL_BINS      = 4096;
   localparam int MODEL_EDGES     = 16;
   localparam int MODEL_OFFSETS   = 64;
   localparam int TOA_MODULUS     = 1 << 20;
@@ -212,7 +211,7 @@ package posadas_model_pkg;
       for (int e = 0; e < MODEL_ENTRIES; e++) begin
         if (is_open[e] && root[e] == cluster_root) begin
           seeds.push_back(seed[e]);
-          foreach (words[e][i]) begin
+          for (int i = 0; i < words[e].size(); i++) begin
             cluster.hits.push_back(words[e][i]);
           end
           is_open[e] = 0;

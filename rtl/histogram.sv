@@ -22,7 +22,11 @@ module histogram
   input  logic [7:0]                    cfg_origin_col,
   input  logic [7:0]                    cfg_origin_row,
   input  logic [2:0]                    cfg_tile_shift,
-  input  logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges,
+  input  logic                          tof_edge_write,
+  input  logic [3:0]                    tof_edge_index,
+  input  logic [TOA_BITS-1:0]           tof_edge_data,
+  input  logic [3:0]                    tof_edge_read_index,
+  output logic [TOA_BITS-1:0]           tof_edge_read_value,
   input  logic                          cfg_readout_start,
   input  logic                          cfg_readout_clear,
 
@@ -70,6 +74,24 @@ module histogram
   );
 
   // ---------------------------------------------------------------------------
+  // TOF edges
+  // ---------------------------------------------------------------------------
+
+  logic [TOF_EDGES*TOA_BITS-1:0] tof_edges;
+
+  hist_tof_edges u_tof_edges (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (tof_edge_write),
+    .index      (tof_edge_index),
+    .data       (tof_edge_data),
+    .read_index (tof_edge_read_index),
+    .read_value (tof_edge_read_value),
+    .edges      (tof_edges)
+  );
+
+  // ---------------------------------------------------------------------------
   // Bin mapping
   // ---------------------------------------------------------------------------
 
@@ -91,7 +113,7 @@ module histogram
     .cfg_origin_col   (cfg_origin_col),
     .cfg_origin_row   (cfg_origin_row),
     .cfg_tile_shift   (cfg_tile_shift),
-    .cfg_tof_edges    (cfg_tof_edges),
+    .cfg_tof_edges    (tof_edges),
     .bin_valid        (bin_valid),
     .bin              (bin),
     .event_binned     (event_binned),

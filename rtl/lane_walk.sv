@@ -54,13 +54,24 @@ module lane_walk
   // lane owns next, so that rd_en and rd_row leave flip-flops. The cursor of
   // that bank is not moved in the cycle that looks at it, because the lane
   // owns another bank then.
-  assign next_bank = read_phase + 2'(LANE_INDEX + 1);
-
+  //
+  // The lane keeps its own copy of the rotation, reset and advanced like the
+  // pixel store phase, so that the far phase register does not start the
+  // cursor paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_bank <= 2'(LANE_INDEX);
+      next_bank <= 2'(LANE_INDEX + 1);
+      rd_bank   <= 2'(LANE_INDEX);
     end else begin
-      rd_bank <= next_bank;
+      next_bank <= next_bank + 2'd1;
+      rd_bank   <= next_bank;
+    end
+  end
+
+  // Rotation check
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (next_bank == read_phase + 2'(LANE_INDEX + 1));
     end
   end
 

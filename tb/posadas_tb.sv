@@ -60,6 +60,7 @@ module posadas_tb;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_SLOW   = 2;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -164,7 +165,7 @@ module posadas_tb;
     static function void fail(string message);
       errors++;
       if (errors <= 40) begin
-        $display("ERROR at %t: %s", $realtime, message);
+        $display("ERROR %s", message);
       end
     endfunction
 
@@ -197,7 +198,7 @@ module posadas_tb;
   string test_name = "workload";
 
   function automatic void fail(string message);
-    bench_log::fail(message);
+    bench_log::fail($sformatf("at %t: %s", $realtime, message));
   endfunction
 
   function automatic int random_below(int limit);
@@ -254,7 +255,7 @@ module posadas_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Reference model and sb.expected results
+  // Reference model and expected results
   // ---------------------------------------------------------------------------
 
   class offset_version;
@@ -277,11 +278,10 @@ module posadas_tb;
     hist_frame     frames[$];
     readout_record readouts[$];
     readout_record active_readout    = null;
-    int            readouts_done     = 0;
 
-    logic [63:0]   rx_word[$];
-    longint        rx_cycle[$];
-    int            rx_frame[$];
+    logic [63:0]   received_word[$];
+    longint        received_cycle[$];
+    int            received_frame[$];
 
     longint        hits_accepted     = 0;
     int            segment           = 0;
@@ -298,9 +298,9 @@ module posadas_tb;
       hist_frame frame;
       builder.reset();
       expected.delete();
-      rx_word.delete();
-      rx_cycle.delete();
-      rx_frame.delete();
+      received_word.delete();
+      received_cycle.delete();
+      received_frame.delete();
       readouts.delete();
       versions.delete();
       if (first != null) begin
@@ -345,22 +345,25 @@ module posadas_tb;
         end
       end
 
-      foreach (rx_word[r]) begin
+      foreach (received_word[r]) begin
         found = 0;
         foreach (candidate_word[i]) begin
-          if (!found && candidate_word[i] == rx_word[r] && !used[candidate_cluster[i]] &&
-              candidate_from[i] <= rx_cycle[r]) begin
+          if (!found && candidate_word[i] == received_word[r] && !used[candidate_cluster[i]] &&
+              candidate_from[i] <= received_cycle[r]) begin
             used[candidate_cluster[i]] = 1;
             found = 1;
           end
         end
         if (!found) begin
-          bench_log::fail($sformatf("unexpected event at cycle %0d: %s", rx_cycle[r], bench_log::event_text(rx_word[r])));
+          bench_log::fail($sformatf("unexpected event at cycle %0d: %s", received_cycle[r],
+                                    bench_log::event_text(received_word[r])));
           foreach (candidate_word[i]) begin
-            if (!used[candidate_cluster[i]] && candidate_word[i][39:20] == rx_word[r][39:20] &&
+            if (!used[candidate_cluster[i]] &&
+                candidate_word[i][39:20] == received_word[r][39:20] &&
                 bench_log::errors <= 40) begin
               $display("  open expectation with that ToA: %s (%0d hits)",
-                       bench_log::event_text(candidate_word[i]), expected[candidate_cluster[i]].hits.size());
+                       bench_log::event_text(candidate_word[i]),
+                       expected[candidate_cluster[i]].hits.size());
             end
           end
         end
@@ -371,9 +374,10 @@ module posadas_tb;
         if (!used[c]) begin
           missing++;
           if (complete) begin
+            word = event_word(expected[c], versions[versions.size() - 1].offsets);
             bench_log::fail($sformatf("missing event: %s (%0d hits from cycle %0d)",
-                           bench_log::event_text(event_word(expected[c], versions[versions.size() - 1].offsets)),
-                           expected[c].hits.size(), expected[c].hits[0].cycle));
+                                      bench_log::event_text(word), expected[c].hits.size(),
+                                      expected[c].hits[0].cycle));
           end
         end
       end
@@ -385,7 +389,7 @@ module posadas_tb;
     function longint count_before(int bin, longint limit);
       longint count;
       count = 0;
-      foreach (bin_cycles[bin][i]) begin
+      for (int i = 0; i < bin_cycles[bin].size(); i++) begin
         if (bin_cycles[bin][i] < limit) begin
           count++;
         end
@@ -401,6 +405,8 @@ module posadas_tb;
       longint low;
       longint high;
       int     reported;
+      int     racing;
+      int     split;
 
       binned_expected   = 0;
       unbinned_expected = 0;
@@ -408,17 +414,19 @@ module posadas_tb;
         bin_cycles[k].delete();
         bin_removed[k] = 0;
       end
-      foreach (rx_word[r]) begin
-        bin = bin_of(rx_word[r], frames[rx_frame[r]]);
+      foreach (received_word[r]) begin
+        bin = bin_of(received_word[r], frames[received_frame[r]]);
         if (bin < 0) begin
           unbinned_expected++;
         end else begin
           binned_expected++;
-          bin_cycles[bin].push_back(rx_cycle[r]);
+          bin_cycles[bin].push_back(received_cycle[r]);
         end
       end
 
       reported = 0;
+      racing   = 0;
+      split    = 0;
       foreach (readouts[n]) begin
         if (readouts[n].value.size() != READOUT_WORDS) begin
           continue;
@@ -427,11 +435,17 @@ module posadas_tb;
           value = longint'(readouts[n].value[k]);
           low   = count_before(k, readouts[n].start_cycle) - bin_removed[k];
           high  = count_before(k, readouts[n].word_cycle[k]) - bin_removed[k];
+          if (low != high) begin
+            racing++;
+            if (value != low && value != high) begin
+              split++;
+            end
+          end
           if (value < low || value > high) begin
             reported++;
             if (reported <= 8) begin
               bench_log::fail($sformatf("readout %0d bin %0d reads %0d, expected %0d to %0d",
-                             n, k, readouts[n].value[k], low, high));
+                                        n, k, readouts[n].value[k], low, high));
             end
           end
           if (readouts[n].clear) begin
@@ -442,6 +456,10 @@ module posadas_tb;
       if (reported > 8) begin
         bench_log::fail($sformatf("%0d histogram bins differ in all", reported));
       end
+      if (racing > 0) begin
+        $display("segment %0d: %0d readout words met updates in flight, %0d of them split a burst",
+                 segment, racing, split);
+      end
     endfunction
 
     function void check_segment(bit complete);
@@ -450,7 +468,7 @@ module posadas_tb;
     endfunction
   endclass
 
-  scoreboard sb = new();
+  scoreboard board = new();
 
   longint last_accept_cycle = 0;
   longint last_event_cycle  = 0;
@@ -478,7 +496,7 @@ module posadas_tb;
     version.offsets     = cfg_offsets;
     version.valid_from  = 0;
     version.valid_until = 64'h7FFF_FFFF_FFFF_FFFF;
-    sb.reset(version);
+    board.reset(version);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -493,16 +511,16 @@ module posadas_tb;
     int group;
     int toa_offset;
     int gap;
-  } stim_t;
+  } planned_hit_t;
 
   logic [19:0] group_base[int];
   bit          unique_seeds = 0;
   logic [19:0] last_base    = '0;
 
   class stimulus_source;
-    stim_t queue[$];
-    stim_t shape[$];
-    stim_t side[$];
+    planned_hit_t queue[$];
+    planned_hit_t shape[$];
+    planned_hit_t side[$];
     int    next_group       = 0;
     int    toa_spread       = 1;
     int    zero_tot_percent = 0;
@@ -528,7 +546,7 @@ module posadas_tb;
     endfunction
 
     function void pixel(int group, int col, int row, int toa_offset);
-      stim_t item;
+      planned_hit_t item;
       item.col        = col;
       item.row        = row;
       item.tot        = random_tot();
@@ -640,7 +658,7 @@ module posadas_tb;
     endfunction
 
     function void shuffle();
-      stim_t item;
+      planned_hit_t item;
       int    pick;
       for (int i = shape.size() - 1; i > 0; i--) begin
         pick        = bench_random::below(i + 1);
@@ -651,7 +669,7 @@ module posadas_tb;
     endfunction
 
     function void commit(int gap_first);
-      stim_t item;
+      planned_hit_t item;
       foreach (shape[i]) begin
         item     = shape[i];
         item.gap = i == 0 ? gap_first : 0;
@@ -693,15 +711,16 @@ module posadas_tb;
       end else if (kind < 8) begin
         direction = bench_random::below(4);
         line(group, bench_random::range(12, 220), bench_random::range(30, 220),
-                   step_col[direction], step_row[direction], 24);
+             step_col[direction], step_row[direction], 24);
       end else begin
-        merged(group, bench_random::range(8, 230), bench_random::range(8, 230), bench_random::below(2) == 1);
+        merged(group, bench_random::range(8, 230), bench_random::range(8, 230),
+               bench_random::below(2) == 1);
       end
       commit(gap_first);
     endfunction
   endclass
 
-  stimulus_source stim = new();
+  stimulus_source stimulus = new();
 
   // ---------------------------------------------------------------------------
   // Hit driver
@@ -714,7 +733,7 @@ module posadas_tb;
   int gap_left        = 0;
   longint quiet_until = 0;
 
-  function automatic logic [47:0] hit_word(stim_t item);
+  function automatic logic [47:0] hit_word(planned_hit_t item);
     logic [19:0] toa;
     logic [19:0] base;
     if (item.group < 0) begin
@@ -741,9 +760,9 @@ module posadas_tb;
     hit.tot   = int'(word[11:2]);
     hit.flags = int'(word[1:0]);
     hit.cycle = cycle;
-    sb.builder.take_hit(hit);
-    sb.collect_closed();
-    sb.hits_accepted++;
+    board.builder.take_hit(hit);
+    board.collect_closed();
+    board.hits_accepted++;
     last_accept_cycle = cycle;
     if (capture_armed) begin
       capture_armed = 0;
@@ -754,7 +773,7 @@ module posadas_tb;
 
   initial begin : hit_port
     bit    accepted;
-    stim_t head;
+    planned_hit_t head;
     hit_valid = 1'b0;
     hit_data  = '0;
     forever begin
@@ -774,19 +793,19 @@ module posadas_tb;
       end
       if (hit_flush_asked != hit_flush_done) begin
         hit_flush_done = hit_flush_asked;
-        stim.queue.delete();
+        stimulus.queue.delete();
         hit_valid = 1'b0;
         gap_left  = 0;
       end
-      if (hit_valid !== 1'b1 && !hit_pause && stim.queue.size() > 0) begin
+      if (hit_valid !== 1'b1 && !hit_pause && stimulus.queue.size() > 0) begin
         if (gap_left > 0) begin
           gap_left--;
-        end else if (stim.queue[0].gap > 0) begin
-          head           = stim.queue[0];
+        end else if (stimulus.queue[0].gap > 0) begin
+          head           = stimulus.queue[0];
           head.gap       = head.gap - 1;
-          stim.queue[0]  = head;
+          stimulus.queue[0]  = head;
         end else begin
-          hit_data  = hit_word(stim.queue.pop_front());
+          hit_data  = hit_word(stimulus.queue.pop_front());
           hit_valid = 1'b1;
         end
       end
@@ -824,9 +843,9 @@ module posadas_tb;
       end
       if (rst_n === 1'b1 && event_valid === 1'b1) begin
         if (event_ready === 1'b1) begin
-          sb.rx_word.push_back(event_data);
-          sb.rx_cycle.push_back(cycle);
-          sb.rx_frame.push_back(sb.frames.size() - 1);
+          board.received_word.push_back(event_data);
+          board.received_cycle.push_back(cycle);
+          board.received_frame.push_back(board.frames.size() - 1);
           last_event_cycle = cycle;
         end else begin
           waiting       = 1;
@@ -850,7 +869,9 @@ module posadas_tb;
   // Histogram port
   // ---------------------------------------------------------------------------
 
-  int hist_ready_mode = READY_ALWAYS;
+  int hist_ready_mode  = READY_ALWAYS;
+  int hist_slow_period = 16;
+  int meet_word        = 0;
   bit hist_hold       = 0;
 
   initial begin : hist_port
@@ -871,14 +892,13 @@ module posadas_tb;
       end
       if (rst_n === 1'b1 && hist_valid === 1'b1) begin
         if (hist_ready === 1'b1) begin
-          if (sb.active_readout == null) begin
+          if (board.active_readout == null) begin
             fail($sformatf("histogram word %0d sent with no readout running", hist_data));
           end else begin
-            sb.active_readout.value.push_back(hist_data);
-            sb.active_readout.word_cycle.push_back(cycle);
-            if (sb.active_readout.value.size() == READOUT_WORDS) begin
-              sb.active_readout = null;
-              sb.readouts_done++;
+            board.active_readout.value.push_back(hist_data);
+            board.active_readout.word_cycle.push_back(cycle);
+            if (board.active_readout.value.size() == READOUT_WORDS) begin
+              board.active_readout = null;
             end
           end
         end else begin
@@ -893,6 +913,13 @@ module posadas_tb;
         hist_ready = 1'b0;
       end else if (hist_ready_mode == READY_RANDOM) begin
         hist_ready = bench_random::next() % 2 == 1;
+      end else if (hist_ready_mode == READY_SLOW) begin
+        hist_ready = cycle % longint'(hist_slow_period) == 0;
+      end else if (meet_word > 0 && board.active_readout != null &&
+                   board.active_readout.value.size() >= meet_word &&
+                   board.active_readout.value.size() < meet_word + 16) begin
+        hist_ready = cycle % longint'(hist_slow_period) == 0;
+        event_hold = 0;
       end else begin
         hist_ready = 1'b1;
       end
@@ -932,11 +959,11 @@ module posadas_tb;
   // Bench bookkeeping that a register write implies
   function automatic void note_write_start(logic [11:0] addr, logic [31:0] data);
     offset_version version;
-    if (addr == ADDR_CONTROL && data[1] && sb.active_readout == null) begin
-      sb.active_readout             = new();
-      sb.active_readout.start_cycle = cycle;
-      sb.active_readout.clear       = data[2];
-      sb.readouts.push_back(sb.active_readout);
+    if (addr == ADDR_CONTROL && data[1] && board.active_readout == null) begin
+      board.active_readout             = new();
+      board.active_readout.start_cycle = cycle;
+      board.active_readout.clear       = data[2];
+      board.readouts.push_back(board.active_readout);
     end
     if (addr >= ADDR_OFFSET && addr < ADDR_OFFSET + 12'h100) begin
       cfg_offsets[(int'(addr) - int'(ADDR_OFFSET)) / 4] = int'($signed(data[7:0]));
@@ -944,15 +971,15 @@ module posadas_tb;
       version.offsets     = cfg_offsets;
       version.valid_from  = cycle;
       version.valid_until = 64'h7FFF_FFFF_FFFF_FFFF;
-      sb.versions.push_back(version);
+      board.versions.push_back(version);
     end
   endfunction
 
   function automatic void note_write_done(logic [11:0] addr, logic [31:0] data);
     hist_frame frame;
     case (addr)
-      ADDR_WINDOW:  sb.builder.window = int'(data[11:0]);
-      ADDR_MARGIN:  sb.builder.margin = int'(data[11:0]);
+      ADDR_WINDOW:  board.builder.window = int'(data[11:0]);
+      ADDR_MARGIN:  board.builder.margin = int'(data[11:0]);
       ADDR_TICK: begin
         cfg_tick      = int'(data[2:0]);
         tick_exponent = cfg_tick;
@@ -962,8 +989,8 @@ module posadas_tb;
       ADDR_TIME_ADJUST: time_aligned = 0;
       ADDR_CONTROL: begin
         if (data[0]) begin
-          sb.builder.flush();
-          sb.collect_closed();
+          board.builder.flush();
+          board.collect_closed();
         end
         if (data[3]) begin
           capture_armed = 1;
@@ -971,20 +998,20 @@ module posadas_tb;
         end
       end
       ADDR_TILE: begin
-        frame            = sb.frames[sb.frames.size() - 1].copy();
+        frame            = board.frames[board.frames.size() - 1].copy();
         frame.origin_col = int'(data[7:0]);
         frame.origin_row = int'(data[15:8]);
         frame.tile_shift = int'(data[18:16]);
-        sb.frames.push_back(frame);
+        board.frames.push_back(frame);
       end
       default: begin
         if (addr >= ADDR_TOF_EDGE && addr < ADDR_TOF_EDGE + 12'h040) begin
-          frame = sb.frames[sb.frames.size() - 1].copy();
+          frame = board.frames[board.frames.size() - 1].copy();
           frame.edges[(int'(addr) - int'(ADDR_TOF_EDGE)) / 4] = data[19:0];
-          sb.frames.push_back(frame);
+          board.frames.push_back(frame);
         end
         if (addr >= ADDR_OFFSET && addr < ADDR_OFFSET + 12'h100) begin
-          sb.versions[sb.versions.size() - 2].valid_until = cycle;
+          board.versions[board.versions.size() - 2].valid_until = cycle;
         end
       end
     endcase
@@ -1108,6 +1135,17 @@ module posadas_tb;
     end
   endtask
 
+  // Bits outside a register's fields are not specified, so only the field
+  // is compared
+  task automatic reg_expect_field(logic [11:0] addr, logic [31:0] mask, logic [31:0] value);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== value) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h in field 0x%08h",
+                     addr, data, value, mask));
+    end
+  endtask
+
   task automatic reg_expect_error(bit write, logic [11:0] addr);
     logic [31:0] data;
     bit          slverr;
@@ -1124,7 +1162,7 @@ module posadas_tb;
   // ---------------------------------------------------------------------------
 
   task automatic core_reset_begin();
-    sb.check_segment(0);
+    board.check_segment(0);
     hit_flush_asked++;
     reset_expectations();
     quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1203,7 +1241,7 @@ module posadas_tb;
   endtask
 
   task automatic wait_stimulus_done();
-    while (stim.queue.size() > 0 || hit_valid === 1'b1) begin
+    while (stimulus.queue.size() > 0 || hit_valid === 1'b1) begin
       @(posedge clk);
     end
     @(negedge clk);
@@ -1213,7 +1251,7 @@ module posadas_tb;
   task automatic wait_quiet(longint cycles);
     longint deadline;
     deadline = cycle + 400000;
-    while ((stim.queue.size() > 0 || hit_valid === 1'b1 || cycle - last_accept_cycle < cycles ||
+    while ((stimulus.queue.size() > 0 || hit_valid === 1'b1 || cycle - last_accept_cycle < cycles ||
             cycle - last_event_cycle < cycles) && cycle < deadline) begin
       @(posedge clk);
     end
@@ -1245,9 +1283,9 @@ module posadas_tb;
       fail("CAPTURE_VALID is still set after CAPTURE_ARM");
     end
 
-    group = stim.new_group();
-    stim.pixel(group, 251, 251, 0);
-    stim.commit(0);
+    group = stimulus.new_group();
+    stimulus.pixel(group, 251, 251, 0);
+    stimulus.commit(0);
     deadline = cycle + 2000;
     while (!capture_seen && cycle < deadline) begin
       @(posedge clk);
@@ -1297,13 +1335,13 @@ module posadas_tb;
     repeat (3) @(negedge clk);
     t0 = 1'b0;
     repeat (8) @(negedge clk);
-    frame = sb.frames[sb.frames.size() - 1].copy();
+    frame = board.frames[board.frames.size() - 1].copy();
     frame.previous_valid   = frame.latest_valid;
     frame.previous         = frame.latest;
     frame.previous_expired = frame.latest_expired;
     frame.latest_valid     = 1;
     frame.latest_expired   = 0;
-    sb.frames.push_back(frame);
+    board.frames.push_back(frame);
     event_hold = 0;
 
     reg_read(ADDR_T0_LATEST, latest);
@@ -1331,17 +1369,17 @@ module posadas_tb;
   task automatic wait_readout();
     longint deadline;
     deadline = cycle + 60000;
-    while (sb.active_readout != null && cycle < deadline) begin
+    while (board.active_readout != null && cycle < deadline) begin
       @(posedge clk);
     end
-    if (sb.active_readout != null) begin
-      fail($sformatf("readout stopped after %0d words", sb.active_readout.value.size()));
+    if (board.active_readout != null) begin
+      fail($sformatf("readout stopped after %0d words", board.active_readout.value.size()));
     end
     @(negedge clk);
   endtask
 
   // ---------------------------------------------------------------------------
-  // Checks
+  // End of run
   // ---------------------------------------------------------------------------
 
   // Drain, flush, read the counters and the whole histogram, then compare
@@ -1355,6 +1393,9 @@ module posadas_tb;
     longint      deadline;
     longint      counted;
     longint      carried;
+    int          overflow_events;
+    int          saturated_events;
+    int          cluster_size;
 
     event_ready_mode = READY_ALWAYS;
     hist_ready_mode  = READY_ALWAYS;
@@ -1365,7 +1406,7 @@ module posadas_tb;
     flush_clusters();
 
     deadline = cycle + 100000;
-    while (sb.rx_word.size() < sb.expected.size() && cycle < deadline) begin
+    while (board.received_word.size() < board.expected.size() && cycle < deadline) begin
       @(posedge clk);
     end
     wait_cycles(300);
@@ -1379,46 +1420,59 @@ module posadas_tb;
     wait_readout();
     reg_read(ADDR_STATUS, status);
 
-    sb.check_segment(1);
+    board.check_segment(1);
 
     carried = 0;
-    foreach (sb.rx_word[r]) begin
-      carried += longint'(sb.rx_word[r][19:10]);
+    foreach (board.received_word[r]) begin
+      carried += longint'(board.received_word[r][19:10]);
     end
-    if (hits !== 32'(sb.hits_accepted)) begin
-      fail($sformatf("HITS is %0d, %0d hits were taken", hits, sb.hits_accepted));
-    end
-    counted = 0;
-    foreach (sb.expected[c]) begin
-      counted += longint'(sb.expected[c].hits.size());
-    end
-    if (counted != sb.hits_accepted) begin
-      fail($sformatf("the model holds %0d hits in its clusters, %0d were taken", counted, sb.hits_accepted));
+    if (hits !== 32'(board.hits_accepted)) begin
+      fail($sformatf("HITS is %0d, %0d hits were taken", hits, board.hits_accepted));
     end
     counted = 0;
-    foreach (sb.expected[c]) begin
-      counted += sb.expected[c].hits.size() > 1023 ? 64'd1023 : longint'(sb.expected[c].hits.size());
+    foreach (board.expected[c]) begin
+      counted += longint'(board.expected[c].hits.size());
+    end
+    if (counted != board.hits_accepted) begin
+      fail($sformatf("the model holds %0d hits in its clusters, %0d were taken",
+                     counted, board.hits_accepted));
+    end
+    counted = 0;
+    foreach (board.expected[c]) begin
+      cluster_size = board.expected[c].hits.size();
+      if (cluster_size > 1023) begin
+        cluster_size = 1023;
+      end
+      counted += longint'(cluster_size);
     end
     if (carried != counted) begin
       fail($sformatf("events carry %0d hits, the model has %0d in its clusters", carried, counted));
     end
-    if (events !== 32'(sb.rx_word.size())) begin
-      fail($sformatf("EVENTS is %0d, %0d events were taken", events, sb.rx_word.size()));
+    if (events !== 32'(board.received_word.size())) begin
+      fail($sformatf("EVENTS is %0d, %0d events were taken", events, board.received_word.size()));
     end
-    if (overflows !== 32'(sb.builder.overflow_count)) begin
+    if (overflows !== 32'(board.builder.overflow_count)) begin
       fail($sformatf("OVERFLOWS is %0d, the model closed %0d clusters by overflow",
-                     overflows, sb.builder.overflow_count));
+                     overflows, board.builder.overflow_count));
     end
-    if (binned !== 32'(sb.binned_expected) || unbinned !== 32'(sb.unbinned_expected)) begin
+    if (binned !== 32'(board.binned_expected) || unbinned !== 32'(board.unbinned_expected)) begin
       fail($sformatf("BINNED %0d and UNBINNED %0d, expected %0d and %0d",
-                     binned, unbinned, sb.binned_expected, sb.unbinned_expected));
+                     binned, unbinned, board.binned_expected, board.unbinned_expected));
     end
     if (status[STATUS_READOUT_BUSY] || status[STATUS_SWEEP_BUSY]) begin
       fail($sformatf("STATUS is 0x%02h after the final readout", status));
     end
+    overflow_events  = 0;
+    saturated_events = 0;
+    foreach (board.received_word[r]) begin
+      overflow_events  += int'(board.received_word[r][0]);
+      saturated_events += int'(board.received_word[r][19:10] == 10'd1023);
+    end
+    $display("segment %0d: %0d events with the overflow status, %0d with a saturated count",
+             board.segment, overflow_events, saturated_events);
     $display("segment %0d: %0d hits, %0d events, %0d overflow closes, %0d binned, %0d readouts",
-             sb.segment, sb.hits_accepted, sb.rx_word.size(), sb.builder.overflow_count, sb.binned_expected,
-             sb.readouts.size());
+             board.segment, board.hits_accepted, board.received_word.size(),
+             board.builder.overflow_count, board.binned_expected, board.readouts.size());
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1441,20 +1495,20 @@ module posadas_tb;
     t0_pulse();
 
     for (int i = 0; i < 330; i++) begin
-      stim.workload_cluster(0);
+      stimulus.workload_cluster(0);
     end
     wait_cycles(1000);
     start_cycle = cycle;
-    start_hits  = sb.hits_accepted;
+    start_hits  = board.hits_accepted;
     start_time  = $realtime;
     wait_cycles(6000);
-    rate = 1000.0 * real'(sb.hits_accepted - start_hits) / real'(cycle - start_cycle);
+    rate = 1000.0 * real'(board.hits_accepted - start_hits) / real'(cycle - start_cycle);
     $display("workload: %0d hits in %0d cycles (P 0, W 4, M 4)",
-             sb.hits_accepted - start_hits, cycle - start_cycle);
+             board.hits_accepted - start_hits, cycle - start_cycle);
     $display("FIGURE hits_per_kcycle %.1f", rate);
     $display("FIGURE workload_start_ns %.1f", start_time);
     $display("FIGURE workload_end_ns %.1f", $realtime);
-    if (stim.queue.size() == 0) begin
+    if (stimulus.queue.size() == 0) begin
       fail("the workload ran out of hits inside its window");
     end
     finish_run();
@@ -1476,35 +1530,35 @@ module posadas_tb;
     // Lines of 200 hits at one ToA, each woven into a stream of blobs. Seeds
     // are kept apart so that the oldest cluster is never a tie.
     unique_seeds = 1;
-    stim.toa_spread   = 0;
+    stimulus.toa_spread   = 0;
     for (int line = 0; line < 3; line++) begin
-      stim.line(stim.new_group(), 20, line_rows[line], 1, 0, 200);
-      stim.to_side();
+      stimulus.line(stimulus.new_group(), 20, line_rows[line], 1, 0, 200);
+      stimulus.to_side();
       for (int blob = 0; blob < 9; blob++) begin
-        stim.blob(stim.new_group(), random_range(6, 200), random_range(60, 240), 24, 3);
+        stimulus.blob(stimulus.new_group(), random_range(6, 200), random_range(60, 240), 24, 3);
       end
-      stim.commit_interleaved();
+      stimulus.commit_interleaved();
     end
-    stim.line(stim.new_group(), 236, 50, 0, 1, 180);
-    stim.to_side();
+    stimulus.line(stimulus.new_group(), 236, 50, 0, 1, 180);
+    stimulus.to_side();
     for (int blob = 0; blob < 8; blob++) begin
-      stim.blob(stim.new_group(), random_range(6, 200), random_range(60, 240), 24, 3);
+      stimulus.blob(stimulus.new_group(), random_range(6, 200), random_range(60, 240), 24, 3);
     end
-    stim.commit_interleaved();
+    stimulus.commit_interleaved();
     wait_stimulus_done();
     flush_clusters();
 
     // One cluster of 1024 hits on four pixels fills all 32 entries, and the
     // hit after it closes the cluster by overflow.
     wait_quiet(600);
-    group = stim.new_group();
+    group = stimulus.new_group();
     for (int i = 0; i < 1025; i++) begin
-      stim.pixel(group, 100 + random_below(2), 120 + random_below(2), 0);
+      stimulus.pixel(group, 100 + random_below(2), 120 + random_below(2), 0);
     end
-    stim.commit(0);
+    stimulus.commit(0);
     wait_stimulus_done();
     unique_seeds = 0;
-    stim.toa_spread   = 1;
+    stimulus.toa_spread   = 1;
     finish_run();
   endtask
 
@@ -1519,7 +1573,7 @@ module posadas_tb;
     t0_pulse();
 
     for (int i = 0; i < 170; i++) begin
-      stim.workload_cluster(0);
+      stimulus.workload_cluster(0);
     end
 
     // Event port stalled with clusters half sent
@@ -1566,14 +1620,14 @@ module posadas_tb;
   // the window of that seed, so it must start a cluster of its own.
   task automatic bypass_case(int col, int row, int h2_offset, int idle);
     int group;
-    group = stim.new_group();
+    group = stimulus.new_group();
     for (int i = 0; i < 5; i++) begin
-      stim.pixel(group, col + i, row, 0);
+      stimulus.pixel(group, col + i, row, 0);
     end
-    stim.pixel(group, col + 5, row, 9);
-    stim.pixel(group, col + 6, row, h2_offset);
-    stim.commit(0);
-    stim.queue[stim.queue.size() - 1].gap = idle;
+    stimulus.pixel(group, col + 5, row, 9);
+    stimulus.pixel(group, col + 6, row, h2_offset);
+    stimulus.commit(0);
+    stimulus.queue[stimulus.queue.size() - 1].gap = idle;
     wait_stimulus_done();
     wait_cycles(80);
   endtask
@@ -1591,25 +1645,25 @@ module posadas_tb;
     t0_pulse();
 
     // One-pixel tracks in every direction at one hit per cycle
-    stim.toa_spread = 0;
+    stimulus.toa_spread = 0;
     for (int i = 0; i < 48; i++) begin
       direction = i % 8;
-      stim.line(stim.new_group(), random_range(45, 210), random_range(45, 210),
+      stimulus.line(stimulus.new_group(), random_range(45, 210), random_range(45, 210),
                  step_col[direction], step_row[direction], random_range(2, 44));
-      stim.commit(0);
+      stimulus.commit(0);
     end
     wait_stimulus_done();
 
     // Second hit straight after the seed, in all eight neighbour places
     for (int i = 0; i < 32; i++) begin
-      group = stim.new_group();
+      group = stimulus.new_group();
       direction = i % 8;
-      stim.pixel(group, 128, 128, 0);
-      stim.pixel(group, 128 + step_col[direction], 128 + step_row[direction], 0);
+      stimulus.pixel(group, 128, 128, 0);
+      stimulus.pixel(group, 128 + step_col[direction], 128 + step_row[direction], 0);
       if (i >= 8) begin
-        stim.pixel(group, 128 + 2 * step_col[direction], 128 + 2 * step_row[direction], 0);
+        stimulus.pixel(group, 128 + 2 * step_col[direction], 128 + 2 * step_row[direction], 0);
       end
-      stim.commit(12);
+      stimulus.commit(12);
     end
     wait_stimulus_done();
     wait_cycles(60);
@@ -1622,50 +1676,52 @@ module posadas_tb;
     bypass_case(3, 200, 12, 0);
 
     // Smallest merged clusters, at the corners and inside
-    stim.toa_spread = 1;
-    stim.diamond(stim.new_group(), 11, 11);
-    stim.commit(0);
-    stim.diamond(stim.new_group(), 1, 1);
-    stim.commit(40);
-    stim.diamond(stim.new_group(), 254, 254);
-    stim.commit(40);
-    stim.diamond(stim.new_group(), 1, 254);
-    stim.commit(40);
+    stimulus.toa_spread = 1;
+    stimulus.diamond(stimulus.new_group(), 11, 11);
+    stimulus.commit(0);
+    stimulus.diamond(stimulus.new_group(), 1, 1);
+    stimulus.commit(40);
+    stimulus.diamond(stimulus.new_group(), 254, 254);
+    stimulus.commit(40);
+    stimulus.diamond(stimulus.new_group(), 1, 254);
+    stimulus.commit(40);
     for (int i = 0; i < 10; i++) begin
-      stim.diamond(stim.new_group(), random_range(20, 230), random_range(20, 230));
-      stim.commit(random_below(3));
+      stimulus.diamond(stimulus.new_group(), random_range(20, 230), random_range(20, 230));
+      stimulus.commit(random_below(3));
     end
     wait_stimulus_done();
 
     // Zero charge, single hits and blobs in random order
-    stim.zero_tot_percent = 100;
-    stim.pixel(stim.new_group(), 40, 40, 0);
-    stim.commit(30);
-    stim.blob(stim.new_group(), 70, 40, 6, 2);
-    stim.commit(30);
-    stim.zero_tot_percent = 50;
+    stimulus.zero_tot_percent = 100;
+    stimulus.pixel(stimulus.new_group(), 40, 40, 0);
+    stimulus.commit(30);
+    stimulus.blob(stimulus.new_group(), 70, 40, 6, 2);
+    stimulus.commit(30);
+    stimulus.zero_tot_percent = 50;
     for (int i = 0; i < 20; i++) begin
-      stim.blob(stim.new_group(), random_range(10, 240), random_range(10, 240), random_range(1, 4), 1);
-      stim.commit(30);
+      stimulus.blob(stimulus.new_group(), random_range(10, 240), random_range(10, 240),
+                    random_range(1, 4), 1);
+      stimulus.commit(30);
     end
-    stim.zero_tot_percent = 0;
-    stim.flag_percent     = 40;
+    stimulus.zero_tot_percent = 0;
+    stimulus.flag_percent     = 40;
     for (int i = 0; i < 30; i++) begin
-      stim.blob(stim.new_group(), random_range(10, 240), random_range(10, 240), random_range(3, 7), 2);
-      stim.shuffle();
-      stim.commit(30);
+      stimulus.blob(stimulus.new_group(), random_range(10, 240), random_range(10, 240),
+                    random_range(3, 7), 2);
+      stimulus.shuffle();
+      stimulus.commit(30);
     end
 
     // Capture points pushed off the matrix by the offsets
     for (int i = 0; i < 12; i++) begin
-      group = stim.new_group();
-      stim.line(group, i % 2 == 0 ? 0 : 255, random_range(20, 230), 0, 1, random_range(2, 5));
-      stim.commit(30);
-      group = stim.new_group();
-      stim.line(group, random_range(20, 230), i % 2 == 0 ? 0 : 255, 1, 0, random_range(2, 5));
-      stim.commit(30);
+      group = stimulus.new_group();
+      stimulus.line(group, i % 2 == 0 ? 0 : 255, random_range(20, 230), 0, 1, random_range(2, 5));
+      stimulus.commit(30);
+      group = stimulus.new_group();
+      stimulus.line(group, random_range(20, 230), i % 2 == 0 ? 0 : 255, 1, 0, random_range(2, 5));
+      stimulus.commit(30);
     end
-    stim.flag_percent = 6;
+    stimulus.flag_percent = 6;
     finish_run();
   endtask
 
@@ -1674,13 +1730,14 @@ module posadas_tb;
   // ---------------------------------------------------------------------------
 
   // All events of this run fall in bin 16 (tile row 0, tile column 1, TOF bin
-  // 0). The readout is held with hist_ready near that bin while a burst of
-  // held events is let go, at a different place in each round.
+  // 0). In each round 14 events are held until the readout has sent a given
+  // word. The histogram port then lets the events go and slows the readout
+  // to one word in a few cycles, so that the read of the bin lands among the
+  // updates. The place and pace change by round.
   task automatic test_readout();
-    int stop_word[8]  = '{2, 6, 9, 11, 13, 15, 17, 20};
-    int release_lag[8] = '{0, 3, 1, 5, 2, 0, 4, 1};
+    int stop_word[8]   = '{6, 8, 9, 10, 11, 12, 13, 14};
+    int slow_period[8] = '{12, 16, 24, 8, 16, 20, 12, 24};
     int group;
-    longint deadline;
 
     configure(4, 2, 2);
     setup_histogram(0, 0, 4, 4096);
@@ -1689,26 +1746,20 @@ module posadas_tb;
 
     for (int round = 0; round < 8; round++) begin
       event_hold = 1;
-      group = stim.new_group();
+      group = stimulus.new_group();
       for (int i = 0; i < 14; i++) begin
-        stim.pixel(group, 16 + 2 * (i % 7), 2 + 2 * (i / 7) + 4 * (round % 3), 0);
+        stimulus.pixel(group, 16 + 2 * (i % 7), 2 + 2 * (i / 7) + 4 * (round % 3), 0);
       end
-      stim.commit(0);
+      stimulus.commit(0);
       wait_stimulus_done();
       wait_cycles(250);
 
+      hist_slow_period = slow_period[round];
+      meet_word        = stop_word[round];
       start_readout(1);
-      deadline = cycle + 20000;
-      while ((sb.active_readout == null || sb.active_readout.value.size() < stop_word[round]) &&
-             cycle < deadline) begin
-        @(posedge clk);
-      end
-      hist_hold = 1;
-      wait_cycles(6);
-      event_hold = 0;
-      wait_cycles(longint'(release_lag[round]));
-      hist_hold = 0;
       wait_readout();
+      meet_word  = 0;
+      event_hold = 0;
     end
     finish_run();
   endtask
@@ -1727,10 +1778,10 @@ module posadas_tb;
     event_ready_mode = READY_RANDOM;
     hist_ready_mode  = READY_RANDOM;
     for (int i = 0; i < 140; i++) begin
-      stim.workload_cluster(0);
+      stimulus.workload_cluster(0);
       if (i % 4 == 0) begin
-        stim.pixel(stim.new_group(), random_range(0, 245), random_range(246, 255), 0);
-        stim.commit(random_below(4));
+        stimulus.pixel(stimulus.new_group(), random_range(0, 245), random_range(246, 255), 0);
+        stimulus.commit(random_below(4));
       end
     end
     wait_cycles(700);
@@ -1750,8 +1801,9 @@ module posadas_tb;
 
   task automatic send_clusters(int count);
     for (int i = 0; i < count; i++) begin
-      stim.blob(stim.new_group(), random_range(8, 240), random_range(8, 240), random_range(1, 12), 2);
-      stim.commit(random_below(30));
+      stimulus.blob(stimulus.new_group(), random_range(8, 240), random_range(8, 240),
+                    random_range(1, 12), 2);
+      stimulus.commit(random_below(30));
     end
   endtask
 
@@ -1762,9 +1814,9 @@ module posadas_tb;
     wait_cycles(expiry_cycle - 40 - cycle);
     event_hold = 1;
     wait_cycles(80);
-    frame = sb.frames[sb.frames.size() - 1].copy();
+    frame = board.frames[board.frames.size() - 1].copy();
     frame.latest_expired = 1;
-    sb.frames.push_back(frame);
+    board.frames.push_back(frame);
     event_hold = 0;
     reg_read(ADDR_STATUS, status);
     if (!status[STATUS_LATEST_EXPIRED]) begin
@@ -1773,8 +1825,7 @@ module posadas_tb;
   endtask
 
   task automatic test_t0frame();
-    logic [31:0] status;
-    longint      second_t0;
+    logic [19:0] periphery_tick;
 
     configure(0, 4, 8);
     setup_histogram(0, 0, 4, 1024);
@@ -1795,16 +1846,45 @@ module posadas_tb;
     wait_stimulus_done();
     wait_cycles(200);
     t0_pulse();
-    second_t0 = t0_cycle;
     event_hold = 1;
     send_clusters(12);
     wait_stimulus_done();
     event_hold = 0;
     wait_cycles(400);
 
-    // ToA more than 2^19 ticks after the latest t0 reads as before it
-    wait_cycles(600000);
+    // ToA more than 2^19 ticks after the latest t0 reads as before it. The
+    // periphery count jumps ahead for these clusters and then returns.
+    flush_clusters();
+    periphery_tick  = bench_tick;
+    tick_jump_value = bench_tick + 20'd600000;
+    tick_jump_asked++;
+    wait_cycles(4);
     send_clusters(8);
+    wait_stimulus_done();
+    flush_clusters();
+    tick_jump_value = periphery_tick + 20'd1200;
+    tick_jump_asked++;
+    wait_cycles(4);
+    send_clusters(12);
+    finish_run();
+  endtask
+
+  // A frame of 2^20 ticks takes 2^20 cycles at P = 0, too long for the
+  // sign-off runs, so this run stands apart.
+  task automatic test_expiry();
+    logic [31:0] status;
+    longint      second_t0;
+
+    configure(0, 4, 8);
+    setup_histogram(0, 0, 4, 1024);
+    align_time();
+    t0_pulse();
+    send_clusters(10);
+    wait_stimulus_done();
+    wait_cycles(300);
+    t0_pulse();
+    second_t0 = t0_cycle;
+    send_clusters(10);
     wait_stimulus_done();
 
     // Latest latch expired 2^20 ticks after its t0
@@ -1833,7 +1913,7 @@ module posadas_tb;
 
   task automatic background_traffic(int count);
     for (int i = 0; i < count; i++) begin
-      stim.workload_cluster(random_below(6));
+      stimulus.workload_cluster(random_below(6));
     end
   endtask
 
@@ -1848,7 +1928,7 @@ module posadas_tb;
       fail("APB write after a core reset did not complete");
     end
     if (completed && !slverr) begin
-      sb.builder.margin = int'(value[11:0]);
+      board.builder.margin = int'(value[11:0]);
     end
   endtask
 
@@ -1857,6 +1937,9 @@ module posadas_tb;
     logic [31:0] expected_margin;
     bit          slverr;
     bit          completed;
+    bit          write;
+    int          phase;
+    string       outcomes;
 
     configure(0, 4, 8);
     align_time();
@@ -1875,14 +1958,14 @@ module posadas_tb;
     fork
       margin_write_after_reset(32'd20);
       begin
-        stim.pixel(stim.new_group(), 77, 77, 0);
-        stim.commit(0);
+        stimulus.pixel(stimulus.new_group(), 77, 77, 0);
+        stimulus.commit(0);
       end
     join
     reg_read(ADDR_MARGIN, expected_margin);
-    if (expected_margin !== 32'(sb.builder.margin)) begin
+    if (expected_margin !== 32'(board.builder.margin)) begin
       fail($sformatf("MARGIN reads %0d after the write that followed the reset, expected %0d",
-                     expected_margin, sb.builder.margin));
+                     expected_margin, board.builder.margin));
     end
     wait_hit_ready();
     reg_expect(ADDR_WINDOW, 32'd8);
@@ -1937,26 +2020,30 @@ module posadas_tb;
         #((CORE_RESET_MIN - APB_RESET_MIN) * 1ns);
         rst_n = 1'b1;
         core_reset_end();
-        stim.pixel(stim.new_group(), 90, 91, 0);
-        stim.commit(0);
+        stimulus.pixel(stimulus.new_group(), 90, 91, 0);
+        stimulus.commit(0);
       end
     join
     wait_hit_ready();
     reg_expect(ADDR_MARGIN, 32'd16);
 
-    // Core reset in each pclk cycle of an APB transfer
-    for (int phase = 0; phase < 10; phase++) begin
+    // Core reset in each pclk cycle of an APB write and of an APB read
+    outcomes = "";
+    for (int step = 0; step < 18; step++) begin
+      phase = step % 9;
+      write = step < 9;
       fork
         begin
-          apb_transfer(phase % 2 == 0, phase % 2 == 0 ? ADDR_WINDOW : ADDR_ID,
-                       32'h0AB + 32'(phase), 0, data, slverr, completed);
+          apb_transfer(write, write ? ADDR_WINDOW : ADDR_ID, 32'h0AB + 32'(phase), 0, data, slverr,
+                       completed);
           if (!completed) begin
             fail($sformatf("APB access with a core reset in its pclk cycle %0d did not complete",
                            phase));
           end
-          if (phase % 2 == 1 && completed && !slverr && data !== ID_EXPECTED) begin
+          if (!write && completed && !slverr && data !== ID_EXPECTED) begin
             fail($sformatf("ID read 0x%08h across a core reset", data));
           end
+          outcomes = {outcomes, !completed ? "-" : slverr ? "E" : "K"};
         end
         begin
           @(negedge pclk);
@@ -1972,6 +2059,8 @@ module posadas_tb;
       wait_hit_ready();
       reg_expect(ADDR_WINDOW, 32'd8);
     end
+    $display("APB with a core reset in pclk cycles 0 to 8 (K done, E slverr): write %s, read %s",
+             outcomes.substr(0, 8), outcomes.substr(9, 17));
 
     // Traffic after the last reset
     configure(0, 4, 8);
@@ -1992,7 +2081,7 @@ module posadas_tb;
 
     // Window, margin, offsets and histogram settings changed under traffic
     for (int i = 0; i < 150; i++) begin
-      stim.workload_cluster(0);
+      stimulus.workload_cluster(0);
     end
     wait_cycles(500);
     reg_write(ADDR_WINDOW, 32'd8);
@@ -2013,7 +2102,7 @@ module posadas_tb;
     reg_write(ADDR_TICK, 32'd2);
     align_time();
     for (int i = 0; i < 40; i++) begin
-      stim.workload_cluster(0);
+      stimulus.workload_cluster(0);
     end
     wait_stimulus_done();
 
@@ -2026,7 +2115,7 @@ module posadas_tb;
     align_time();
     t0_pulse();
     for (int i = 0; i < 110; i++) begin
-      stim.workload_cluster(0);
+      stimulus.workload_cluster(0);
     end
     wait_stimulus_done();
     finish_run();
@@ -2101,24 +2190,24 @@ module posadas_tb;
 
     // Field widths
     reg_write(ADDR_TICK, 32'hFFFF_FFFF);
-    reg_expect(ADDR_TICK, 32'h7);
+    reg_expect_field(ADDR_TICK, 32'h7, 32'h7);
     reg_write(ADDR_WINDOW, 32'hFFFF_FFFF);
-    reg_expect(ADDR_WINDOW, 32'hFFF);
+    reg_expect_field(ADDR_WINDOW, 32'hFFF, 32'hFFF);
     reg_write(ADDR_MARGIN, 32'hFFFF_FFFF);
-    reg_expect(ADDR_MARGIN, 32'hFFF);
+    reg_expect_field(ADDR_MARGIN, 32'hFFF, 32'hFFF);
     reg_write(ADDR_TILE, 32'hFFFF_FFFF);
-    reg_expect(ADDR_TILE, 32'h7_FFFF);
+    reg_expect_field(ADDR_TILE, 32'h7_FFFF, 32'h7_FFFF);
     reg_write(ADDR_TILE, 32'h0005_A5C3);
     reg_expect(ADDR_TILE, 32'h0005_A5C3);
     for (int k = 0; k < MODEL_EDGES; k++) begin
       reg_write(ADDR_TOF_EDGE + 12'(4 * k), 32'hFFF0_0000 | 32'(k * 37 + 5));
-      reg_expect(ADDR_TOF_EDGE + 12'(4 * k), 32'(k * 37 + 5));
+      reg_expect_field(ADDR_TOF_EDGE + 12'(4 * k), 32'hF_FFFF, 32'(k * 37 + 5));
     end
     reg_write(ADDR_TOF_EDGE + 12'h008, 32'hFFFF_FFFF);
-    reg_expect(ADDR_TOF_EDGE + 12'h008, 32'hF_FFFF);
+    reg_expect_field(ADDR_TOF_EDGE + 12'h008, 32'hF_FFFF, 32'hF_FFFF);
     for (int i = 0; i < MODEL_OFFSETS; i++) begin
       reg_write(ADDR_OFFSET + 12'(4 * i), {24'hFF_FFFF, 8'(i * 3 - 90)});
-      reg_expect(ADDR_OFFSET + 12'(4 * i), {24'd0, 8'(i * 3 - 90)});
+      reg_expect_field(ADDR_OFFSET + 12'(4 * i), 32'hFF, {24'd0, 8'(i * 3 - 90)});
     end
 
     // Errors: unlisted, unaligned and read-only addresses
@@ -2130,9 +2219,9 @@ module posadas_tb;
       reg_expect_error(1, unaligned[i]);
       reg_expect_error(0, unaligned[i]);
     end
-    reg_expect(ADDR_WINDOW, 32'hFFF);
-    reg_expect(ADDR_TOF_EDGE + 12'h000, 32'd5);
-    reg_expect(ADDR_OFFSET + 12'h000, 32'h0000_00A6);
+    reg_expect_field(ADDR_WINDOW, 32'hFFF, 32'hFFF);
+    reg_expect_field(ADDR_TOF_EDGE + 12'h000, 32'hF_FFFF, 32'd5);
+    reg_expect_field(ADDR_OFFSET + 12'h000, 32'hFF, 32'hA6);
     foreach (read_only[i]) begin
       reg_expect_error(1, read_only[i]);
     end
@@ -2148,9 +2237,9 @@ module posadas_tb;
     // Capture arms once and keeps the first hit only
     align_time();
     reg_read(ADDR_CAPTURE_TOA, first);
-    group = stim.new_group();
-    stim.pixel(group, 200, 20, 5);
-    stim.commit(0);
+    group = stimulus.new_group();
+    stimulus.pixel(group, 200, 20, 5);
+    stimulus.commit(0);
     wait_stimulus_done();
     reg_expect(ADDR_CAPTURE_TOA, first);
 
@@ -2172,26 +2261,26 @@ module posadas_tb;
     // Traffic, then FLUSH with a window and margin that never close by age
     reg_write(ADDR_WINDOW, 32'd4095);
     reg_write(ADDR_MARGIN, 32'd4095);
-    events_before = sb.rx_word.size();
+    events_before = board.received_word.size();
     for (int i = 0; i < 12; i++) begin
-      stim.blob(stim.new_group(), 20 + 18 * i, 100 + 9 * (i % 3), 10, 2);
-      stim.commit(3);
+      stimulus.blob(stimulus.new_group(), 20 + 18 * i, 100 + 9 * (i % 3), 10, 2);
+      stimulus.commit(3);
     end
     wait_stimulus_done();
     wait_cycles(500);
-    if (sb.rx_word.size() != events_before) begin
+    if (board.received_word.size() != events_before) begin
       fail("clusters closed by age with W and M at 4095");
     end
     reg_read(ADDR_HITS, hits_before);
-    if (hits_before !== 32'(sb.hits_accepted)) begin
-      fail($sformatf("HITS is %0d, %0d hits were taken", hits_before, sb.hits_accepted));
+    if (hits_before !== 32'(board.hits_accepted)) begin
+      fail($sformatf("HITS is %0d, %0d hits were taken", hits_before, board.hits_accepted));
     end
     flush_clusters();
     deadline = cycle + 3000;
-    while (sb.rx_word.size() < sb.expected.size() && cycle < deadline) begin
+    while (board.received_word.size() < board.expected.size() && cycle < deadline) begin
       @(posedge clk);
     end
-    if (sb.rx_word.size() < sb.expected.size()) begin
+    if (board.received_word.size() < board.expected.size()) begin
       fail("FLUSH did not close the open clusters");
     end
     reg_write(ADDR_WINDOW, 32'd8);
@@ -2200,7 +2289,7 @@ module posadas_tb;
     // CLEAR alone starts nothing, READOUT during a readout is ignored
     reg_write(ADDR_CONTROL, CONTROL_CLEAR);
     wait_cycles(50);
-    if (sb.active_readout != null || sb.readouts.size() != 0) begin
+    if (board.active_readout != null || board.readouts.size() != 0) begin
       fail("CLEAR alone started a readout");
     end
     start_readout(0);
@@ -2242,7 +2331,7 @@ module posadas_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       bench_random::state = bench_random::state ^ (32'(seed) * 32'h9E37_79B9);
     end
-    if (test_name == "t0frame") begin
+    if (test_name == "expiry") begin
       watchdog_cycles = 1400000;
     end
     $timeformat(-9, 1, " ns", 0);
@@ -2257,6 +2346,7 @@ module posadas_tb;
       "readout":   test_readout();
       "toggle":    test_toggle();
       "t0frame":   test_t0frame();
+      "expiry":    test_expiry();
       "resets":    test_resets();
       "config":    test_config();
       "registers": test_registers();
