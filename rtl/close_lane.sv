@@ -15,7 +15,9 @@ module close_lane
   output logic                          idle,
   input  logic                          start,
   input  logic [DESC_W-1:0]             desc,
-  input  logic [ENTRIES*8-1:0]          entry_fill,
+  input  logic                          fill_wr_en,
+  input  logic [ENTRY_BITS-1:0]         fill_wr_entry,
+  input  logic [FILL_FIELD_W-1:0]       fill_wr_value,
 
   // Pixel store reads
   input  logic [1:0]                    read_phase,
@@ -259,7 +261,9 @@ module close_lane
     .scan_en    (scan_en),
     .load       (walk_load),
     .load_mask  (walk_mask),
-    .entry_fill (entry_fill),
+    .fill_wr_en    (fill_wr_en),
+    .fill_wr_entry (fill_wr_entry),
+    .fill_wr_value (fill_wr_value),
     .last       (walk_last),
     .read_phase (read_phase),
     .rd_bank    (walk_bank),
