@@ -25,7 +25,6 @@
     "rtl/event_output.sv",
     "rtl/hist_t0_frame.sv",
     "rtl/hist_bin_map.sv",
-    "rtl/hist_tof_edges.sv",
     "rtl/histogram.sv",
     "rtl/posadas.sv"
   ],

@@ -100,18 +100,13 @@ S5    high      After an extension entry is opened, the       The bypass compare
 4. Findings on later changes
 ============================
 
-Two changes moved state between units after the first layouts, to take
-wide buses out of the macro channels. Each was worked through with the
-cases below before it was kept.
+One change moved state between units after the first layouts, to take a
+wide bus out of the macro channels. It was worked through with the case
+below before it was kept.
 
 ====  ========  ============================================  ============================================  ===========================================
 ID    Severity  Failing case                                  Fix                                           Covered by
 ====  ========  ============================================  ============================================  ===========================================
-L1    high      An offset-table write over APB lands in the   The write goes to every lane in the same      run ``config``: offsets rewritten between
-                cycle that a lane reads that entry. One lane  cycle, and a read in that cycle returns the   bursts, events compared with the model
-                could see the old value and the other the     old value in every lane (specification 4).
-                new one, and read-back could differ from
-                both.
 L2    high      A lane loads a cluster in the cycle that a    A cluster closes at least a cycle after its   lane assertion in every run; run
                 word of one of its entries is written. The    last word and passes the close queue before   ``overflow`` (closes right after a hit) and
                 lane's fill copy is one cycle behind the      a lane loads it (specification 8.1).          the flush that ends every run

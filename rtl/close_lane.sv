@@ -29,10 +29,8 @@ module close_lane
   output logic                          release_valid,
   output logic [ENTRIES-1:0]            release_mask,
 
-  // Offset table writes
-  input  logic                          offset_write,
-  input  logic [5:0]                    offset_index,
-  input  logic [7:0]                    offset_data,
+  // Offset table
+  input  logic [OFFSET_ENTRIES*8-1:0]   cfg_offsets,
 
   // Events
   output logic                          event_valid,
@@ -507,33 +505,6 @@ module close_lane
     return 12'(point);
   endfunction
 
-  // The lane keeps a copy of the offset table, written together with the
-  // register file copy, because a lookup across the die would lengthen the
-  // close by two cycles.
-  logic [7:0]           offset_table [OFFSET_ENTRIES];
-
-  for (genvar i = 0; i < OFFSET_ENTRIES; i++) begin : g_offset
-    logic       entry_clk;
-    logic [7:0] entry_value;
-
-    clock_gate u_clock_gate (
-      .clk       (clk),
-      .enable    (offset_write && offset_index == 6'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_value <= '0;
-      end else begin
-        entry_value <= offset_data;
-      end
-    end
-
-    assign offset_table[i] = entry_value;
-  end
-
   logic                 event_clk;
   logic [5:0]           asymmetry;
   logic signed [7:0]    offset;
@@ -552,7 +523,7 @@ module close_lane
   always_ff @(posedge event_clk) begin
     if (do_offset) begin
       asymmetry <= asymmetry_next;
-      offset    <= offset_table[asymmetry_next];
+      offset    <= cfg_offsets[asymmetry_next*8 +: 8];
     end
 
     if (do_event) begin

@@ -36,18 +36,10 @@ module config_regs
   output logic [7:0]                    cfg_origin_col,
   output logic [7:0]                    cfg_origin_row,
   output logic [2:0]                    cfg_tile_shift,
+  output logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges,
 
-  // TOF edges, held in the histogram
-  output logic                          tof_edge_write,
-  output logic [3:0]                    tof_edge_index,
-  output logic [TOA_BITS-1:0]           tof_edge_data,
-  output logic [3:0]                    tof_edge_read_index,
-  input  logic [TOA_BITS-1:0]           tof_edge_read_value,
-
-  // Offset table writes to the close lanes
-  output logic                          offset_write,
-  output logic [5:0]                    offset_write_index,
-  output logic [7:0]                    offset_write_data,
+  // Close lanes
+  output logic [OFFSET_ENTRIES*8-1:0]   cfg_offsets,
 
   // Status
   input  logic [TOA_BITS-1:0]           time_now,
@@ -79,6 +71,7 @@ module config_regs
   logic                 read_only;
   logic                 access_error;
   logic [31:0]          named_value;
+  logic [TOA_BITS-1:0]  tof_read;
   logic [7:0]           offset_read;
   logic [5:0]           status;
 
@@ -100,7 +93,8 @@ module config_regs
   assign tof_select    = aligned && (reg_addr[11:6] == REG_TOF_EDGE[11:6]);
   assign offset_select = aligned && (reg_addr[11:8] == REG_OFFSET[11:8]);
 
-  assign tof_edge_read_index = reg_addr[5:2];
+  assign tof_read    = cfg_tof_edges[reg_addr[5:2]*TOA_BITS +: TOA_BITS];
+  assign offset_read = cfg_offsets[reg_addr[7:2]*8 +: 8];
 
   assign status = {t0_latest_expired,
                    t0_previous_valid,
@@ -198,14 +192,14 @@ module config_regs
   // Answer
   // ---------------------------------------------------------------------------
 
-  // The read takes two cycles. The sources are registered in the cycle of
-  // the request and joined in the next, which the bridge allows because it
-  // waits for reg_done and holds the address until the acknowledge. The TOF
-  // edge comes registered from the histogram in the same cycle.
+  // The read takes two cycles. The three sources are registered in the cycle
+  // of the request and joined in the next, which the bridge allows because
+  // it waits for reg_done and holds the address until the acknowledge.
   logic                read_stage;
   logic                read_error;
   logic                read_tof;
   logic                read_offset;
+  logic [TOA_BITS-1:0] read_tof_value;
   logic [7:0]          read_offset_value;
   logic [31:0]         read_named_value;
 
@@ -224,6 +218,7 @@ module config_regs
       read_error        <= access_error;
       read_tof          <= tof_select;
       read_offset       <= offset_select;
+      read_tof_value    <= tof_read;
       read_offset_value <= offset_read;
       read_named_value  <= named_value;
     end
@@ -235,7 +230,7 @@ module config_regs
       if (read_error) begin
         reg_rdata <= '0;
       end else if (read_tof) begin
-        reg_rdata <= 32'(tof_edge_read_value);
+        reg_rdata <= 32'(read_tof_value);
       end else if (read_offset) begin
         reg_rdata <= 32'(read_offset_value);
       end else begin
@@ -330,21 +325,36 @@ module config_regs
   end
 
   // ---------------------------------------------------------------------------
-  // TOF edge writes
+  // TOF edges and offset table
   // ---------------------------------------------------------------------------
-
-  assign tof_edge_write = write_strobe && tof_select;
-  assign tof_edge_index = reg_addr[5:2];
-  assign tof_edge_data  = reg_wdata[TOA_BITS-1:0];
-
-  // ---------------------------------------------------------------------------
-  // Offset table
-  // ---------------------------------------------------------------------------
-
-  logic [7:0] offset_table [OFFSET_ENTRIES];
 
   // Each entry has its own clock gate and takes the write data directly,
   // since these registers change only on writes.
+  for (genvar k = 0; k < TOF_EDGES; k++) begin : g_tof_edge
+    logic                edge_write;
+    logic                edge_clk;
+    logic [TOA_BITS-1:0] edge_value;
+
+    assign edge_write = write_strobe && (reg_addr == REG_TOF_EDGE + 12'(4 * k));
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (edge_write),
+      .scan_en   (scan_en),
+      .gated_clk (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        edge_value <= TOA_BITS'(4096 * k);
+      end else begin
+        edge_value <= reg_wdata[TOA_BITS-1:0];
+      end
+    end
+
+    assign cfg_tof_edges[k*TOA_BITS +: TOA_BITS] = edge_value;
+  end
+
   for (genvar i = 0; i < OFFSET_ENTRIES; i++) begin : g_offset
     logic       entry_write;
     logic       entry_clk;
@@ -367,14 +377,7 @@ module config_regs
       end
     end
 
-    assign offset_table[i] = entry_value;
+    assign cfg_offsets[i*8 +: 8] = entry_value;
   end
-
-  assign offset_read = offset_table[reg_addr[7:2]];
-
-  // Lane copies
-  assign offset_write       = write_strobe && offset_select;
-  assign offset_write_index = reg_addr[7:2];
-  assign offset_write_data  = reg_wdata[7:0];
 
 endmodule

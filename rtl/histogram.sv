@@ -22,11 +22,7 @@ module histogram
   input  logic [7:0]                    cfg_origin_col,
   input  logic [7:0]                    cfg_origin_row,
   input  logic [2:0]                    cfg_tile_shift,
-  input  logic                          tof_edge_write,
-  input  logic [3:0]                    tof_edge_index,
-  input  logic [TOA_BITS-1:0]           tof_edge_data,
-  input  logic [3:0]                    tof_edge_read_index,
-  output logic [TOA_BITS-1:0]           tof_edge_read_value,
+  input  logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges,
   input  logic                          cfg_readout_start,
   input  logic                          cfg_readout_clear,
 
@@ -74,24 +70,6 @@ module histogram
   );
 
   // ---------------------------------------------------------------------------
-  // TOF edges
-  // ---------------------------------------------------------------------------
-
-  logic [TOF_EDGES*TOA_BITS-1:0] tof_edges;
-
-  hist_tof_edges u_tof_edges (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .write      (tof_edge_write),
-    .index      (tof_edge_index),
-    .data       (tof_edge_data),
-    .read_index (tof_edge_read_index),
-    .read_value (tof_edge_read_value),
-    .edges      (tof_edges)
-  );
-
-  // ---------------------------------------------------------------------------
   // Bin mapping
   // ---------------------------------------------------------------------------
 
@@ -113,7 +91,7 @@ module histogram
     .cfg_origin_col   (cfg_origin_col),
     .cfg_origin_row   (cfg_origin_row),
     .cfg_tile_shift   (cfg_tile_shift),
-    .cfg_tof_edges    (tof_edges),
+    .cfg_tof_edges    (cfg_tof_edges),
     .bin_valid        (bin_valid),
     .bin              (bin),
     .event_binned     (event_binned),

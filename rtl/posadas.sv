@@ -97,18 +97,8 @@ module posadas
   logic [7:0]            cfg_origin_col;
   logic [7:0]            cfg_origin_row;
   logic [2:0]            cfg_tile_shift;
-
-  // TOF edges in the histogram
-  logic                  tof_edge_write;
-  logic [3:0]            tof_edge_index;
-  logic [TOA_BITS-1:0]   tof_edge_data;
-  logic [3:0]            tof_edge_read_index;
-  logic [TOA_BITS-1:0]   tof_edge_read_value;
-
-  // Offset table writes to the lanes
-  logic                  offset_write;
-  logic [5:0]            offset_write_index;
-  logic [7:0]            offset_write_data;
+  logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges;
+  logic [OFFSET_ENTRIES*8-1:0]   cfg_offsets;
 
   // Status into the register file
   logic [TOA_BITS-1:0]   time_now;
@@ -223,14 +213,8 @@ module posadas
     .cfg_origin_col        (cfg_origin_col),
     .cfg_origin_row        (cfg_origin_row),
     .cfg_tile_shift        (cfg_tile_shift),
-    .tof_edge_write        (tof_edge_write),
-    .tof_edge_index        (tof_edge_index),
-    .tof_edge_data         (tof_edge_data),
-    .tof_edge_read_index   (tof_edge_read_index),
-    .tof_edge_read_value   (tof_edge_read_value),
-    .offset_write          (offset_write),
-    .offset_write_index    (offset_write_index),
-    .offset_write_data     (offset_write_data),
+    .cfg_tof_edges         (cfg_tof_edges),
+    .cfg_offsets           (cfg_offsets),
     .time_now              (time_now),
     .capture_valid         (capture_valid),
     .capture_toa           (capture_toa),
@@ -359,9 +343,7 @@ module posadas
       .rd_data       (lane_rd_data[lane*32 +: 32]),
       .release_valid (lane_release_valid[lane]),
       .release_mask  (lane_release_mask[lane*ENTRIES +: ENTRIES]),
-      .offset_write  (offset_write),
-      .offset_index  (offset_write_index),
-      .offset_data   (offset_write_data),
+      .cfg_offsets   (cfg_offsets),
       .event_valid   (lane_event_valid[lane]),
       .event_ready   (lane_event_ready[lane]),
       .event_word    (lane_event[lane*EVENT_W +: EVENT_W])
@@ -389,36 +371,32 @@ module posadas
   );
 
   histogram u_histogram (
-    .clk                 (clk),
-    .rst_n               (core_rst_n),
-    .scan_en             (scan_en),
-    .t0                  (t0),
-    .time_now            (time_now),
-    .event_valid         (hist_event_valid),
-    .event_word          (hist_event),
-    .event_space         (hist_event_space),
-    .cfg_origin_col      (cfg_origin_col),
-    .cfg_origin_row      (cfg_origin_row),
-    .cfg_tile_shift      (cfg_tile_shift),
-    .tof_edge_write      (tof_edge_write),
-    .tof_edge_index      (tof_edge_index),
-    .tof_edge_data       (tof_edge_data),
-    .tof_edge_read_index (tof_edge_read_index),
-    .tof_edge_read_value (tof_edge_read_value),
-    .cfg_readout_start   (cfg_readout_start),
-    .cfg_readout_clear   (cfg_readout_clear),
-    .hist_valid          (hist_valid),
-    .hist_ready          (hist_ready),
-    .hist_data           (hist_data),
-    .readout_busy        (readout_busy),
-    .sweep_busy          (sweep_busy),
-    .event_binned        (event_binned),
-    .event_unbinned      (event_unbinned),
-    .t0_latest_valid     (t0_latest_valid),
-    .t0_previous_valid   (t0_previous_valid),
-    .t0_latest_expired   (t0_latest_expired),
-    .t0_latest           (t0_latest),
-    .t0_previous         (t0_previous)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .t0                (t0),
+    .time_now          (time_now),
+    .event_valid       (hist_event_valid),
+    .event_word        (hist_event),
+    .event_space       (hist_event_space),
+    .cfg_origin_col    (cfg_origin_col),
+    .cfg_origin_row    (cfg_origin_row),
+    .cfg_tile_shift    (cfg_tile_shift),
+    .cfg_tof_edges     (cfg_tof_edges),
+    .cfg_readout_start (cfg_readout_start),
+    .cfg_readout_clear (cfg_readout_clear),
+    .hist_valid        (hist_valid),
+    .hist_ready        (hist_ready),
+    .hist_data         (hist_data),
+    .readout_busy      (readout_busy),
+    .sweep_busy        (sweep_busy),
+    .event_binned      (event_binned),
+    .event_unbinned    (event_unbinned),
+    .t0_latest_valid   (t0_latest_valid),
+    .t0_previous_valid (t0_previous_valid),
+    .t0_latest_expired (t0_latest_expired),
+    .t0_latest         (t0_latest),
+    .t0_previous       (t0_previous)
   );
 
 endmodule
