@@ -1,5 +1,14 @@
 run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 002_first_layout,2026-12-24,global route (failed),-1.72,,0.05,156380,,131829,3979100
 003_control_paths,2026-12-24,placement (scratch),-2.64,-987,,,,,
-004_placement_density,2026-12-24,global route (failed),0.03,,0.15,149245,,127245,3976530
 004_ci_place,2026-12-24,placement,-1.94,-536,,,,89664,
+005_placement_density,2026-12-24,global route (failed),0.03,,0.15,149245,,127245,3976530
+006_strip_density,2026-12-24,global route (failed),-0.02,,0.15,69629,,130802,3978770
+007_builder_east,2026-12-24,global route (failed),-0.63,,0.15,206598,,135565,4035710
+008_builder_region,2026-12-24,global route (failed),-1.11,,0.05,197417,,134947,4030440
+009_larger_outline,2026-12-24,global route (failed),0.17,,0.15,133793,,139461,4030120
+010_tier3_facing,2026-12-24,global route (failed),,,,129596,,,
+011a_lane_offsets,2026-12-24,global route (failed),-0.88,-249.5,0.02,168083,,,4025579
+011b_tier_gaps,2026-12-24,global route (failed),-1.42,-238.0,0.14,164495,,,4024154
+011c_builder_free,2026-12-24,global route (failed),-0.54,-44.8,0.15,200149,,,4026779
+011d_register_offsets,2026-12-24,global route (failed),-0.52,-21.2,0.15,107235,,,3965100
