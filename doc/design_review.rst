@@ -96,19 +96,3 @@ S5    high      After an extension entry is opened, the       The bypass compare
                 previous hit's ToA, so an idle cycle changed
                 the events.
 ====  ========  ============================================  ============================================  ===========================================
-
-4. Findings on later changes
-============================
-
-One change moved state between units after the first layouts, to take a
-wide bus out of the macro channels. It was worked through with the case
-below before it was kept.
-
-====  ========  ============================================  ============================================  ===========================================
-ID    Severity  Failing case                                  Fix                                           Covered by
-====  ========  ============================================  ============================================  ===========================================
-L1    high      A lane loads a cluster in the cycle that a    A cluster closes at least a cycle after its   lane assertion in every run; run
-                word of one of its entries is written. The    last word and passes the close queue before   ``overflow`` (closes right after a hit) and
-                lane's fill copy is one cycle behind the      a lane loads it (specification 8.1).          the flush that ends every run
-                builder, so it would read one word too few.
-====  ========  ============================================  ============================================  ===========================================

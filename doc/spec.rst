@@ -430,13 +430,6 @@ Entry ``e`` holds ``c(e, b) = floor(fill / 4) + 1`` words in bank ``b`` when
 ``(b - start) mod 4 < fill mod 4``, and ``floor(fill / 4)`` otherwise, in rows
 ``8e`` upwards.
 
-Each lane keeps its own copy of every entry's fill and start bank. With
-each pixel word the builder sends the entry, the new fill and the start
-bank to the lanes, and the copies take them one cycle after the entry's
-own registers. A lane loads a cluster at least two cycles after the
-cluster's last word was written, so the copy it reads is always current.
-The copies replace a 256-bit fill bus from the builder to every lane.
-
 8.2 Lane reads
 --------------
 

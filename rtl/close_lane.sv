@@ -15,9 +15,7 @@ module close_lane
   output logic                          idle,
   input  logic                          start,
   input  logic [DESC_W-1:0]             desc,
-  input  logic                          fill_wr_en,
-  input  logic [ENTRY_BITS-1:0]         fill_wr_entry,
-  input  logic [FILL_FIELD_W-1:0]       fill_wr_value,
+  input  logic [ENTRIES*8-1:0]          entry_fill,
 
   // Pixel store reads
   input  logic [1:0]                    read_phase,
@@ -259,9 +257,7 @@ module close_lane
     .scan_en    (scan_en),
     .load       (walk_load),
     .load_mask  (walk_mask),
-    .fill_wr_en    (fill_wr_en),
-    .fill_wr_entry (fill_wr_entry),
-    .fill_wr_value (fill_wr_value),
+    .entry_fill (entry_fill),
     .last       (walk_last),
     .read_phase (read_phase),
     .rd_bank    (walk_bank),

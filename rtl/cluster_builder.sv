@@ -31,9 +31,7 @@ module cluster_builder
   // Close queue and lanes
   output logic                     desc_valid,
   output logic [DESC_W-1:0]        desc,
-  output logic                     fill_wr_en,
-  output logic [ENTRY_BITS-1:0]    fill_wr_entry,
-  output logic [FILL_FIELD_W-1:0]  fill_wr_value,
+  output logic [ENTRIES*8-1:0]     entry_fill,
   input  logic                     release_valid,
   input  logic [ENTRIES-1:0]       release_mask,
   output logic                     overflow_close
@@ -705,25 +703,6 @@ module cluster_builder
     end
   end
 
-  // Fill writes for the lanes' copies
-  // Each lane keeps its own copy of every entry's fill and start bank, so
-  // that no 256-bit bus crosses the die. The copy follows the entry's
-  // registers one cycle later.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_wr_en <= 1'b0;
-    end else begin
-      fill_wr_en <= consumed;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (consumed) begin
-      fill_wr_entry <= word_entry;
-      fill_wr_value <= {word_start, FILL_BITS'(word_index) + FILL_BITS'(1)};
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
@@ -785,6 +764,7 @@ module cluster_builder
       .seed            (entry_seed[entry])
     );
 
+    assign entry_fill[entry*FILL_FIELD_W +: FILL_FIELD_W] = {entry_start[entry], entry_count[entry]};
     assign root_bus[entry*ENTRY_BITS +: ENTRY_BITS]       = entry_root[entry];
     assign seed_bus[entry*TOA_BITS +: TOA_BITS]           = entry_seed[entry];
   end

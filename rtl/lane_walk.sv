@@ -14,9 +14,7 @@ module lane_walk
   // Pass control
   input  logic                       load,
   input  logic [ENTRIES-1:0]         load_mask,
-  input  logic                       fill_wr_en,
-  input  logic [ENTRY_BITS-1:0]      fill_wr_entry,
-  input  logic [FILL_FIELD_W-1:0]    fill_wr_value,
+  input  logic [ENTRIES*8-1:0]       entry_fill,
   output logic                       last,
 
   // Reads
@@ -41,29 +39,6 @@ module lane_walk
   );
 
   // ---------------------------------------------------------------------------
-  // Copy of the builder's fill and start bank
-  // ---------------------------------------------------------------------------
-
-  logic [ENTRIES-1:0][FILL_FIELD_W-1:0] entry_fill;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_fill <= '0;
-    end else if (fill_wr_en) begin
-      entry_fill[fill_wr_entry] <= fill_wr_value;
-    end
-  end
-
-  // The copy is one cycle behind the builder. No entry is written in the
-  // cycle that a lane loads it, because a cluster closes at least a cycle
-  // after its last hit and reaches a lane through the close queue.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(load && fill_wr_en && load_mask[fill_wr_entry]));
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Words of each entry by bank
   // ---------------------------------------------------------------------------
 
@@ -79,24 +54,13 @@ module lane_walk
   // lane owns next, so that rd_en and rd_row leave flip-flops. The cursor of
   // that bank is not moved in the cycle that looks at it, because the lane
   // owns another bank then.
-  //
-  // The lane keeps its own copy of the rotation, reset and advanced like the
-  // pixel store phase, so that the far phase register does not start the
-  // cursor paths.
+  assign next_bank = read_phase + 2'(LANE_INDEX + 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_bank <= 2'(LANE_INDEX + 1);
-      rd_bank   <= 2'(LANE_INDEX);
+      rd_bank <= 2'(LANE_INDEX);
     end else begin
-      next_bank <= next_bank + 2'd1;
-      rd_bank   <= next_bank;
-    end
-  end
-
-  // Rotation check
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (next_bank == read_phase + 2'(LANE_INDEX + 1));
+      rd_bank <= next_bank;
     end
   end
 
@@ -104,8 +68,8 @@ module lane_walk
   // words k = j, j + 4, ... below fill, with j = (b - start) mod 4.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      fill[e]       = entry_fill[e][FILL_BITS-1:0];
-      start_bank[e] = entry_fill[e][FILL_START_LO +: 2];
+      fill[e]       = entry_fill[e*FILL_FIELD_W +: FILL_BITS];
+      start_bank[e] = entry_fill[e*FILL_FIELD_W + FILL_START_LO +: 2];
       for (int b = 0; b < PIX_BANKS; b++) begin
         bank_offset   = 2'(b) - start_bank[e];
         present[b][e] = fill[e] > FILL_BITS'(bank_offset);

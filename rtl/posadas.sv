@@ -135,9 +135,7 @@ module posadas
   // Builder, close queue and lanes
   logic                  desc_valid;
   logic [DESC_W-1:0]     desc;
-  logic                    fill_wr_en;
-  logic [ENTRY_BITS-1:0]   fill_wr_entry;
-  logic [FILL_FIELD_W-1:0] fill_wr_value;
+  logic [ENTRIES*8-1:0]  entry_fill;
   logic                  release_valid;
   logic [ENTRIES-1:0]    release_mask;
 
@@ -285,9 +283,7 @@ module posadas
     .store_wr_data   (store_wr_data),
     .desc_valid      (desc_valid),
     .desc            (desc),
-    .fill_wr_en      (fill_wr_en),
-    .fill_wr_entry   (fill_wr_entry),
-    .fill_wr_value   (fill_wr_value),
+    .entry_fill      (entry_fill),
     .release_valid   (release_valid),
     .release_mask    (release_mask),
     .overflow_close  (overflow_close)
@@ -334,9 +330,7 @@ module posadas
       .idle          (lane_idle[lane]),
       .start         (lane_start[lane]),
       .desc          (lane_desc),
-      .fill_wr_en    (fill_wr_en),
-      .fill_wr_entry (fill_wr_entry),
-      .fill_wr_value (fill_wr_value),
+      .entry_fill    (entry_fill),
       .read_phase    (read_phase),
       .rd_en         (lane_rd_en[lane]),
       .rd_row        (lane_rd_row[lane*PIX_ROW_BITS +: PIX_ROW_BITS]),
