@@ -24,7 +24,7 @@ SIGNOFF_SCRIPTS ?=
 include tools/flow.mk
 
 .PHONY: synth views netlist floorplan place cts grt route final ci-flow ci \
-        signoff equivalence timing picture clean-layout FORCE
+        signoff equivalence timing picture power-sources clean-layout FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -62,18 +62,25 @@ PIN_INPUTS  := flow/pins.tcl flow/scan_swap.tcl
 PIN_SOURCE  :=
 else
 FLOW_CONFIG := flow/config_b.mk
-PIN_INPUTS  := flow/pins_from_def.tcl $(BUILD_A)/final.def
-PIN_SOURCE  := $(BUILD_A)/final.def
+A_PIN_DEF   ?= $(BUILD_A)/placed.def
+PIN_INPUTS  := flow/pins_from_def.tcl $(A_PIN_DEF)
+PIN_SOURCE  := $(A_PIN_DEF)
 endif
 
 # The flow's own rules go by dates, and its first netlist and constraints
 # would be made again by its synthesis on every call. Both are kept out of
 # its rules, and scripts/stage_check.tcl drops a stage only when the content
 # of what it reads has changed.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(BUILD)) \
-       BUILD_DIR=$(abspath $(BUILD)) REV=$(REV) NUM_CORES=$(NUM_CORES) $(LAYOUT_VARS) \
+       BUILD_DIR=$(abspath $(BUILD)) REV=$(REV) $(LAYOUT_VARS) \
+       $(if $(PIN_SOURCE),POSADAS_PIN_DEF=$(abspath $(PIN_SOURCE))) \
        -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+
+# Placement and the tree run on a fixed number of threads, because global
+# placement with another count gives another result. Routing runs wider.
+FLOW       = $(FLOW_CALL) NUM_CORES=$(NUM_CORES)
+FLOW_ROUTE = $(FLOW_CALL) NUM_CORES=$(ROUTE_CORES)
 
 STAGE_INPUTS = \
     1_synth               "$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
@@ -83,6 +90,7 @@ STAGE_INPUTS = \
     2_3_floorplan_tapcell "flow/tapcell.tcl" \
     2_4_floorplan_pdn     "flow/pdn.tcl" \
     3_1_place_gp_skip_io  "flow/scan_stitch.tcl" \
+    3_3_place_gp          "flow/global_place_post.tcl" \
     3_5_place_dp          "flow/detail_place_pre.tcl" \
     4_1_cts               "flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC)" \
     5_1_grt               "flow/grt_pre.tcl flow/antenna.tcl"
@@ -111,15 +119,24 @@ grt: netlist
 	$(FLOW) grt
 
 route: netlist
-	$(FLOW) route
+	$(FLOW) grt
+	$(FLOW_ROUTE) route
 
 final: netlist
-	$(FLOW) finish
+	$(FLOW) grt
+	$(FLOW_ROUTE) finish
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
+# Feed points for the sign-off configuration's [power] table
+power-sources:
+	tclsh scripts/power_sources.tcl $(BUILD)/final.def > $(BUILD)/power_sources.toml
+
 $(BUILD_A)/final.def:
 	$(MAKE) REV=a final
+
+$(BUILD_A)/placed.def:
+	$(MAKE) REV=a place
 
 clean-layout:
 	rm -rf $(BUILD)/results $(BUILD)/logs/sky130hd $(BUILD)/reports/sky130hd $(BUILD)/objects

@@ -50,8 +50,10 @@ export DIE_AREA            = 0 0 3274.3 1488.32
 export CORE_AREA           = 5.52 5.44 3268.76 1485.12
 
 export POSADAS_WEST_BLOCK  = 420.0
+export POSADAS_TIER_GAP    = 40.0
 export POSADAS_CHANNEL_12  = 70.0
 export POSADAS_CHANNEL_23  = 60.0
+export POSADAS_STRIP_DENSITY = 35
 
 export MACRO_PLACE_HALO    = 5 5
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -69,8 +71,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 # -----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY           = 0.70
+export PLACE_DENSITY           = 0.78
 export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/detail_place_pre.tcl
 
 # -----------------------------------------------------------------------------
@@ -90,6 +93,13 @@ export HOLD_SLACK_MARGIN       = 0.15
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/antenna.tcl
 export SKIP_ANTENNA_REPAIR     = 1
+
+# The channels overflow in global routing in every floorplan tried so far
+# (runs 002 to 011). Global routing keeps its result so that the detailed
+# router can run, and the detailed router stops after a fixed number of
+# passes so that a run ends in bounded time with its violations counted.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # -----------------------------------------------------------------------------
 # Finishing

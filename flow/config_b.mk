@@ -16,7 +16,7 @@ export CORE_AREA           = 5.52 5.44 3105.0 1485.12
 
 # Pins at revision A's exact coordinates
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins_from_def.tcl
-export POSADAS_PIN_DEF     = $(PROJECT_DIR)/build/posadas_a/final.def
+export POSADAS_PIN_DEF    ?= $(PROJECT_DIR)/build/posadas_a/final.def
 
 # The netlist is revision A's after scan stitching, so neither scan step
 # runs again and the chain order stays.

@@ -34,17 +34,19 @@ if {[llength $pixel_banks] != 4 || [llength $hist_banks] != 8} {
 # -----------------------------------------------------------------------------
 
 # Each entry is a bank and its orientation. A histogram bank uses port 0
-# only, so it faces the channel or band that carries its registers.
+# only, so it faces the channel that carries the update pipeline: tier 1
+# and tier 2 face channel 1-2, and tier 3 faces channel 2-3, which is
+# nearer to that pipeline than the north band.
 set tiers [list \
     [list [lindex $pixel_banks 0] MX [lindex $hist_banks 0] MX \
           [lindex $hist_banks 1] MX [lindex $hist_banks 2] MX] \
     [list [lindex $pixel_banks 1] R0 [lindex $hist_banks 3] R0 \
           [lindex $hist_banks 4] R0 [lindex $hist_banks 5] R0] \
     [list [lindex $pixel_banks 2] R0 [lindex $pixel_banks 3] R0 \
-          [lindex $hist_banks 6] MX [lindex $hist_banks 7] MX]]
+          [lindex $hist_banks 6] R0 [lindex $hist_banks 7] R0]]
 
 set west_block   $::env(POSADAS_WEST_BLOCK)
-set tier_gap     40.0
+set tier_gap     $::env(POSADAS_TIER_GAP)
 set under_pix0   39.0
 set channels     [list $::env(POSADAS_CHANNEL_12) $::env(POSADAS_CHANNEL_23)]
 set grid_step    6.9
@@ -110,21 +112,31 @@ foreach name [concat $pixel_banks $hist_banks] {
 }
 
 # -----------------------------------------------------------------------------
-# Channel mouths
+# Channels and bands
 # -----------------------------------------------------------------------------
 
-# Soft blockages keep global placement out of the gaps inside each tier and
-# out of both ends of each channel, where the routes of a channel fan out.
-set mouth 40.0
+# Logic packed into a strip 60 to 70 um high can route its own nets only
+# along the strip, on met1 and met3, and the strips also carry every route
+# between the west block and the east. The channels, the band under pix0
+# and the north band are therefore held to a low density, which leaves
+# room for the bank and pin registers that belong there. The gaps inside a
+# tier carry only address and control routes and take no logic.
 
-proc soft_blockage {x1 y1 x2 y2} {
+proc blockage {x1 y1 x2 y2 {density 0}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-    $blockage setSoft
+    if {$density > 0} {
+        $blockage setMaxDensity $density
+    } else {
+        $blockage setSoft
+    }
 }
+
+set strip_density $::env(POSADAS_STRIP_DENSITY)
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 set boxes {}
 foreach tier $tiers {
@@ -142,12 +154,17 @@ foreach row $boxes {
     for {set index 1} {$index < [llength $row]} {incr index} {
         lassign [lindex $row [expr {$index - 1}]] west_x1 west_y1 west_x2 west_y2
         lassign [lindex $row $index] east_x1 east_y1 east_x2 east_y2
-        soft_blockage $west_x2 [expr {max($west_y1, $east_y1)}] \
-                      $east_x1 [expr {min($west_y2, $east_y2)}]
+        blockage $west_x2 [expr {max($west_y1, $east_y1)}] \
+                 $east_x1 [expr {min($west_y2, $east_y2)}]
     }
 }
 
-# Ends of the channels between tiers
+# Band under pix0
+lassign [lindex [lindex $boxes 0] 0] pix0_x1 pix0_y1 pix0_x2 pix0_y2
+blockage $pix0_x1 $core_y $pix0_x2 $pix0_y1 $strip_density
+
+# Channels between tiers, from the west end of the tiers to the east end
+# of the longer tier
 for {set tier_index 0} {$tier_index < 2} {incr tier_index} {
     set lower [lindex $boxes $tier_index]
     set upper [lindex $boxes [expr {$tier_index + 1}]]
@@ -161,6 +178,13 @@ for {set tier_index 0} {$tier_index < 2} {incr tier_index} {
     }
     set west_x [lindex [lindex $lower 0] 0]
     set east_x [expr {max([lindex [lindex $lower end] 2], [lindex [lindex $upper end] 2])}]
-    soft_blockage $west_x $bottom [expr {$west_x + $mouth}] $top
-    soft_blockage [expr {$east_x - $mouth}] $bottom $east_x $top
+    blockage $west_x $bottom $east_x $top $strip_density
 }
+
+# North band over tier 3, as far east as the tiers below it reach
+set north_bottom 0.0
+foreach box [lindex $boxes 2] {
+    set north_bottom [expr {max($north_bottom, [lindex $box 3])}]
+}
+set north_east [lindex [lindex [lindex $boxes 1] end] 2]
+blockage [lindex [lindex [lindex $boxes 2] 0] 0] $north_bottom $north_east $core_top $strip_density

@@ -1,5 +1,5 @@
 # =============================================================================
-# picture.tcl                Layout picture from the final DEF
+# picture.tcl                Layout picture from a DEF
 # =============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -10,11 +10,9 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/met5" visible false
-gui::set_display_controls "Misc/Fills" visible false
-gui::fit
-
-save_image -resolution 2.0 $::env(PNG_FILE)
+# Supply rails and straps would hide the cells
+save_image -resolution 2.0 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions false} \
+    $::env(PNG_FILE)
