@@ -12,3 +12,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 011b_tier_gaps,2026-12-24,global route (failed),-1.42,-238.0,0.14,164495,,,4024154
 011c_builder_free,2026-12-24,global route (failed),-0.54,-44.8,0.15,200149,,,4026779
 011d_register_offsets,2026-12-24,global route (failed),-0.52,-21.2,0.15,107235,,,3965100
+012a_fill_copies,2026-12-24,global route (failed),-0.11,-1.0,,158562,,,
+012b_fill_copies_held,2026-12-24,global route (failed),-1.33,-488.6,,186084,,,
