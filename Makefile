@@ -122,15 +122,29 @@ route: netlist
 	$(FLOW) grt
 	$(FLOW_ROUTE) route
 
+# Routing ECO: further router passes on the routed database, once for each
+# database that the flow's router writes
+ROUTE_ECO_PASSES ?= 24
+REPORTS = $(BUILD)/reports/sky130hd/posadas/base
+
 final: netlist
 	$(FLOW) grt
+	$(FLOW_ROUTE) route
+	if [ ! -e $(RESULTS)/5_2_route_eco.done ] || [ $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_2_route_eco.done ]; then \
+	    RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) ROUTE_ECO_PASSES=$(ROUTE_ECO_PASSES) \
+	    SLOW_LIB_FILES="$(SLOW_LIB) $(wildcard $(BUILD)/views/*_slow.lib)" \
+	        $(LAYOUT_RUN_ROUTE) flow/route_eco.tcl > $(BUILD)/logs/route_eco.log 2>&1 \
+	        || (tail -20 $(BUILD)/logs/route_eco.log; exit 1); \
+	    touch $(RESULTS)/5_2_route_eco.done; \
+	fi
 	$(FLOW_ROUTE) finish
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
-# Feed points for the sign-off configuration's [power] table
-power-sources:
-	tclsh scripts/power_sources.tcl $(BUILD)/final.def > $(BUILD)/power_sources.toml
+# Feed points for the sign-off configuration's [power] table, from the grid
+# that the floorplan builds
+power-sources: $(BUILD)/placed.def
+	tclsh scripts/power_sources.tcl $(BUILD)/placed.def > $(BUILD)/power_sources.toml
 
 $(BUILD_A)/final.def:
 	$(MAKE) REV=a final

@@ -45,20 +45,39 @@ signoff_step() {
   step "$key" signoff run "$@"
 }
 
-# Lock, design and bench
-signoff_step signoff_a_function signoff/posadas_a.toml --only lock,design,bench --out "$OUT/so_a_function"
+# Steps that CI leaves to make signoff must be listed as open items
+not_run() {
+  local key=$1
+  shift
+  if listed_key "$key"; then
+    printf '%-28s open    not run in CI: %s\n' "$key" "$*"
+    listed=$((listed + 1))
+  else
+    printf '%-28s FAIL    not run and not listed in signoff/pending\n' "$key"
+    failed=$((failed + 1))
+  fi
+}
 
-# Revision A layout as far as it goes
+# Lock, design, bench and mutants
+signoff_step signoff_a_function signoff/posadas_a.toml --only lock,design,bench,mutants --out "$OUT/so_a_function"
+
+# Revision A through global routing
 step flow_a_place      make REV=a place
 signoff_step signoff_a_early signoff/posadas_a.toml --early build/posadas_a/placed.def --out "$OUT/so_a_early"
 step floorplan_a       python3 scripts/check_floorplan.py build/posadas_a/placed.def --revision a \
                          --config flow/config.mk --netlist build/posadas_a/synth.v
-step flow_a_route      make REV=a final
-step equivalence_a     make REV=a equivalence
+step flow_a_grt        make REV=a grt
 
-# Revision B starts from revision A's final layout
-step flow_b_route      make REV=b route
-step pins_b            python3 scripts/compare_pins.py build/posadas_a/final.def build/posadas_b/final.def
+# Revision B from revision A's placed netlist and pins
+step flow_b_place      make REV=b place
+signoff_step signoff_b_early signoff/posadas_b.toml --early build/posadas_b/placed.def --out "$OUT/so_b_early"
+step pins_b            python3 scripts/compare_pins.py build/posadas_a/placed.def build/posadas_b/placed.def
+step flow_b_grt        make REV=b grt
+
+# Detailed routing of both revisions takes hours, so it runs in make signoff
+not_run flow_a_route   "detailed routing, make REV=a final"
+not_run equivalence_a  "equivalence of the final netlist, make REV=a equivalence"
+not_run flow_b_route   "detailed routing, make REV=b final"
 
 printf '%d open items listed in signoff/pending\n' "$listed"
 printf '%d passed, %d failed\n' "$passed" "$failed"
