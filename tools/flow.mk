@@ -27,7 +27,8 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) \
               CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 0.15"
 
-LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
+LAYOUT_RUN       = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
+LAYOUT_RUN_ROUTE = $(LAYOUT_EXE) -exit -no_init -threads $(ROUTE_CORES)
 
 # -----------------------------------------------------------------------------
 # Equivalence
