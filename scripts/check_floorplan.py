@@ -34,10 +34,12 @@ HIST_SRAM  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 # Tiers from south to north, with the bank count of each kind and the DEF
 # orientation that turns port 0 (the south face in the LEF) to its channel.
+# Tier 3 histogram banks face channel 2-3, nearer the update pipeline than
+# the north band.
 TIERS = [
     {PIXEL_SRAM: (1, "FS"), HIST_SRAM: (3, "FS")},
     {PIXEL_SRAM: (1, "N"),  HIST_SRAM: (3, "N")},
-    {PIXEL_SRAM: (2, "N"),  HIST_SRAM: (2, "FS")},
+    {PIXEL_SRAM: (2, "N"),  HIST_SRAM: (2, "N")},
 ]
 
 # The first stage of a bit or reset synchronizer must not end a chain
