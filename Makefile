@@ -79,8 +79,11 @@ FLOW_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Placement and the tree run on a fixed number of threads, because global
 # placement with another count gives another result. Routing runs wider.
+# The detailed routing hook is given to the routing calls alone, so that it
+# does not stand among the floorplan's inputs.
 FLOW       = $(FLOW_CALL) NUM_CORES=$(NUM_CORES)
-FLOW_ROUTE = $(FLOW_CALL) NUM_CORES=$(ROUTE_CORES)
+FLOW_ROUTE = $(FLOW_CALL) NUM_CORES=$(ROUTE_CORES) \
+             POST_DETAIL_ROUTE_TCL=$(abspath flow/detail_route_post.tcl)
 
 STAGE_INPUTS = \
     1_synth               "$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
@@ -93,7 +96,8 @@ STAGE_INPUTS = \
     3_3_place_gp          "flow/global_place_post.tcl" \
     3_5_place_dp          "flow/detail_place_pre.tcl" \
     4_1_cts               "flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC)" \
-    5_1_grt               "flow/grt_pre.tcl flow/antenna.tcl"
+    5_1_grt               "flow/grt_pre.tcl flow/antenna.tcl" \
+    5_2_route             "flow/detail_route_post.tcl"
 
 views:
 	tclsh scripts/sram_views.tcl $(BUILD)/views
@@ -124,7 +128,7 @@ route: netlist
 
 # Routing ECO: further router passes on the routed database, once for each
 # database that the flow's router writes
-ROUTE_ECO_PASSES ?= 24
+ROUTE_ECO_PASSES ?= 8
 REPORTS = $(BUILD)/reports/sky130hd/posadas/base
 
 final: netlist

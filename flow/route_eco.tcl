@@ -4,7 +4,8 @@
 
 # The flow's router stops after a fixed number of passes with violations
 # left. This stage loads that database and lets the router go on from the
-# wires it drew, which it keeps where they are sound.
+# wires it drew, which it keeps where they are sound. Another seed is given
+# because the router reports that a repeat with the same seed gains nothing.
 set results $::env(RESULTS_DIR)
 
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -16,6 +17,7 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
 detailed_route \
     -droute_end_iter $::env(ROUTE_ECO_PASSES) \
+    -or_seed 1 \
     -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
     -verbose 1
 
