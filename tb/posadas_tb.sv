@@ -648,6 +648,14 @@ module posadas_tb;
       end
     endfunction
 
+    // Two hits at one ToA with given charges, the second right or below
+    function void pair(int group, int col, int row, bit vertical, int first_tot, int second_tot);
+      pixel(group, col, row, 0);
+      shape[shape.size() - 1].tot = first_tot;
+      pixel(group, vertical ? col : col + 1, vertical ? row + 1 : row, 0);
+      shape[shape.size() - 1].tot = second_tot;
+    endfunction
+
     // Four seeds around a centre that joins them: the smallest merged cluster
     function void diamond(int group, int col, int row);
       pixel(group, col - 1, row - 1, 0);
@@ -1632,6 +1640,60 @@ module posadas_tb;
     wait_cycles(80);
   endtask
 
+  task automatic offset_pattern(bit inverted);
+    logic [7:0] value;
+    for (int i = 0; i < MODEL_OFFSETS; i++) begin
+      value = 8'(i * 73 + 29);
+      reg_write(ADDR_OFFSET + 12'(4 * i), {24'd0, inverted ? ~value : value});
+    end
+  endtask
+
+  // Two-hit clusters whose second hit holds a charge share of (k + 1/2) / 64,
+  // which gives asymmetry index k, in both orientations. They arrive faster
+  // than one lane closes them, so both lanes take every index.
+  task automatic asymmetry_sweep();
+    int place;
+    int scale;
+    int second;
+    place = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      scale = pass == 0 ? 4 : 12;
+      for (int k = 0; k < MODEL_OFFSETS; k++) begin
+        second = scale * k + scale / 2;
+        for (int vertical = 0; vertical < 2; vertical++) begin
+          stimulus.pair(stimulus.new_group(), 16 + 4 * (place % 54), 16 + 4 * ((place / 54) % 54),
+                        vertical == 1, 64 * scale - second, second);
+          stimulus.commit(6);
+          place++;
+        end
+      end
+    end
+    wait_stimulus_done();
+    wait_quiet(300);
+  endtask
+
+  // Entry A holds a seed line at ToA base and H1 (base + W) opens an
+  // extension to its right. H2 (base + W + M + 1), far away and straight
+  // after H1, makes the cluster old by its seed although H1 itself is young.
+  // H3 (base), next to A in the following cycle, must start a new cluster.
+  // Single hits taken first move A and the extension to higher entries.
+  task automatic aging_after_extension(int fillers, int window, int margin);
+    int group;
+    group = stimulus.new_group();
+    for (int i = 0; i < fillers; i++) begin
+      stimulus.pixel(group, 10 + 6 * (i % 10), 20 + 6 * (i / 10), 0);
+    end
+    for (int i = 0; i < 5; i++) begin
+      stimulus.pixel(group, 120 + i, 150, 0);
+    end
+    stimulus.pixel(group, 125, 150, window);
+    stimulus.pixel(group, 160, 190, window + margin + 1);
+    stimulus.pixel(group, 120, 151, 0);
+    stimulus.commit(0);
+    wait_stimulus_done();
+    wait_quiet(100);
+  endtask
+
   task automatic test_tracks();
     int step_col[8] = '{1, -1, 0, 0, 1, -1, 1, -1};
     int step_row[8] = '{0, 0, 1, -1, 1, -1, -1, 1};
@@ -1639,10 +1701,15 @@ module posadas_tb;
     int group;
 
     configure(0, 10, 16);
-    random_offsets(MODEL_OFFSETS, 127);
+    offset_pattern(0);
     setup_histogram(0, 0, 4, 128);
     align_time();
     t0_pulse();
+
+    // Every offset entry in both lanes, each bit at both values
+    asymmetry_sweep();
+    offset_pattern(1);
+    asymmetry_sweep();
 
     // One-pixel tracks in every direction at one hit per cycle
     stimulus.toa_spread = 0;
@@ -1674,6 +1741,11 @@ module posadas_tb;
     bypass_case(60, 90, 8, 0);
     bypass_case(60, 90, 8, 1);
     bypass_case(3, 200, 12, 0);
+
+    // Close judged in the cycle after an extension opened, in every entry
+    for (int fillers = 0; fillers < MODEL_ENTRIES - 1; fillers++) begin
+      aging_after_extension(fillers, 10, 16);
+    end
 
     // Smallest merged clusters, at the corners and inside
     stimulus.toa_spread = 1;
@@ -1829,6 +1901,9 @@ module posadas_tb;
 
     configure(0, 4, 8);
     setup_histogram(0, 0, 4, 1024);
+
+    // Events in the first 300 ticks of a frame pass no edge
+    reg_write(ADDR_TOF_EDGE, 32'd300);
     align_time();
 
     // Events before any t0 are not binned
@@ -1932,6 +2007,47 @@ module posadas_tb;
     end
   endtask
 
+  // Core reset release to hit_ready, and APB reset release to the end of an
+  // ID read queued at the release. The release is timed against each clock
+  // in the same way in both modes.
+  task automatic reset_release_times(bit scan, output longint core_cycles, output realtime apb_time);
+    logic [31:0] data;
+    bit          slverr;
+    bit          completed;
+    longint      release_cycle;
+    realtime     release_time;
+
+    scan_mode = scan;
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_begin();
+    #(CORE_RESET_MIN * 1ns);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_end();
+    release_cycle = cycle;
+    while (hit_ready !== 1'b1 && cycle < release_cycle + 2000) begin
+      @(posedge clk);
+    end
+    core_cycles = cycle - release_cycle;
+    @(negedge clk);
+
+    @(negedge pclk);
+    presetn = 1'b0;
+    #(APB_RESET_MIN * 1ns);
+    @(negedge pclk);
+    #5ns;
+    presetn      = 1'b1;
+    release_time = $realtime;
+    apb_transfer(0, ADDR_ID, '0, 0, data, slverr, completed);
+    apb_time = $realtime - release_time;
+    if (!completed || slverr || data !== ID_EXPECTED) begin
+      fail($sformatf("ID read after an APB reset with scan_mode %0d: completed %0d, slverr %0d",
+                     scan, completed, slverr));
+    end
+    scan_mode = 1'b0;
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [31:0] expected_margin;
@@ -1940,6 +2056,10 @@ module posadas_tb;
     bit          write;
     int          phase;
     string       outcomes;
+    longint      func_core_cycles;
+    longint      scan_core_cycles;
+    realtime     func_apb_time;
+    realtime     scan_apb_time;
 
     configure(0, 4, 8);
     align_time();
@@ -2061,6 +2181,18 @@ module posadas_tb;
     end
     $display("APB with a core reset in pclk cycles 0 to 8 (K done, E slverr): write %s, read %s",
              outcomes.substr(0, 8), outcomes.substr(9, 17));
+
+    // scan_mode bypasses both two-stage reset synchronizers
+    reset_release_times(0, func_core_cycles, func_apb_time);
+    reset_release_times(1, scan_core_cycles, scan_apb_time);
+    if (func_core_cycles - scan_core_cycles != 2) begin
+      fail($sformatf("hit_ready rises %0d cycles after rst_n in scan mode, %0d otherwise",
+                     scan_core_cycles, func_core_cycles));
+    end
+    if (func_apb_time - scan_apb_time < 79.0 || func_apb_time - scan_apb_time > 81.0) begin
+      fail($sformatf("APB read after presetn takes %.1f ns in scan mode, %.1f ns otherwise",
+                     scan_apb_time, func_apb_time));
+    end
 
     // Traffic after the last reset
     configure(0, 4, 8);
