@@ -642,3 +642,101 @@ Ties in entry order                         seeds, origins and overflow choice f
                                             cluster lies within W of every seed
 Register write during traffic               a cluster in flight may use either value
 ==========================================  ====================================================
+
+14. Floorplan
+=============
+
+14.1 Outline
+------------
+
+The outline is 3274.3 um by 1488.32 um in revision A, a width of 2.2 times
+the height, with the core 5.52 um inside the west and east edges and
+5.44 um and 3.2 um inside the south and north edges. It was sized so that
+the cells of the first full synthesis, with scan flip-flops and taps,
+filled half of the core less the macros. The starting utilization as
+defined here, synthesized cells over the core less the macros, is 45.3%
+(810,875 um2 over 1,789,393 um2, run 012). Revision B takes away the east
+5% of revision A's width, full height, and is 3110.585 um wide.
+
+14.2 Macro tiers
+----------------
+
+The twelve SRAM macros stand in three tiers against the south edge,
+west to east, with 40 um gaps inside a tier and 5 um keep-outs. Every
+macro and its keep-out ends west of the 95% line (3110.59 um), so that
+revision B moves standard cells only. Each macro's top edge is placed
+0.8 um above a multiple of 6.9 um, so that the router reaches the pins of
+its top face. The tiers are listed below. Orientations are given as in
+DEF. A histogram bank uses port 0 only, and a pixel-store bank both ports.
+
+====  ============================  ===========  =========================================
+Tier  Macros, west to east          Orientation  Port 0 faces
+====  ============================  ===========  =========================================
+1     pix0, hist0, hist1, hist2     FS           channel 1-2 (pix0 port 1: band under pix0)
+2     pix1, hist3, hist4, hist5     N            channel 1-2 (pix1 port 1: channel 2-3)
+3     pix2, pix3, hist6, hist7      N            channel 2-3 (pix2, pix3 port 1: north band)
+====  ============================  ===========  =========================================
+
+14.3 Logic regions
+------------------
+
+Standard cells stand in the west block (420 um wide, full height), the two
+channels between the tiers (at least 70 um and 60 um high), the band under pix0,
+the north band above tier 3 (70 um), and in revision A the east strip
+beyond the tiers. During global placement the channels and both bands are
+held to 35% density, and the gaps inside a tier take no cells, because a
+strip 60 to 70 um high routes its own nets only along itself, beside the
+routes that pass through it. The placed density of each region in
+revision A is listed below (run 012, placement of run 011d, taps and
+placement buffers included).
+
+============  ========  =========  =======
+Region        Free mm2  Cells mm2  Density
+============  ========  =========  =======
+west block      0.621     0.461     74.2%
+north band      0.199     0.052     26.1%
+channel 1-2     0.190     0.048     25.0%
+channel 2-3     0.172     0.036     21.2%
+east strip      0.274     0.195     71.3%
+other           0.334     0.108     32.4%
+total           1.789     0.901     50.3%
+============  ========  =========  =======
+
+The west block and the east strip exceed the 70% that the plan allows for
+a region (review finding R7), and revision B loses the east strip.
+Section 14.5 gives revision B's table.
+
+14.4 Power grid and pins
+------------------------
+
+The grid has met1 rails on the rows, met4 straps of 1.6 um at a 27.14 um
+pitch, and met5 straps of 1.6 um at a 27.2 um pitch that run to the west
+and east die edges. A macro grid of met5 joins each SRAM's met4 supply pins.
+The chip grid feeds the block at the west and east ends of every met5
+strap. The hit, event and histogram buses leave on the north edge in the
+periphery's order, west of the 95% line, and APB, t0, clocks, resets and
+scan on the west edge.
+
+14.5 Revision B regions
+-----------------------
+
+Revision B keeps the macros, the pins and the grid of revision A and loses
+the east strip, so the cells of the east strip move into the other
+regions. The placed density of each region in revision B is listed below
+(run 013, taps and placement buffers included).
+
+============  ========  =========  =======
+Region        Free mm2  Cells mm2  Density
+============  ========  =========  =======
+west block      0.621     0.556     89.4%
+north band      0.187     0.064     34.3%
+channel 1-2     0.190     0.059     30.8%
+channel 2-3     0.172     0.051     30.0%
+east strip      0.043     0.033     76.2%
+other           0.334     0.137     41.1%
+total           1.547     0.900     58.2%
+============  ========  =========  =======
+
+The total meets the specification's 58% for revision B, but the west block
+stands at 89%, above the 70% that review finding R7 allows. The east strip
+of revision B is the 30 um between the tiers and the new east edge.
