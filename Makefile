@@ -80,10 +80,12 @@ FLOW_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Placement and the tree run on a fixed number of threads, because global
 # placement with another count gives another result. Routing runs wider.
 # The detailed routing hook is given to the routing calls alone, so that it
-# does not stand among the floorplan's inputs.
+# does not stand among the floorplan's inputs. The final report runs without
+# extraction, which refuses a layout with shorts (RCX-0577). The sign-off
+# command extracts the layout on its own.
 FLOW       = $(FLOW_CALL) NUM_CORES=$(NUM_CORES)
 FLOW_ROUTE = $(FLOW_CALL) NUM_CORES=$(ROUTE_CORES) \
-             POST_DETAIL_ROUTE_TCL=$(abspath flow/detail_route_post.tcl)
+             POST_DETAIL_ROUTE_TCL=$(abspath flow/detail_route_post.tcl) RCX_RULES=
 
 STAGE_INPUTS = \
     1_synth               "$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \

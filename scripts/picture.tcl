@@ -11,7 +11,7 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF_FILE)
 
 # Supply rails and straps would hide the cells
-save_image -resolution 2.0 \
+save_image -resolution 4.0 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Regions false} \
