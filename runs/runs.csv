@@ -14,3 +14,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 011d_register_offsets,2026-12-24,global route (failed),-0.52,-21.2,0.15,107235,,,3965100
 012a_fill_copies,2026-12-24,global route (failed),-0.11,-1.0,,158562,,,
 012b_fill_copies_held,2026-12-24,global route (failed),-1.33,-488.6,,186084,,,
+013_first_routes_a,2026-12-24,detailed route (violations left),,,,107235,36516,,4048012
+013_first_routes_b,2026-12-24,detailed route (violations left),,,,171176,509069,,
