@@ -43,7 +43,7 @@ placed density, total     50.3%        58.2%
 west block density        74.2%        89.4%
 =====================  ===========  ===========
 
-The global route of revision A passes the netlist equivalence check with
+The final netlist of revision A passes the equivalence check with
 the RTL (``make REV=a equivalence``, exit 0, 68 s, scan_en held at 0 and
 the scan outputs removed). The pin comparison of the two placed DEFs
 passes (150 north and 120 west pins), and it failed as it should on a copy
