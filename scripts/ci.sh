@@ -58,8 +58,14 @@ not_run() {
   fi
 }
 
-# Lock, design, bench and mutants
-signoff_step signoff_a_function signoff/posadas_a.toml --only lock,design,bench,mutants --out "$OUT/so_a_function"
+# Lock, design, bench and mutants, beside the layout steps. The sign-off
+# run's own verdict line is kept and judged once the layout steps are done.
+(
+  signoff run signoff/posadas_a.toml --only lock,design,bench,mutants --out "$OUT/so_a_function" \
+    > "$OUT/so_a_function.log" 2>&1
+  echo $? > "$OUT/so_a_function.status"
+) &
+function_job=$!
 
 # Revision A through global routing
 step flow_a_place      make REV=a place
@@ -74,7 +80,13 @@ signoff_step signoff_b_early signoff/posadas_b.toml --early build/posadas_b/plac
 step pins_b            python3 scripts/compare_pins.py build/posadas_a/placed.def build/posadas_b/placed.def
 step flow_b_grt        make REV=b grt
 
-# Detailed routing of both revisions takes hours, so it runs in make signoff
+# Function checks started first
+wait "$function_job"
+step signoff_a_function test "$(cat "$OUT/so_a_function.status" 2>/dev/null)" = 0
+tail -8 "$OUT/so_a_function.log" | sed 's/^/    /'
+
+# Detailed routing of both revisions takes about an hour, so it runs in
+# make signoff
 not_run flow_a_route   "detailed routing, make REV=a final"
 not_run equivalence_a  "equivalence of the final netlist, make REV=a equivalence"
 not_run flow_b_route   "detailed routing, make REV=b final"
