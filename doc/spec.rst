@@ -198,6 +198,8 @@ All registers are in the clk domain. A write takes effect at the end of the
 clk cycle in which the bridge performs it. Addresses that are not listed,
 unaligned addresses and writes to read-only registers complete with
 ``apb_slverr`` and have no effect. Reads of write-only registers return 0.
+A write ignores the data bits outside the register's fields, and no
+register has a field above bit 19.
 
 ==========  ===========  ====  ==========  ============================================
 Address     Name         Type  Reset       Fields
