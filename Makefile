@@ -17,10 +17,6 @@ SRAM_LIBS  := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyt
                 $(PDK_LIBS)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 
-# Scripts of the project's own that make signoff runs after the sign-off
-# command, one command each
-SIGNOFF_SCRIPTS ?=
-
 include tools/flow.mk
 
 .PHONY: synth views netlist floorplan place cts grt route final ci-flow ci \
@@ -192,7 +188,12 @@ signoff:
 	$(MAKE) REV=b final
 	signoff run signoff/posadas_a.toml
 	signoff run signoff/posadas_b.toml
-	for script in $(SIGNOFF_SCRIPTS); do $$script || exit 1; done
+	$(MAKE) REV=a equivalence
+	tools/scan_shift_check.sh
+	tools/reset_x_check.sh
+	python3 scripts/compare_pins.py $(BUILD_A)/final.def build/posadas_b/final.def
+	python3 scripts/check_floorplan.py $(BUILD_A)/final.def --revision a \
+	    --config flow/config.mk --netlist $(BUILD_A)/synth.v
 
 picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def PNG_FILE=doc/posadas_$(REV).png \
