@@ -4,7 +4,14 @@ Run 015: full sign-off of revision B
 
 The sign-off command ran in full on revision B's routed layout of run 013
 (``signoff run signoff/posadas_b.toml --record``), with the configuration
-of commit e024904, which lists the unread APB inputs. Lock, design, size,
+of commit e024904, which lists the unread APB inputs, in 78 minutes. Its
+verdict::
+
+    SIGNOFF FAIL posadas_b (not signed off): 21 passed; failed: frozen,
+    routing, antenna, drc, lvs, slack, clocks, electrical; open: goals;
+    not applicable: rebuilt, levels, faults, record
+
+Lock, design, size,
 structure, bench, grid, macros, placement, crossings, coverage,
 equivalence, parasitics, mutants, corners, gate simulation, power,
 exceptions, constraints, sdc, IR drop and the RTL check passed. The
@@ -23,6 +30,8 @@ antenna       901 nets
 electrical    slew on 46 pins (worst 3.171 ns against 1.5), capacitance on 8
 clocks        clock-pin slew at tt 436.52 ps (at most 150) on 143 of 11,410 pins
 routing       the router's 509,069 violations of run 013
+drc           spacing on met1 to met4 (39,414, 35,276, 83,711 and 10,453), 360 mcon
+              spacing and more, at the routing violations
 lvs           1,492 shorts; 2,548 wires touching the SRAMs' inner met3 and met4;
               density fill missing from the GDS
 ============  ==========================================================================
@@ -39,3 +48,7 @@ swapping and gate cloning turned off in B's repair (``SKIP_PIN_SWAP`` and
 Revision B's placed density is 89% in the west block (specification 14.5),
 so its routing is far worse than revision A's, and the same floorplan
 faults as in run 014 apply.
+
+The run wrote its main figures to runs/signoff.csv (``--record``), which the
+sign-off command generates and later runs compare against: setup slack
+-2.9529 ns, hold slack +0.091 ns, 172.7 mW, 7.14 m of wire.

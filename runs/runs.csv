@@ -16,5 +16,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 012b_fill_copies_held,2026-12-24,global route (failed),-1.33,-488.6,,186084,,,
 013_first_routes_a,2026-12-24,detailed route (violations left),,,,107235,36516,,4048012
 013_first_routes_b,2026-12-24,detailed route (violations left),,,,171176,509069,,
-014_signoff_a,2026-12-24,sign-off FAIL (20 passed; 9 failed),-2.511,-1270,,107235,36516,91296,980310
-015_signoff_b,2026-12-24,sign-off FAIL (frozen; routing; slack and more),-2.953,-5816,,171176,509069,,
+014_signoff_a,2026-12-24,sign-off FAIL (20 passed; 9 failed),-2.511,-1270,0.051,107235,36516,91296,980310
+015_signoff_b,2026-12-24,sign-off FAIL (21 passed; 8 failed),-2.953,-5816,0.091,171176,509069,91109,960168
