@@ -21,7 +21,7 @@ The findings of the first review are listed below.
 ====  ========  ============================================  ============================================  ===========================================
 ID    Severity  Failing case                                  Fix                                           Covered by
 ====  ========  ============================================  ============================================  ===========================================
-R1    high      A straight line of 200 hits at one ToA takes  A waiting hit does not hold its cluster      run ``overflow``: no hang, overflow events as
+R1    high      A straight line of 200 hits at one ToA takes  A waiting hit does not hold its cluster       run ``overflow``: no hang, overflow events as
                 every entry. The next hit matches the line    open. With no free entry, its own cluster     the model gives them, every hit in exactly
                 every cycle, the cluster is never closed and  or else the oldest open cluster is closed     one event
                 ``hit_ready`` stays low.                      with the overflow status (specification
@@ -41,18 +41,18 @@ R4    high      A 24-pixel line took 5 or 6 entries and put   Extension entries 
 R5    high      A readout clears a bin between the read and   Each readout word is an operation of the      run ``readout``: events to one bin every
                 the write of an update, so one count          update pipeline, with forwarding              cycle around the readout, each counted once
                 appears in two readouts or none.              (specification 11.4).
-R6    high      ``event_ready`` falls while a word is on the  The ready inputs drive the hold enable of    run ``toggle``: ready toggled at random on
+R6    high      ``event_ready`` falls while a word is on the  The ready inputs drive the hold enable of     run ``toggle``: ready toggled at random on
                 pins. A registered copy of ready moves the    their pin flip-flops directly, behind a       both output buses, no word lost or repeated
                 output on, so a word is lost and the next     two-entry skid buffer (specification 2.4).
                 one is sent twice.
-R7    high      The west block and north band were to hold    Channels and the revision A east strip are    region table in the specification; density
-                0.89 mm2 of cells, over 84% dense.            placement regions, lanes go where there is    by region and congestion from the first
-                                                              room, and no region exceeds 70% in            placement and global route in runs/
-                                                              revision B.
+R7    high      The west block and north band were to hold    Channels and the revision A east strip are    region tables of both revisions in the
+                0.89 mm2 of cells, over 84% dense.            placement regions, lanes go where there is    specification (14.3, 14.5); runs 005 to
+                                                              room, and no region exceeds 70% in            013. Not met: revision B's west block is
+                                                              revision B.                                   at 89% and global routing overflows
 R8    medium    Tiers with 60 um gaps ended past the 95%      40 um gaps inside a tier, 60 um or more       the CI floorplan check holds every macro
                 line, so revision B could not keep the        between tiers.                                and halo to the 95% line
                 macros.
-R9    medium    The logic budget left out the scan           About 7.4 ns for logic, and the match loop    placed slow-corner timing with the loop's
+R9    medium    The logic budget left out the scan            About 7.4 ns for logic, and the match loop    placed slow-corner timing with the loop's
                 flip-flop's clock-to-output and setup.        budgeted gate by gate.                        worst paths, recorded in runs/
 R10   medium    Lanes of 12,000 cells give 28% for two lanes  Lanes planned at 15,000 cells. The outline    first synthesis cell count by unit in
                 fewer, against the requirements' third.       is recomputed from the first synthesis.       runs/, with LANES set from it
@@ -60,9 +60,9 @@ R11   medium    An event in flight when t0 arrives is         The previous t0 is
                 binned 2^20 - 100 ticks out, and frames       ToA precedes the latest one, and a TOF past   frame longer than the span
                 longer than 2^20 cycles wrapped silently.     2^20 ticks is not binned (specification
                                                               11.1, 11.2).
-R12   medium    One pclk chain of about 90 flip-flops cannot  The 15 clk chains are balanced within 5%      scan shift simulation through every chain,
-                be within 5% of clk chains of several         of each other, and the pclk chain stands      with the chain lengths in its record
-                hundred.                                      alone.
+R12   medium    One pclk chain of about 90 flip-flops cannot  The 15 clk chains are balanced within 5%      scan shift simulation through every chain
+                be within 5% of clk chains of several         of each other, and the pclk chain stands      (tools), 755 to 756 flip-flops on clk and
+                hundred.                                      alone.                                        76 on pclk in revision A's final netlist
 ====  ========  ============================================  ============================================  ===========================================
 
 3. Findings of the second review

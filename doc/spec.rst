@@ -123,12 +123,12 @@ Every north pin lies west of the line at 95% of the revision A width.
 The clocks are listed below. Setup is timed at ss_100C_1v60 and hold at
 ss_100C_1v60 and ff_n40C_1v95.
 
-=====  ===========  ===========  ======================
-Clock  func period  shift period Uncertainty setup/hold
-=====  ===========  ===========  ======================
-clk    9.259 ns     40 ns        0.28 ns / 0.05 ns
-pclk   40 ns        40 ns        1.0 ns / 1.0 ns
-=====  ===========  ===========  ======================
+=====  ===========  ============  ======================
+Clock  func period  shift period  Uncertainty setup/hold
+=====  ===========  ============  ======================
+clk    9.259 ns     40 ns         0.28 ns / 0.05 ns
+pclk   40 ns        40 ns         1.0 ns / 1.0 ns
+=====  ===========  ============  ======================
 
 The two clocks are asynchronous. The only crossing is the APB bridge
 (3.4).
@@ -201,30 +201,30 @@ unaligned addresses and writes to read-only registers complete with
 A write ignores the data bits outside the register's fields, and no
 register has a field above bit 19.
 
-==========  ===========  ====  ==========  ============================================
-Address     Name         Type  Reset       Fields
-==========  ===========  ====  ==========  ============================================
-0x000       ID           RO    0x5043_01LL [7:0] LANES
-0x004       CONTROL      WO    0           [0] FLUSH, [1] READOUT, [2] CLEAR, [3] CAPTURE_ARM
-0x008       STATUS       RO    0           see 4.1
-0x00C       TICK         RW    4           [2:0] P, tick of 2^P cycles
-0x010       WINDOW       RW    8           [11:0] W, ToA window in ticks
-0x014       MARGIN       RW    16          [11:0] M, close latency margin in ticks
-0x018       TIME         RO    0           [19:0] time base
-0x01C       TIME_ADJUST  WO    0           [19:0] added to the time base, modulo 2^20
-0x020       CAPTURE_TOA  RO    0           [19:0] ToA of the captured hit
-0x024       CAPTURE_TIME RO    0           [19:0] time base when that hit was taken
-0x028       TILE         RW    0           [7:0] origin column, [15:8] origin row, [18:16] S
-0x02C       T0_LATEST    RO    0           [19:0] time base at the latest t0
-0x030       T0_PREVIOUS  RO    0           [19:0] time base at the t0 before it
-0x040+4k    TOF_EDGE k   RW    4096 k      [19:0] lower edge of TOF bin k, k = 0 to 15
-0x080       HITS         RO    0           hits accepted, modulo 2^32
-0x084       EVENTS       RO    0           events sent, modulo 2^32
-0x088       OVERFLOWS    RO    0           clusters closed by the overflow rule
-0x08C       BINNED       RO    0           events counted in the histogram
-0x090       UNBINNED     RO    0           events not counted (11.2)
-0x100+4i    OFFSET i     RW    0           [7:0] signed offset in 1/16 pixel
-==========  ===========  ====  ==========  ============================================
+==========  ============  ====  ===========  ============================================
+Address     Name          Type  Reset        Fields
+==========  ============  ====  ===========  ============================================
+0x000       ID            RO    0x5043_01LL  [7:0] LANES
+0x004       CONTROL       WO    0            [0] FLUSH, [1] READOUT, [2] CLEAR, [3] CAPTURE_ARM
+0x008       STATUS        RO    0            see 4.1
+0x00C       TICK          RW    4            [2:0] P, tick of 2^P cycles
+0x010       WINDOW        RW    8            [11:0] W, ToA window in ticks
+0x014       MARGIN        RW    16           [11:0] M, close latency margin in ticks
+0x018       TIME          RO    0            [19:0] time base
+0x01C       TIME_ADJUST   WO    0            [19:0] added to the time base, modulo 2^20
+0x020       CAPTURE_TOA   RO    0            [19:0] ToA of the captured hit
+0x024       CAPTURE_TIME  RO    0            [19:0] time base when that hit was taken
+0x028       TILE          RW    0            [7:0] origin column, [15:8] origin row, [18:16] S
+0x02C       T0_LATEST     RO    0            [19:0] time base at the latest t0
+0x030       T0_PREVIOUS   RO    0            [19:0] time base at the t0 before it
+0x040+4k    TOF_EDGE k    RW    4096 k       [19:0] lower edge of TOF bin k, k = 0 to 15
+0x080       HITS          RO    0            hits accepted, modulo 2^32
+0x084       EVENTS        RO    0            events sent, modulo 2^32
+0x088       OVERFLOWS     RO    0            clusters closed by the overflow rule
+0x08C       BINNED        RO    0            events counted in the histogram
+0x090       UNBINNED      RO    0            events not counted (11.2)
+0x100+4i    OFFSET i      RW    0            [7:0] signed offset in 1/16 pixel
+==========  ============  ====  ===========  ============================================
 
 4.1 Control and status
 ----------------------

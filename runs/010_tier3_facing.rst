@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Run 010: tier 3 banks facing channel 2-3, wider channels
-=====================================================
+========================================================
 
 Run 009 showed the 146 data and address nets of the tier 3 histogram banks
 climbing from the north band down through the gaps of tiers 2 and 3 to the
