@@ -40,3 +40,10 @@ EQUIV_RUN = NUM_CORES=$(NUM_CORES) POSADAS_RTL="$(RTL_FILES)" \
 
 # Late paths of a saved stage, by register
 PATHS_SCRIPT := tools/failing_paths.tcl
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# Extraction of a layout with router shorts keeps its result
+EXTRACT_ARGS := -allow_connection_faults
