@@ -19,7 +19,7 @@ EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 
 include tools/flow.mk
 
-.PHONY: synth views netlist floorplan place cts grt route final ci-flow ci \
+.PHONY: synth views gds-tech netlist floorplan place cts grt route final ci-flow ci \
         signoff equivalence timing picture power-sources clean-layout FORCE
 
 # -----------------------------------------------------------------------------
@@ -81,7 +81,8 @@ FLOW_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # command extracts the layout on its own.
 FLOW       = $(FLOW_CALL) NUM_CORES=$(NUM_CORES)
 FLOW_ROUTE = $(FLOW_CALL) NUM_CORES=$(ROUTE_CORES) \
-             POST_DETAIL_ROUTE_TCL=$(abspath flow/detail_route_post.tcl) RCX_RULES=
+             POST_DETAIL_ROUTE_TCL=$(abspath flow/detail_route_post.tcl) RCX_RULES= \
+             KLAYOUT_TECH_FILE=$(abspath $(GDS_TECH))
 
 STAGE_INPUTS = \
     1_synth               "$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc \
@@ -100,7 +101,13 @@ STAGE_INPUTS = \
 views:
 	tclsh scripts/sram_views.tcl $(BUILD)/views
 
-netlist: synth views $(PIN_SOURCE)
+# The GDS merge's technology, with the metal fill on the kit's fill layers
+GDS_TECH := $(BUILD)/gds/klayout_fill.lyt
+
+gds-tech:
+	tclsh scripts/gds_tech.tcl $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(GDS_TECH)
+
+netlist: synth views gds-tech $(PIN_SOURCE)
 	echo '$(LAYOUT_VARS)' > $(BUILD)/layout_vars.tmp
 	scripts/copy_if_changed.sh $(BUILD)/layout_vars.tmp $(BUILD)/layout_vars.txt
 	scripts/copy_if_changed.sh $(BUILD)/synth.v $(RESULTS)/1_2_yosys.v
@@ -125,14 +132,14 @@ route: netlist
 	$(FLOW_ROUTE) route
 
 # Routing ECO: further router passes on the routed database, once for each
-# database that the flow's router writes
+# database that the flow's router writes. CI gives 0 and leaves it out.
 ROUTE_ECO_PASSES ?= 8
 REPORTS = $(BUILD)/reports/sky130hd/posadas/base
 
 final: netlist
 	$(FLOW) grt
 	$(FLOW_ROUTE) route
-	if [ ! -e $(RESULTS)/5_2_route_eco.done ] || [ $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_2_route_eco.done ]; then \
+	if [ $(ROUTE_ECO_PASSES) -gt 0 ] && { [ ! -e $(RESULTS)/5_2_route_eco.done ] || [ $(RESULTS)/5_2_route.odb -nt $(RESULTS)/5_2_route_eco.done ]; }; then \
 	    RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) ROUTE_ECO_PASSES=$(ROUTE_ECO_PASSES) \
 	    SLOW_LIB_FILES="$(SLOW_LIB) $(wildcard $(BUILD)/views/*_slow.lib)" \
 	        $(LAYOUT_RUN_ROUTE) flow/route_eco.tcl > $(BUILD)/logs/route_eco.log 2>&1 \

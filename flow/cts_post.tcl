@@ -66,9 +66,18 @@ foreach entry $::sram_clock_pins {
         error "no leaf of the $net_name tree for $inst_name/$pin_name"
     }
     $term connect $best
+
+    # A buffer beside the leaf's driver takes the wire to the macro, which
+    # would otherwise slow the clock edge at every register of that leaf.
+    set driver_box [[$best getFirstDriverInst] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -load_pins [list "$inst_name/$pin_name"] \
+        -location [list [expr {[$driver_box xMin] / double($dbu)}] [expr {[$driver_box yMin] / double($dbu)}]] \
+        -buffer_name sram_clkbuf -net_name sram_clk
     incr hung
 }
-utl::info FLW 903 "$hung SRAM clock pins hung on the nearest register leaf."
+utl::info FLW 903 "$hung SRAM clock pins hung on the nearest register leaf, each behind a buffer."
 
 # -----------------------------------------------------------------------------
 # Constraints with the tree built

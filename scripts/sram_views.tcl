@@ -32,13 +32,28 @@ proc write_if_changed {path text} {
     file rename -force $path.tmp $path
 }
 
+# The kit's met3 and met4 obstructions leave gaps over the array, and the
+# router ran wires through them that touch the macro's own metal. One
+# obstruction on each of these layers covers the array inside the supply
+# ring, while the pins and the ring at the edge stay open.
+set ring_inset 7.0
+
 foreach sram $srams {
-    # Antenna gate area on input pins
+    # Antenna gate area on input pins, and the array closed on met3 and met4
     set lef {}
     foreach line [split [read_text $sram_dir/lef/$sram.lef] \n] {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+            set array [format "%.2f %.2f %.2f %.2f" $ring_inset $ring_inset \
+                [expr {$width - $ring_inset}] [expr {$height - $ring_inset}]]
+        }
         lappend lef $line
         if {[regexp {^(\s*)DIRECTION INPUT\s*;} $line -> indent]} {
             lappend lef "${indent}ANTENNAGATEAREA 0.06 ;"
+        }
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            foreach layer {met3 met4} {
+                lappend lef "   LAYER  $layer ;" "      RECT  $array ;"
+            }
         }
     }
     write_if_changed $out_dir/$sram.lef [join $lef \n]
