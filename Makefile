@@ -26,7 +26,7 @@ include tools/flow.mk
 # Synthesis
 # -----------------------------------------------------------------------------
 
-# Revision B is laid out from revision A's scan-stitched netlist
+# Revision B is laid out from revision A's final netlist
 ifeq ($(REV),a)
 synth: $(BUILD)/synth.v
 
@@ -44,8 +44,12 @@ else
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.v: FORCE
-	$(MAKE) REV=a place
-	scripts/copy_if_changed.sh $(RESULTS_A)/3_1_scan.v $@
+	$(MAKE) REV=a final
+	mkdir -p $(BUILD)/logs
+	ODB_FILE=$(RESULTS_A)/6_final.odb NETLIST_FILE=$(BUILD)/synth.tmp.v \
+	    $(LAYOUT_RUN) flow/start_netlist_b.tcl > $(BUILD)/logs/start_netlist.log 2>&1 \
+	    || (tail -20 $(BUILD)/logs/start_netlist.log; exit 1)
+	scripts/copy_if_changed.sh $(BUILD)/synth.tmp.v $@
 endif
 
 # -----------------------------------------------------------------------------
@@ -59,7 +63,7 @@ PIN_SOURCE  :=
 else
 FLOW_CONFIG := flow/config_b.mk
 A_PIN_DEF   ?= $(BUILD_A)/placed.def
-PIN_INPUTS  := flow/pins_from_def.tcl $(A_PIN_DEF)
+PIN_INPUTS  := flow/floorplan_b.tcl flow/pins_from_def.tcl $(A_PIN_DEF)
 PIN_SOURCE  := $(A_PIN_DEF)
 endif
 

@@ -742,3 +742,15 @@ total           1.547     0.900     58.2%
 The total meets the specification's 58% for revision B, but the west block
 stands at 89%, above the 70% that review finding R7 allows. The east strip
 of revision B is the 30 um between the tiers and the new east edge.
+
+14.6 Revision B netlist
+-----------------------
+
+Revision B starts from revision A's final netlist. The taps, fill cells,
+antenna diodes and the clock tree are taken out, and each sink of the tree
+goes back onto the clock port or clock gate output that fed it, since
+revision B places its own taps and builds its own tree. Every logic cell,
+cell size, repair buffer and scan connection of revision A stays. Revision
+B's layout then keeps the logic through every repair, with no pin swaps,
+rebuilt cones or copied gates, so it differs from revision A only by
+sizes, buffers and hold repair.
