@@ -643,6 +643,11 @@ Ties in entry order                         seeds, origins and overflow choice f
                                             entries differently only where every hit of a
                                             cluster lies within W of every seed
 Register write during traffic               a cluster in flight may use either value
+Straight track along (+1, -1) or (-1, +1)   about two entries per 7 pixels, against one for
+                                            other straight tracks, because the window reaches
+                                            3 pixels below its seed and 4 above and an
+                                            extension keeps the reference origin on an axis
+                                            that is inside (a 62-pixel track takes 19 entries)
 ==========================================  ====================================================
 
 14. Floorplan

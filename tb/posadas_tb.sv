@@ -608,6 +608,17 @@ module posadas_tb;
       end
     endfunction
 
+    // Track at the highest ToT with every pixel hit several times
+    function void charged_line(int group, int col, int row, int step_col, int step_row, int length,
+                               int repeats);
+      for (int i = 0; i < length; i++) begin
+        for (int j = 0; j < repeats; j++) begin
+          pixel(group, col + i * step_col, row + i * step_row, 0);
+          shape[shape.size() - 1].tot = 1023;
+        end
+      end
+    endfunction
+
     // Two bars with their own seeds, joined by a bridge: 24 hits, one merge
     function void merged(int group, int col, int row, bit vertical);
       int along[24];
@@ -1526,6 +1537,75 @@ module posadas_tb;
   // Entry exhaustion by long lines
   // ---------------------------------------------------------------------------
 
+  // Place of entry e's cluster in the directed entry cases below
+  function automatic int slot_col(int entry);
+    return 12 + 30 * (entry % 8);
+  endfunction
+
+  function automatic int slot_row(int entry);
+    return 20 + 30 * (entry / 8);
+  endfunction
+
+  // Every entry holds a row of five hits that ends at the edge of its
+  // window, all at one ToA. A hit just past the end of each row needs an
+  // entry while none is free or closing, so it closes that row with the
+  // overflow status and then takes the entry as a new root, whose close by
+  // age later carries no overflow status.
+  task automatic overflow_every_entry();
+    int group;
+    wait_quiet(100);
+    group = stimulus.new_group();
+    for (int entry = 0; entry < MODEL_ENTRIES; entry++) begin
+      for (int i = 0; i < 5; i++) begin
+        stimulus.pixel(group, slot_col(entry) + i, slot_row(entry), 0);
+      end
+    end
+    for (int entry = 0; entry < MODEL_ENTRIES; entry++) begin
+      stimulus.pixel(group, slot_col(entry) + 5, slot_row(entry), 0);
+    end
+    stimulus.commit(0);
+    wait_stimulus_done();
+  endtask
+
+  // Entry 0 holds a lone old hit and every other entry a young cluster, the
+  // reference entry a row of five hits that ends at the edge of its window.
+  // A later hit, recorded beside a filler, makes the lone hit close by age.
+  // Four cycles on, a hit just past the row finds no free entry and waits
+  // for the lane, while the next hit, inside the reference window on the
+  // column axis, is held in the prepare stage. When the lane frees entry 0
+  // the waiting hit must open an extension there from its own match data,
+  // and the last hit joins that extension.
+  task automatic waiting_extension(int reference);
+    int group;
+    int young;
+    int late;
+    int filler;
+
+    young  = board.builder.margin + 1;
+    late   = board.builder.window + board.builder.margin + 1;
+    filler = reference < 24 ? reference + 8 : reference - 8;
+    wait_quiet(100);
+
+    group = stimulus.new_group();
+    stimulus.pixel(group, slot_col(0), slot_row(0), 0);
+    for (int entry = 1; entry < MODEL_ENTRIES; entry++) begin
+      if (entry == reference) begin
+        for (int i = 0; i < 5; i++) begin
+          stimulus.pixel(group, slot_col(entry) + i, slot_row(entry), young);
+        end
+      end else begin
+        stimulus.pixel(group, slot_col(entry), slot_row(entry), young);
+      end
+    end
+    stimulus.pixel(group, slot_col(filler), slot_row(filler) - 1, late);
+    stimulus.pixel(group, slot_col(reference) + 5, slot_row(reference), late);
+    stimulus.pixel(group, slot_col(reference), slot_row(filler) + 1, late);
+    stimulus.pixel(group, slot_col(reference) + 6, slot_row(reference), late);
+    stimulus.commit(0);
+    stimulus.queue[stimulus.queue.size() - 3].gap = 4;
+    wait_stimulus_done();
+  endtask
+
   task automatic test_overflow();
     int group;
     int line_rows[3] = '{4, 18, 32};
@@ -1567,6 +1647,16 @@ module posadas_tb;
     wait_stimulus_done();
     unique_seeds = 0;
     stimulus.toa_spread   = 1;
+
+    // Directed entry cases at P = 0, where clusters age out in a few cycles
+    flush_clusters();
+    wait_quiet(300);
+    configure(0, 8, 16);
+    align_time();
+    overflow_every_entry();
+    for (int reference = 1; reference < MODEL_ENTRIES; reference++) begin
+      waiting_extension(reference);
+    end
     finish_run();
   endtask
 
@@ -1794,6 +1884,25 @@ module posadas_tb;
       stimulus.commit(30);
     end
     stimulus.flag_percent = 6;
+
+    // Tracks at ToT 1023 whose multiplier results need exactly 46 bits
+    // signed: A on the straight ones, and Cxy on the diagonal ones, whose
+    // pixels are hit four times each. At these lengths the event changes
+    // when the normalization shift is taken from a wrong width. Each track
+    // is sent once the lanes have finished the last one, so that lane 0
+    // takes it.
+    wait_stimulus_done();
+    for (int track = 0; track < 4; track++) begin
+      wait_quiet(800);
+      case (track)
+        0: stimulus.charged_line(stimulus.new_group(), 64, 100, 1, 0, 120, 1);
+        1: stimulus.charged_line(stimulus.new_group(), 100, 64, 0, 1, 136, 1);
+        2: stimulus.charged_line(stimulus.new_group(), 64, 60, 1, 1, 60, 4);
+        default: stimulus.charged_line(stimulus.new_group(), 64, 200, 1, -1, 62, 4);
+      endcase
+      stimulus.commit(0);
+      wait_stimulus_done();
+    end
     finish_run();
   endtask
 
