@@ -82,10 +82,14 @@ FLOW_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The detailed routing hook is given to the routing calls alone, so that it
 # does not stand among the floorplan's inputs. The final report runs without
 # extraction, which refuses a layout with shorts (RCX-0577). The sign-off
-# command extracts the layout on its own.
+# command extracts the layout on its own. Antenna repair after detailed
+# routing is left out while the route does not close, because each of its
+# rounds reroutes the layout and raised revision A's violations from 18,490
+# to over 23,000 (run 016). Antennas are repaired after global routing.
 FLOW       = $(FLOW_CALL) NUM_CORES=$(NUM_CORES)
 FLOW_ROUTE = $(FLOW_CALL) NUM_CORES=$(ROUTE_CORES) \
              POST_DETAIL_ROUTE_TCL=$(abspath flow/detail_route_post.tcl) RCX_RULES= \
+             SKIP_ANTENNA_REPAIR_POST_DRT=1 \
              KLAYOUT_TECH_FILE=$(abspath $(GDS_TECH))
 
 STAGE_INPUTS = \
@@ -136,7 +140,10 @@ route: netlist
 	$(FLOW_ROUTE) route
 
 # Routing ECO: further router passes on the routed database, once for each
-# database that the flow's router writes. CI gives 0 and leaves it out.
+# database that the flow's router writes. CI gives 0 and leaves it out. The
+# flow's GDS merge runs on every call, so it is called only when the final
+# DEF or the merge's technology is newer than the GDS, and the copies are
+# made only when their content changed.
 ROUTE_ECO_PASSES ?= 8
 REPORTS = $(BUILD)/reports/sky130hd/posadas/base
 
@@ -150,9 +157,13 @@ final: netlist
 	        || (tail -20 $(BUILD)/logs/route_eco.log; exit 1); \
 	    touch $(RESULTS)/5_2_route_eco.done; \
 	fi
-	$(FLOW_ROUTE) finish
-	cp $(RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(FLOW_ROUTE) $(abspath $(RESULTS))/6_final.def
+	if [ ! -e $(RESULTS)/6_final.gds ] || [ $(RESULTS)/6_final.def -nt $(RESULTS)/6_final.gds ] \
+	        || [ $(GDS_TECH) -nt $(RESULTS)/6_final.gds ]; then \
+	    $(FLOW_ROUTE) finish; \
+	fi
+	scripts/copy_if_changed.sh $(RESULTS)/6_final.def $(BUILD)/final.def
+	scripts/copy_if_changed.sh $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
 # Feed points for the sign-off configuration's [power] table, from the grid
 # that the floorplan builds
