@@ -19,7 +19,7 @@ EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 
 include tools/flow.mk
 
-.PHONY: synth views gds-tech netlist floorplan place cts grt route final ci-flow ci \
+.PHONY: synth views gds-tech netlist floorplan place cts grt route final handoff ci-flow ci \
         signoff equivalence timing picture power-sources clean-layout FORCE
 
 # -----------------------------------------------------------------------------
@@ -180,6 +180,73 @@ clean-layout:
 	rm -rf $(BUILD)/results $(BUILD)/logs/sky130hd $(BUILD)/reports/sky130hd $(BUILD)/objects
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_ODB     = $(RESULTS)/6_final.odb
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_FILES   = posadas.gds posadas.v posadas.lef posadas_floorplan.def \
+                  $(foreach corner,$(HANDOFF_CORNERS),posadas_$(corner).spef posadas_$(corner).lib) \
+                  posadas_func.sdc posadas_shift.sdc
+
+# Extraction rules and libraries of each corner. The SRAMs have only a
+# typical view, so the slow and fast runs take the run-time copies.
+RCX_DIR                  := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_ss_100C_1v60         := max
+RCX_tt_025C_1v80         := nom
+RCX_ff_n40C_1v95         := min
+CORNER_LIBS_ss_100C_1v60  = $(SLOW_LIB) $(wildcard $(BUILD)/views/*_slow.lib)
+CORNER_LIBS_tt_025C_1v80  = $(PDK_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
+CORNER_LIBS_ff_n40C_1v95  = $(FAST_LIB) $(wildcard $(BUILD)/views/*_fast.lib)
+
+# Argument: name of the step's log
+HANDOFF_RUN = $(LAYOUT_RUN) flow/handoff_views.tcl > $(BUILD)/logs/handoff_$(1).log 2>&1 \
+              || (tail -20 $(BUILD)/logs/handoff_$(1).log; exit 1)
+
+# The parasitics are kept when make reaches them only through a model
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/posadas_$(corner).spef)
+
+handoff: final
+	$(MAKE) --no-print-directory REV=$(REV) $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+$(HANDOFF)/posadas.gds: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/posadas.v: $(RESULTS)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/posadas_floorplan.def: $(BUILD)/final.def scripts/floorplan_view.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/floorplan_view.py $< $@ --macro-lef $(wildcard $(BUILD)/views/*.lef)
+
+$(HANDOFF)/posadas.lef: $(HANDOFF_ODB) flow/handoff_views.tcl
+	mkdir -p $(HANDOFF) $(BUILD)/logs
+	HANDOFF_STEP=lef ODB_FILE=$< LEF_FILE=$@ \
+	    $(call HANDOFF_RUN,lef)
+
+$(HANDOFF)/posadas_%.spef: $(HANDOFF_ODB) flow/handoff_views.tcl
+	mkdir -p $(HANDOFF) $(BUILD)/logs
+	HANDOFF_STEP=spef CORNER=$* ODB_FILE=$< SPEF_FILE=$@ EXTRACT_ARGS="$(EXTRACT_ARGS)" \
+	RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RCX_$*).calibre \
+	    $(call HANDOFF_RUN,spef_$*)
+
+# One session a corner, with the functional constraints
+$(HANDOFF)/posadas_%.lib: $(HANDOFF)/posadas_%.spef constraints/posadas_func.sdc flow/handoff_views.tcl
+	HANDOFF_STEP=model CORNER=$* ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$< MODEL_FILE=$@ \
+	LIB_FILES="$(CORNER_LIBS_$*)" SDC_FILE=constraints/posadas_func.sdc SDC_SCAN_FREE=0 \
+	    $(call HANDOFF_RUN,model_$*)
+
+$(HANDOFF)/posadas_%.sdc: constraints/posadas_%.sdc flow/handoff_views.tcl \
+                          $(HANDOFF)/posadas_ss_100C_1v60.spef $(HANDOFF)/posadas_ff_n40C_1v95.spef
+	HANDOFF_STEP=sdc ODB_FILE=$(HANDOFF_ODB) SDC_FILE=$< SDC_SCAN_FREE=0 SDC_OUT_FILE=$@ \
+	SLOW_LIB_FILES="$(CORNER_LIBS_ss_100C_1v60)" SLOW_SPEF_FILE=$(word 3,$^) \
+	FAST_LIB_FILES="$(CORNER_LIBS_ff_n40C_1v95)" FAST_SPEF_FILE=$(word 4,$^) \
+	    $(call HANDOFF_RUN,sdc_$*)
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -208,6 +275,8 @@ equivalence:
 signoff:
 	$(MAKE) REV=a final
 	$(MAKE) REV=b final
+	$(MAKE) REV=a handoff
+	$(MAKE) REV=b handoff
 	signoff run signoff/posadas_a.toml
 	signoff run signoff/posadas_b.toml
 	$(MAKE) REV=a equivalence

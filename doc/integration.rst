@@ -1,0 +1,324 @@
+==========================================
+Posadas-CEP integration notes
+==========================================
+
+1. Design
+=========
+
+Posadas-CEP is the event processor of the neutron camera readout chip. It
+groups pixel hits from the matrix periphery into clusters, sends one 64-bit
+event with the capture point of each cluster, and counts every event in a
+4096-bin time-of-flight histogram. It is one flat sky130hd block of about
+90,000 sky130_fd_sc_hd cells and twelve SRAM macros, with a 108 MHz core
+clock and an APB port on its own 25 MHz clock.
+
+The block ships in two revisions, listed below. Revision B gives up the
+east 5% of revision A's width, at full height, to the matrix configuration
+block east of it. Every pin and every macro keeps its revision A
+coordinate in revision B.
+
+========  ===================  =========================  =======  ==========================================
+Revision  Die (um)             Core (um)                  Placed   Difference
+========  ===================  =========================  =======  ==========================================
+A         3274.3 x 1488.32     5.52 5.44 3268.76 1485.12  50.3%    first closure, 4.87 mm2
+B         3110.585 x 1488.32   5.52 5.44 3105.0 1485.12   58.2%    4.63 mm2, revision A's netlist with
+                                                                   resizing, buffering and hold repair only
+========  ===================  =========================  =======  ==========================================
+
+2. Hand-off views
+=================
+
+``make REV=a handoff`` and ``make REV=b handoff`` write the views of one
+revision into ``build/posadas_<rev>/handoff/``. The files are listed below.
+
+=============================  ===========================================================
+File                           Contents
+=============================  ===========================================================
+posadas.gds                    layout, with the SRAM macros merged
+posadas.v                      final netlist
+posadas.lef                    abstract for the chip floorplan
+posadas_floorplan.def          die area, pins and the twelve SRAM macros, placed
+posadas_<corner>.lib           timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+posadas_<corner>.spef          parasitics at the same three corners
+posadas_func.sdc               constraints of the functional mode
+posadas_shift.sdc              constraints of the scan shift mode
+=============================  ===========================================================
+
+The timing models and parasitics are taken from a layout that is not signed
+off. The router leaves violations on both revisions (section 8.3), so their
+figures are estimates. The SRAMs have a typical Liberty view only
+(TT_1p8V_25C), which stands in at every corner with a 10% derate, so every
+figure that rests on them is also an estimate.
+
+3. Clocks, modes and resets
+===========================
+
+The clocks are listed below. Setup is timed at ss_100C_1v60 and hold at
+ss_100C_1v60 and ff_n40C_1v95, with a 5% derate on cells and nets.
+
+=====  ============  =============  ============  ===========  ============================
+Clock  func period   shift period   Setup unc.    Hold unc.    Relation
+=====  ============  =============  ============  ===========  ============================
+clk    9.259 ns      40 ns          0.28 ns       0.05 ns      core, 108 MHz in func
+pclk   40 ns         40 ns          1.0 ns        1.0 ns       APB, asynchronous to clk
+=====  ============  =============  ============  ===========  ============================
+
+In mode func ``scan_en`` and ``scan_mode`` are 0. In mode shift both are 1,
+the tester runs both clocks at 25 MHz, and both reset synchronizers are
+bypassed so that the tester controls every reset. The two mode pins are
+static and are not timed. The only crossing between the clocks is the APB
+bridge, whose paths are bounded by a 9.0 ns maximum delay in each direction
+with no hold check.
+
+Both resets are low active, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Their minimum low times, from
+the Posadas-CEP event processor specification, section 3.3, are listed
+below.
+
+=========  ======  ===========  ============================================================
+Reset      Domain  Minimum low  Effect
+=========  ======  ===========  ============================================================
+rst_n      clk     200 ns       clears the core, then the histogram runs a 512-cycle clear
+                                sweep. The APB port keeps working.
+presetn    pclk    160 ns       clears the pclk half of the APB bridge. The core keeps working.
+=========  ======  ===========  ============================================================
+
+During a core reset and the sweep after it, ``hit_ready``, ``event_valid``
+and ``hist_valid`` are low. Each reset port is bounded by a 9.0 ns maximum
+delay from its pin, with no removal check.
+
+``t0`` is a strobe from the timing block across the die and can look like
+an asynchronous input, but the block does not synchronize it. It is
+registered in one flip-flop at its pin, and each rising edge of that
+register is one strobe (Posadas-CEP event processor specification, section
+11.1). Both SDC files time it against clk with an input delay of 5.1 ns
+maximum and 0.0 ns minimum. The chip must therefore launch ``t0`` from a
+register on clk within those delays, and hold the strobe high, and then
+low, for at least one clk period each.
+
+4. Port budgets
+===============
+
+The budgets that the block assumes at its boundary are listed below by
+interface. They hold in both modes. Every input is driven by
+sky130_fd_sc_hd__buf_4 (pin X) and every output drives 20 fF. Delays are
+taken against the mean arrival of the clock at the block's own registers,
+so the block's clock insertion delay is not part of them.
+
+====================  ===========================================  =====  ===========  ===========
+Interface             Ports                                        Clock  Input (ns)   Output (ns)
+                                                                          max / min    max / min
+====================  ===========================================  =====  ===========  ===========
+Hits                  ``hit_valid``, ``hit_data[47:0]`` in,        clk    3.7 / 0.0    4.2 / 0.0
+                      ``hit_ready`` out
+Events                ``event_ready`` in, ``event_valid``,         clk    3.7 / 0.0    4.2 / 0.0
+                      ``event_data[63:0]`` out
+Histogram stream      ``hist_ready`` in, ``hist_valid``,           clk    3.7 / 0.0    4.2 / 0.0
+                      ``hist_data[31:0]`` out
+Time-of-flight start  ``t0`` in                                    clk    5.1 / 0.0
+APB                   ``apb_*``                                    pclk   18.0 / 0.0   18.0 / 0.0
+Scan chains 0 to 14   ``scan_in[14:0]``, ``scan_out[14:0]``        clk    3.7 / 0.0    4.2 / 0.0
+Scan chain 15         ``scan_in[15]``, ``scan_out[15]``            pclk   18.0 / 0.0   18.0 / 0.0
+====================  ===========================================  =====  ===========  ===========
+
+After the 0.28 ns setup uncertainty, a north input path has 5.28 ns of the
+9.259 ns period inside the block, and a north output path 4.78 ns. Every
+north input is registered next to its pin and every north output comes
+from a flip-flop next to its pin. The exceptions are ``event_ready`` and
+``hist_ready``, which drive the hold enable of their own bus's pin
+flip-flops directly. After ``hit_ready`` falls, up to four more hits are
+still taken. The sign-off configuration checks every scan port at 3.7 ns in
+and 4.2 ns out against its chain's clock, while the SDC gives chain 15 the
+APB budget. Every net is held to a 1.5 ns transition.
+
+5. Pins
+=======
+
+Every signal pin is on the north or west edge, and no pin is on the east or
+south edge. The north edge carries the three buses in the periphery's
+order, listed below with the pin centres of run 013.
+
+================================  =====  ==================
+Pins, west to east                Count  x (um)
+================================  =====  ==================
+``hit_data[0]`` to ``[47]``       48     100.05 to 992.91
+``hit_valid``, ``hit_ready``      2      1011.77, 1031.09
+``hist_ready``, ``hist_valid``    2      1049.95, 1068.81
+``hist_data[0]`` to ``[31]``      32     1088.13 to 1676.93
+``event_ready``, ``event_valid``  2      1695.79, 1715.11
+``event_data[0]`` to ``[63]``     64     1733.97 to 2930.89
+================================  =====  ==================
+
+The north pins are 0.14 um by 0.49 um on met2, at a nominal pitch of 19 um
+from x = 100 um, each moved to its nearest met2 track (18.86 um to 19.32 um
+apart). The last one lies about 180 um west of the 95% line at 3110.59 um.
+The west edge carries 120 pins of 0.8 um by 0.3 um on met3, spread evenly
+from 40 um above the south edge to 40 um below the north edge (nominal pitch
+11.83 um, on met3 tracks). Their groups are listed below from south to
+north.
+
+==================================================================  ==================
+Pins, south to north                                                y (um)
+==================================================================  ==================
+chains 0 to 7, ``scan_in[i]`` then ``scan_out[i]``                  39.78 to 217.26
+``apb_addr[11:0]``, ``apb_wdata[31:0]``                             229.50 to 738.14
+``apb_sel``, ``apb_enable``, ``apb_write``, ``presetn``, ``pclk``   750.38 to 797.30
+``rst_n``, ``clk``, ``t0``                                          809.54 to 832.66
+``scan_en``, ``scan_mode``                                          844.90, 856.46
+``apb_ready``, ``apb_slverr``, ``apb_rdata[31:0]``                  868.70 to 1259.02
+``scan_in[15]``, ``scan_out[15]``                                   1270.58, 1282.82
+chains 8 to 14, ``scan_in[i]`` then ``scan_out[i]``                 1294.38 to 1448.06
+==================================================================  ==================
+
+Revision B takes every north and west pin from revision A's layout at its
+exact coordinate. The pin comparison script (``scripts/compare_pins.py``)
+checks this on the two DEFs, and found all 150 north and 120 west pins
+equal in run 013.
+
+6. Macros and routing layers
+============================
+
+The twelve SRAM macros stand in three tiers against the south edge, east of
+a 420 um block of logic, with 40 um gaps inside a tier and channels of at
+least 70 um (tiers 1 and 2) and 60 um (tiers 2 and 3) between tiers. Their
+origins in revision A, which revision B keeps, are listed below with the
+orientation as in DEF.
+
+====  ====================  ==================================  ======  =================
+Tier  Instance              Macro                               Orient  Origin (um)
+====  ====================  ==================================  ======  =================
+1     pixel store bank 0    sky130_sram_1kbyte_1rw1r_32x256_8   FS      425.52, 44.90
+1     histogram bank 0      sky130_sram_2kbyte_1rw1r_32x512_8   FS      945.30, 5.44
+1     histogram bank 1      sky130_sram_2kbyte_1rw1r_32x512_8   FS      1668.40, 5.44
+1     histogram bank 2      sky130_sram_2kbyte_1rw1r_32x512_8   FS      2391.50, 5.44
+2     pixel store bank 1    sky130_sram_1kbyte_1rw1r_32x256_8   N       425.52, 514.10
+2     histogram bank 3      sky130_sram_2kbyte_1rw1r_32x512_8   N       945.30, 515.76
+2     histogram bank 4      sky130_sram_2kbyte_1rw1r_32x512_8   N       1668.40, 515.76
+2     histogram bank 5      sky130_sram_2kbyte_1rw1r_32x512_8   N       2391.50, 515.76
+3     pixel store bank 2    sky130_sram_1kbyte_1rw1r_32x256_8   N       425.52, 997.10
+3     pixel store bank 3    sky130_sram_1kbyte_1rw1r_32x256_8   N       945.30, 997.10
+3     histogram bank 6      sky130_sram_2kbyte_1rw1r_32x512_8   N       1465.08, 998.76
+3     histogram bank 7      sky130_sram_2kbyte_1rw1r_32x512_8   N       2188.18, 998.76
+====  ====================  ==================================  ======  =================
+
+The instances are ``u_pixel_store.g_bank[i].u_bank.u_macro`` and
+``u_histogram.g_bank[i].u_bank.u_macro``. Every macro has a 5 um placement
+keep-out, and the core grid keeps a 2 um halo around it. Histogram bank 2
+ends with its keep-out at 3079.6 um, inside revision B's east edge.
+
+Signals are routed on met1 to met4, with the clock tree on met3 and met4.
+Met5 carries grid straps only. Each SRAM array is closed to routing on met3
+and met4 by an obstruction 7 um inside the macro edge, which leaves the
+macro's pins and supply ring open. The block uses every metal layer of the
+kit, so no chip wiring may cross it.
+
+7. Power
+========
+
+The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the
+SRAM supply pins (``vccd1``, ``vssd1``). The grid is listed below. Over
+each SRAM the met5 straps drop onto the macro's met4 supply columns.
+
+=====  ==========  ========  ========  ==========================================
+Layer  Width (um)  Pitch     Offset    Use
+=====  ==========  ========  ========  ==========================================
+met1   0.48        row       row       rails along the standard-cell rows
+met4   1.60        27.14 um  13.57 um  vertical straps
+met5   1.60        27.20 um  13.60 um  horizontal straps to the west and east edges
+=====  ==========  ========  ========  ==========================================
+
+The block is fed at both ends of every met5 strap, where the chip grid must
+continue. Each feed point is a 1.6 um square pin on met5, listed below.
+
+=====  =====  =========================  ==================================
+Net    Count  y (um), every 27.2 um      x (um)
+=====  =====  =========================  ==================================
+VDD    54     32.64 to 1474.24           0.80 and 3273.50 (A), 3109.78 (B)
+VSS    54     19.04 to 1460.64           0.80 and 3273.50 (A), 3109.78 (B)
+=====  =====  =========================  ==================================
+
+The static IR analysis takes these 216 points of each revision as ideal
+sources. Its limit is a drop of 2% on each supply net, power and ground
+alike, measured from the feed points. In a hierarchy the drops of the
+levels add, so the chip must share its own drop limit between its grid and
+this block. The figures of the full sign-off runs are listed below.
+
+===========================  ===========  ===========  ========
+Figure                       Revision A   Revision B   Run
+===========================  ===========  ===========  ========
+Power (estimate)             173 mW       172.7 mW     014, 015
+Static IR drop, VDD and VSS  within 2%    within 2%    014, 015
+===========================  ===========  ===========  ========
+
+Both are estimates. The SRAM power is the stated 4 mW for each 512 x 32
+bank and 3 mW for each 256 x 32 bank (44 mW in all), and the layouts carry
+the router's violations. The run records give no value for the drop
+itself.
+
+8. Chip requirements and open items
+===================================
+
+8.1 Requirements on the chip
+----------------------------
+
+The chip must provide the following:
+
+- One clk for this block and the periphery, because the hit bus is timed
+  against it, with ``t0`` launched on the same clock (section 3).
+- A periphery ToA that advances on the block's own tick of 2^P clk
+  periods, with P as written to the TICK register (4 after reset, which
+  gives a tick of 148 ns and a 20-bit span of 155 ms). The block does not
+  align the two counts in hardware, and software aligns only their values
+  (Posadas-CEP event processor specification, sections 5.1 and 5.2).
+- ``scan_en`` and ``scan_mode`` held at 0 in normal operation.
+- The feed points of section 7 joined to the chip grid at both edges.
+
+8.2 Scan hookup
+---------------
+
+The block has 16 scan chains, shifted at 25 MHz with ``scan_en`` and
+``scan_mode`` at 1. The chains are listed below with their lengths in
+revision A's final netlist. Revision B keeps revision A's scan order.
+
+========  =================================  =====  ===============
+Chains    Ports                              Clock  Flip-flops each
+========  =================================  =====  ===============
+0 to 14   ``scan_in[i]``, ``scan_out[i]``    clk    755 to 756
+15        ``scan_in[15]``, ``scan_out[15]``  pclk   76
+========  =================================  =====  ===============
+
+8.3 Open items
+--------------
+
+The block is not signed off, and every miss stands in ``signoff/pending``
+with its figure. The open items are listed below. Hold is met at every
+corner and mode in both revisions, and revision A's final netlist passes
+the equivalence check with the RTL.
+
+=================  =================================================================
+Item               State
+=================  =================================================================
+Routing            The router leaves 36,516 violations in A and 509,069 in B,
+                   because the channels between the SRAM tiers overflow in global
+                   routing in every floorplan tried (runs 002 to 013).
+Setup              At ss_100C_1v60, A misses by 2.511 ns (2,596 of 23,564
+                   endpoints) and B by 2.953 ns, on layouts with shorts. B also
+                   misses recovery by 0.731 ns at the core reset synchronizer and
+                   the output budget by 0.118 ns at ``event_data[49]``.
+Antennas           789 nets in A and 901 in B are over the ratio.
+DRC and LVS        Spacing, short and hole faults lie at the routing violations,
+                   with 495 shorts in A and 1,492 in B. Wires touch the SRAMs'
+                   inner metal (A 96, B 2,548), and the met2 to met5 density fill
+                   is missing from the GDS.
+Slew and load      Slew is over the limit on 94 pins in A and 46 in B, and
+                   capacitance on 17 and 8, on nets that the router left long or
+                   open.
+Clock slew         Clock-pin slew at tt is 215.75 ps on 91 pins in A and
+                   436.52 ps on 143 pins in B (of 11,410), against 150 ps.
+Revision B logic   B has 8,225 logic changes against A, because it started from
+                   A's scan-stitched netlist and its repair rebuilt logic cones.
+Throughput         645 hits per 1000 cycles on 24-hit clusters with two lanes,
+                   against the 1000 that the limit sets for four lanes.
+Utilization        Revision A starts at 45.3% against 50% +/- 2.
+Record             The full sign-off run of revision A recorded no figures.
+=================  =================================================================
