@@ -74,21 +74,23 @@ step floorplan_a       python3 scripts/check_floorplan.py build/posadas_a/placed
                          --config flow/config.mk --netlist build/posadas_a/synth.v
 step flow_a_grt        make REV=a grt
 
-# Revision A through detailed routing, without the routing ECO, and the
-# final netlist against the RTL. The router's own report gives the
-# violations and open nets that it left.
+# Revision A through detailed routing and the final netlist against the
+# RTL. The router stops after three passes and the routing ECO is left out,
+# to keep CI near half an hour, so its count of violations is higher than
+# that of make signoff. The router's own report gives the violations and
+# open nets that it left.
 LAYOUT_A=build/posadas_a
-step flow_a_final      make REV=a final ROUTE_ECO_PASSES=0
+step flow_a_final      make REV=a final ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
 step flow_a_route      python3 scripts/route_violations.py \
                          $LAYOUT_A/reports/sky130hd/posadas/base/5_route_drc.rpt \
                          $LAYOUT_A/logs/sky130hd/posadas/base/5_2_route.log
 step equivalence_a     make REV=a equivalence
 
 # Revision B from revision A's final netlist and placed pins
-step flow_b_place      make REV=b place ROUTE_ECO_PASSES=0
+step flow_b_place      make REV=b place ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
 signoff_step signoff_b_early signoff/posadas_b.toml --early build/posadas_b/placed.def --out "$OUT/so_b_early"
 step pins_b            python3 scripts/compare_pins.py build/posadas_a/placed.def build/posadas_b/placed.def
-step flow_b_grt        make REV=b grt ROUTE_ECO_PASSES=0
+step flow_b_grt        make REV=b grt ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
 
 # Function checks started first
 wait "$function_job"
