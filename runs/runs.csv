@@ -18,3 +18,6 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 013_first_routes_b,2026-12-24,detailed route (violations left),,,,171176,509069,,
 014_signoff_a,2026-12-24,sign-off FAIL (20 passed; 9 failed),-2.511,-1270,0.051,107235,36516,91296,980310
 015_signoff_b,2026-12-24,sign-off FAIL (21 passed; 8 failed),-2.953,-5816,0.091,171176,509069,91109,960168
+016_layout_fixes,2026-12-24,detailed route (violations left),-0.02,,0.15,109561,18483,91296,966269
+017_revision_b_from_final,2026-12-25,detailed route (violations left),-1.23,,-0.67,180303,490881,,
+018_signoff_a,2026-12-25,sign-off FAIL (21 passed; record failed; 8 open),-3.486,,0.062,109561,18483,91296,966269
