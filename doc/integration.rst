@@ -246,14 +246,15 @@ this block. The figures of the full sign-off runs are listed below.
 ===========================  ===========  ===========  ========
 Figure                       Revision A   Revision B   Run
 ===========================  ===========  ===========  ========
-Power (estimate)             173 mW       172.7 mW     014, 015
-Static IR drop, VDD and VSS  within 2%    within 2%    014, 015
+Power (estimate)             172 mW       174 mW       018, 019
+Static IR drop, VDD          0.54%        0.49%        018, 019
+Static IR drop, VSS          0.54%        0.48%        018, 019
 ===========================  ===========  ===========  ========
 
-Both are estimates. The SRAM power is the stated 4 mW for each 512 x 32
-bank and 3 mW for each 256 x 32 bank (44 mW in all), and the layouts carry
-the router's violations. The run records give no value for the drop
-itself.
+Both are estimates. The IR analysis takes the stated 4 mW for each
+512 x 32 bank and 3 mW for each 256 x 32 bank (44 mW in all), the power
+figure takes the SRAMs' typical views (108.5 mW of macro power), and the
+layouts carry the router's violations.
 
 8. Chip requirements and open items
 ===================================
@@ -292,33 +293,31 @@ Chains    Ports                              Clock  Flip-flops each
 
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The open items are listed below. Hold is met at every
-corner and mode in both revisions, and revision A's final netlist passes
-the equivalence check with the RTL.
+corner and mode in revision A, the final netlists of both revisions pass
+the equivalence check with the RTL, and revision B passes the frozen check
+against revision A (logic and pins).
 
 =================  =================================================================
 Item               State
 =================  =================================================================
-Routing            The router leaves 36,516 violations in A and 509,069 in B,
+Routing            The router leaves 18,483 violations in A and 490,881 in B,
                    because the channels between the SRAM tiers overflow in global
-                   routing in every floorplan tried (runs 002 to 013).
-Setup              At ss_100C_1v60, A misses by 2.511 ns (2,596 of 23,564
-                   endpoints) and B by 2.953 ns, on layouts with shorts. B also
-                   misses recovery by 0.731 ns at the core reset synchronizer and
-                   the output budget by 0.118 ns at ``event_data[49]``.
-Antennas           789 nets in A and 901 in B are over the ratio.
+                   routing in every floorplan tried (runs 002 to 017).
+Setup              At ss_100C_1v60 on the routed layouts, A misses by 3.486 ns
+                   (2,610 of 23,564 endpoints) and B by 4.967 ns, and A's
+                   ``hist_valid`` output budget by 0.736 ns. After the clock tree,
+                   before routing, A is at -0.02 ns.
+Hold               B misses by 0.031 ns at ff_n40C_1v95 at ``apb_addr[4]``.
+Antennas           812 nets in A and 1,087 in B are over the ratio.
 DRC and LVS        Spacing, short and hole faults lie at the routing violations,
-                   with 495 shorts in A and 1,492 in B. Wires touch the SRAMs'
-                   inner metal (A 96, B 2,548), and the met2 to met5 density fill
-                   is missing from the GDS.
-Slew and load      Slew is over the limit on 94 pins in A and 46 in B, and
-                   capacitance on 17 and 8, on nets that the router left long or
-                   open.
-Clock slew         Clock-pin slew at tt is 215.75 ps on 91 pins in A and
-                   436.52 ps on 143 pins in B (of 11,410), against 150 ps.
-Revision B logic   B has 8,225 logic changes against A, because it started from
-                   A's scan-stitched netlist and its repair rebuilt logic cones.
+                   with 250 shorts in A and 1,399 in B. Where the router breaks the
+                   SRAM array obstructions its wires touch the macros' inner metal.
+Slew and load      Slew is over the limit on 183 pins in A and 73 in B, and
+                   capacitance on 18 and 12, on nets that the router detoured.
+Clocks             Clock-pin slew at tt is 331 ps on 23 pins in A and 226 ps on 93
+                   pins in B (of 11,410), against 150 ps. B's port registers spread
+                   0.743 ns in clock arrival, against 0.5 ns.
 Throughput         645 hits per 1000 cycles on 24-hit clusters with two lanes,
                    against the 1000 that the limit sets for four lanes.
 Utilization        Revision A starts at 45.3% against 50% +/- 2.
-Record             The full sign-off run of revision A recorded no figures.
 =================  =================================================================

@@ -1,17 +1,33 @@
 name,figure,value
+posadas_a,bench_hits_per_kcycle,645.1
+posadas_a,bench_workload_end_ns,101006
+posadas_a,bench_workload_start_ns,45443.2
+posadas_a,cell_area_um2,966269
+posadas_a,core_area_um2,4.82855e+06
+posadas_a,die_area_um2,4.87321e+06
+posadas_a,excepted_endpoints,5404
+posadas_a,exceptions,14
+posadas_a,hold_slack_ns,0.061918
+posadas_a,max_delays_ns,9
+posadas_a,period_ns,9.259
+posadas_a,power_mw,172.047
+posadas_a,setup_slack_ns,-3.48599
+posadas_a,synth_cells,91296
+posadas_a,timed_endpoints,52538
+posadas_a,wire_length_um,6.35528e+06
 posadas_b,bench_hits_per_kcycle,645.1
 posadas_b,bench_workload_end_ns,101006
 posadas_b,bench_workload_start_ns,45443.2
-posadas_b,cell_area_um2,960168
+posadas_b,cell_area_um2,991351
 posadas_b,core_area_um2,4.58624e+06
 posadas_b,die_area_um2,4.62955e+06
 posadas_b,excepted_endpoints,5404
 posadas_b,exceptions,14
-posadas_b,hold_slack_ns,0.09126
+posadas_b,hold_slack_ns,-0.030957
 posadas_b,max_delays_ns,9
 posadas_b,period_ns,9.259
-posadas_b,power_mw,172.677
-posadas_b,setup_slack_ns,-2.9529
-posadas_b,synth_cells,91109
+posadas_b,power_mw,174.31
+posadas_b,setup_slack_ns,-4.96675
+posadas_b,synth_cells,113018
 posadas_b,timed_endpoints,52538
-posadas_b,wire_length_um,7.14027e+06
+posadas_b,wire_length_um,7.21312e+06
