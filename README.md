@@ -20,11 +20,12 @@ GDS and the hand-off views, but the router stops on both with violations
 left, because the channels between the SRAM tiers overflow in global
 routing in every floorplan tried (runs 002 to 017). The full sign-off runs
 of both revisions (runs 018 and 019) fail on the items that follow from
-that: routing, antennas, DRC, LVS, setup slack and slew.Revision B also misses
-hold at one APB input and the port-register skew. Function, equivalence,
-crossings, coverage, mutants, gate simulation, grid, power, IR drop and
-revision B's frozen check pass.
-Every open item stands in `signoff/pending` with its figure.
+that: routing, antennas, DRC, LVS, setup slack, slew and clock slew.
+Revision B also misses hold at one APB input and the port-register skew.
+Function, equivalence, crossings, coverage, mutants, gate simulation,
+grid, power, IR drop and revision B's frozen check pass. Every open item
+stands in `signoff/pending` with its figure, and the hand-off views come
+from these layouts that do not close, so their timing is an estimate.
 
 Closed since the first full pass: setup after the clock tree at the slow
 corner is within 5% of the period (-0.02 ns, run 016), the SRAM arrays are
