@@ -319,5 +319,5 @@ Clocks             Clock-pin slew at tt is 331 ps on 23 pins in A and 226 ps on 
                    0.743 ns in clock arrival, against 0.5 ns.
 Throughput         645 hits per 1000 cycles on 24-hit clusters with two lanes,
                    against the 1000 that the limit sets for four lanes.
-Utilization        Revision A starts at 45.3% against 50% +/- 2.
+Utilization        Revision A starts at 45.4% against 50% +/- 2.
 =================  =================================================================

@@ -51,7 +51,7 @@ bench of commit 20f7b31.
 | Hold, ff_n40C_1v95 | >= 0 | A +0.062 ns; B -0.031 ns at one endpoint (apb_addr[4]) | 018, 019 |
 | Cells | about 88,000 (limit 176,000) | 91,296 synthesized, LANES = 2 | 018 |
 | Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
-| Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 45.3% | 012, 016 |
+| Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 45.4% | 016 |
 | Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um | 017 |
 | Global routing overflow | 0 | A 109,561 edges, B 180,303 edges | 016, 017 |
 | Router violations | 0 | A 18,483, B 490,881 | 016, 017 |
