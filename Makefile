@@ -280,6 +280,7 @@ signoff:
 	signoff run signoff/posadas_a.toml
 	signoff run signoff/posadas_b.toml
 	$(MAKE) REV=a equivalence
+	$(MAKE) REV=b equivalence
 	tools/scan_shift_check.sh
 	tools/reset_x_check.sh
 	python3 scripts/compare_pins.py $(BUILD_A)/final.def build/posadas_b/final.def

@@ -45,19 +45,6 @@ signoff_step() {
   step "$key" signoff run "$@"
 }
 
-# Steps that CI leaves to make signoff must be listed as open items
-not_run() {
-  local key=$1
-  shift
-  if listed_key "$key"; then
-    printf '%-28s open    not run in CI: %s\n' "$key" "$*"
-    listed=$((listed + 1))
-  else
-    printf '%-28s FAIL    not run and not listed in signoff/pending\n' "$key"
-    failed=$((failed + 1))
-  fi
-}
-
 # Lock, design, bench and mutants, beside the layout steps. The sign-off
 # run's own verdict line is kept and judged once the layout steps are done.
 (
@@ -76,8 +63,8 @@ step flow_a_grt        make REV=a grt
 
 # Revision A through detailed routing and the final netlist against the
 # RTL. The router stops after three passes and the routing ECO is left out,
-# to keep CI near half an hour, so its count of violations is higher than
-# that of make signoff. The router's own report gives the violations and
+# to keep CI under an hour, so its count of violations is higher than that
+# of make signoff. The router's own report gives the violations and
 # open nets that it left.
 LAYOUT_A=build/posadas_a
 step flow_a_final      make REV=a final ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
@@ -92,13 +79,18 @@ signoff_step signoff_b_early signoff/posadas_b.toml --early build/posadas_b/plac
 step pins_b            python3 scripts/compare_pins.py build/posadas_a/placed.def build/posadas_b/placed.def
 step flow_b_grt        make REV=b grt ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
 
+# Revision B through detailed routing, with the same router passes as A
+LAYOUT_B=build/posadas_b
+step flow_b_final      make REV=b final ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
+step flow_b_route      python3 scripts/route_violations.py \
+                         $LAYOUT_B/reports/sky130hd/posadas/base/5_route_drc.rpt \
+                         $LAYOUT_B/logs/sky130hd/posadas/base/5_2_route.log
+step equivalence_b     make REV=b equivalence
+
 # Function checks started first
 wait "$function_job"
 step signoff_a_function test "$(cat "$OUT/so_a_function.status" 2>/dev/null)" = 0
 tail -8 "$OUT/so_a_function.log" | sed 's/^/    /'
-
-# Detailed routing of revision B runs in make signoff
-not_run flow_b_route   "detailed routing, make REV=b final"
 
 printf '%d open items listed in signoff/pending\n' "$listed"
 printf '%d passed, %d failed\n' "$passed" "$failed"
