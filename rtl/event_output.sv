@@ -45,6 +45,7 @@ module event_output
   logic                 stage2_free;
 
   logic [1:0]           skid_level;
+  logic                 pin_valid;
   logic                 sent;
 
   // ---------------------------------------------------------------------------
@@ -124,9 +125,10 @@ module event_output
     .in_valid  (stage2_move),
     .in_data   (stage2_event),
     .level     (skid_level),
-    .out_valid (event_valid),
-    .out_ready (event_ready),
-    .out_data  (event_data)
+    .out_valid   (event_valid),
+    .out_ready   (event_ready),
+    .out_data    (event_data),
+    .shown_valid (pin_valid)
   );
 
   // ---------------------------------------------------------------------------
@@ -136,7 +138,7 @@ module event_output
   // The copy follows the pins while valid is high, so in the cycle after a
   // transfer it still holds the word that was taken.
   always_ff @(posedge clk) begin
-    if (event_valid) begin
+    if (pin_valid) begin
       hist_event <= event_data;
     end
   end
@@ -145,7 +147,7 @@ module event_output
     if (!rst_n) begin
       sent <= 1'b0;
     end else begin
-      sent <= event_valid & event_ready;
+      sent <= pin_valid & event_ready;
     end
   end
 

@@ -180,6 +180,7 @@ module histogram
   logic                      readout_drained;
   logic                      issue_readout;
   logic [PIN_LEVEL_BITS-1:0] pin_level;
+  logic                      pin_valid;
 
   logic                      read_valid;
   logic                      read_readout;
@@ -190,7 +191,7 @@ module histogram
                          & ~(read_valid & read_readout)
                          & ~(write_valid & write_readout)
                          & (pin_level == '0)
-                         & ~hist_valid;
+                         & ~pin_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,9 +429,10 @@ module histogram
     .in_valid  (write_valid & write_readout),
     .in_data   (read_value),
     .level     (pin_level),
-    .out_valid (hist_valid),
-    .out_ready (hist_ready),
-    .out_data  (hist_data)
+    .out_valid   (hist_valid),
+    .out_ready   (hist_ready),
+    .out_data    (hist_data),
+    .shown_valid (pin_valid)
   );
 
 endmodule

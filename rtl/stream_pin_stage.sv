@@ -17,7 +17,10 @@ module stream_pin_stage #(
   // Pins
   output logic                       out_valid,
   input  logic                       out_ready,
-  output logic [WIDTH-1:0]           out_data
+  output logic [WIDTH-1:0]           out_data,
+
+  // Copy of out_valid for the logic behind the pins
+  output logic                       shown_valid
 );
 
   localparam int PTR_BITS   = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -36,7 +39,7 @@ module stream_pin_stage #(
   // The upstream side sees only the registered level, so out_ready reaches
   // nothing but the pin flip-flops, the read pointer and the level.
   assign filled = (level != '0);
-  assign pop    = filled & (out_ready | ~out_valid);
+  assign pop    = filled & (out_ready | ~shown_valid);
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -69,11 +72,16 @@ module stream_pin_stage #(
   // Pin flip-flops
   // ---------------------------------------------------------------------------
 
+  // The valid pin has a flip-flop of its own, with no load but the pin, so
+  // that placement keeps it near the pin. Its copy drives the pop and the
+  // units behind the pins (hist_valid missed its output delay in run 018).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      out_valid   <= 1'b0;
+      shown_valid <= 1'b0;
     end else begin
-      out_valid <= pop | (out_valid & ~out_ready);
+      out_valid   <= pop | (shown_valid & ~out_ready);
+      shown_valid <= pop | (shown_valid & ~out_ready);
     end
   end
 
