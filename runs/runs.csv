@@ -22,3 +22,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 017_revision_b_from_final,2026-12-25,detailed route (violations left),-1.23,,-0.67,180303,490881,,
 018_signoff_a,2026-12-25,sign-off FAIL (21 passed; record failed; 8 open),-3.486,,0.062,109561,18483,91296,966269
 019_signoff_b,2026-12-25,sign-off FAIL (21 passed; frozen failed on its stale pending row; 8 open),-4.967,,-0.031,180303,490881,113020,991350
+020_wire_demand,2026-12-25,analysis of run 016 (no layout),,,,109561,,,
+021_port_registers,2026-12-25,global route (step dropped),-0.14,-5.9,0.15,153696,,,
