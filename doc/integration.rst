@@ -123,10 +123,13 @@ Scan chain 15         ``scan_in[15]``, ``scan_out[15]``            pclk   18.0 /
 
 After the 0.28 ns setup uncertainty, a north input path has 5.28 ns of the
 9.259 ns period inside the block, and a north output path 4.78 ns. Every
-north input is registered next to its pin and every north output comes
-from a flip-flop next to its pin. The exceptions are ``event_ready`` and
-``hist_ready``, which drive the hold enable of their own bus's pin
-flip-flops directly. After ``hit_ready`` falls, up to four more hits are
+north input reaches its first flip-flop through buffers alone, and every
+north output comes from a flip-flop through buffers alone. The exceptions
+are ``event_ready`` and ``hist_ready``, which drive the hold enable of
+their own bus's pin flip-flops directly. Placement puts the output
+flip-flops between their logic and their pins, in revision A a median of
+0.76 mm and at most 2.2 mm from the pin (run 022), so the output budget
+pays for that buffered wire. After ``hit_ready`` falls, up to four more hits are
 still taken. The sign-off configuration checks every scan port at 3.7 ns in
 and 4.2 ns out against its chain's clock, while the SDC gives chain 15 the
 APB budget. Every net is held to a 1.5 ns transition.

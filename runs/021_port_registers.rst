@@ -7,7 +7,7 @@ ss_100C_1v60. In run 016's layout the valid flip-flop of the histogram's
 pin stage stands at (3103.6, 544.0) um, in the east strip beside the
 histogram logic, and its pin is at (1068.7, 1487.8) um on the north edge.
 The flip-flop also drives the pop of the skid buffer and the readout's
-drain check, so placement kept it with that logic, and the 2.9 mm to the
+drain check, so placement kept it with that logic, and the 3.0 mm (Manhattan) to the
 pin went through a chain of buffers. The data pins of the same stage pass,
 although most of their flip-flops are also far from their pins (for
 example ``hist_data[15]``: buffer at x = 2372 um, pin at x = 1372 um).
