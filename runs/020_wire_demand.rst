@@ -1,6 +1,6 @@
-====================================
+=====================================
 Run 020: where revision A's wire goes
-====================================
+=====================================
 
 Every floorplan of runs 002 to 017 overflowed in global routing. This run
 is an analysis of run 016's placement and global route, with no new

@@ -2,19 +2,19 @@ name,figure,value
 posadas_a,bench_hits_per_kcycle,645.1
 posadas_a,bench_workload_end_ns,101006
 posadas_a,bench_workload_start_ns,45443.2
-posadas_a,cell_area_um2,966269
+posadas_a,cell_area_um2,958089
 posadas_a,core_area_um2,4.82855e+06
 posadas_a,die_area_um2,4.87321e+06
-posadas_a,excepted_endpoints,5404
+posadas_a,excepted_endpoints,5408
 posadas_a,exceptions,14
-posadas_a,hold_slack_ns,0.061918
+posadas_a,hold_slack_ns,0.059897
 posadas_a,max_delays_ns,9
 posadas_a,period_ns,9.259
-posadas_a,power_mw,172.047
-posadas_a,setup_slack_ns,-3.48599
-posadas_a,synth_cells,91296
-posadas_a,timed_endpoints,52538
-posadas_a,wire_length_um,6.35528e+06
+posadas_a,power_mw,172.246
+posadas_a,setup_slack_ns,-1.64904
+posadas_a,synth_cells,95936
+posadas_a,timed_endpoints,52550
+posadas_a,wire_length_um,6.2114e+06
 posadas_b,bench_hits_per_kcycle,645.1
 posadas_b,bench_workload_end_ns,101006
 posadas_b,bench_workload_start_ns,45443.2
