@@ -45,8 +45,9 @@ density of 0.78::
     400-500        56      222      421
 
 Nearly all of them are on the builder's own nets (``u_cluster_builder``)
-and the buffered nets that leave it. Run 023 tried a density cap on the
-west block, which made the layout worse.
+and the buffered nets that leave it. Runs 023 and 024 tried a density cap
+on the west block and room around the builder's cells, and both made the
+layout worse.
 
 Sign-off
 ========
