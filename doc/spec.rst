@@ -661,8 +661,8 @@ the height, with the core 5.52 um inside the west and east edges and
 5.44 um and 3.2 um inside the south and north edges. It was sized so that
 the cells of the first full synthesis, with scan flip-flops and taps,
 filled half of the core less the macros. The starting utilization as
-defined here, synthesized cells over the core less the macros, is 45.4%
-(813,140 um2 over 1,789,393 um2, run 016). Revision B takes away the east
+defined here, synthesized cells over the core less the macros, is 44.2%
+(791,338 um2 over 1,789,393 um2, run 022). Revision B takes away the east
 5% of revision A's width, full height, and is 3110.585 um wide.
 
 14.2 Macro tiers

@@ -27,3 +27,4 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 022_valid_pin_copy,2026-12-25,sign-off OPEN (21 passed; 8 open),-1.649,-588.1,0.060,112560,23266,95936,958089
 023_west_block_cap,2026-12-25,global route (cap dropped),-5.46,,0.10,233506,,,
 024_builder_padding,2026-12-25,global route (padding dropped),-0.13,,0.14,164728,,,
+025_revision_b_signoff,2026-12-25,sign-off OPEN (22 passed; 8 open),-3.364,-5479,0.019,199985,352734,114185,973130
