@@ -24,12 +24,12 @@ after the routing ECO           dropped       352,734
 open nets                       none          none
 ============================  ============  ============
 
-Hold repair again stopped short of its 0.15 ns margin (RSZ-0064), because
+Hold repair again stopped short of its 0.15 ns margin, because
 the rows where the hold buffers belong are full and the repair does not
 trade setup for hold, but no endpoint misses hold after the tree. The
 router's count went from 656,953 after its first pass down to 308,313 and
-up again, ended at 386,127 after three rounds, and the router then rested
-(DRT-9976), as in run 017. The routing ECO's further passes lowered it by
+up again, ended at 386,127 after three rounds, and the router then
+stopped, as in run 017. The routing ECO's further passes lowered it by
 a tenth. The
 final netlist is equivalent to the RTL (exit 0), and the pin comparison
 with revision A passes (150 north and 120 west pins).
