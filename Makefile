@@ -60,11 +60,13 @@ ifeq ($(REV),a)
 FLOW_CONFIG := flow/config.mk
 PIN_INPUTS  := flow/pins.tcl flow/scan_swap.tcl
 PIN_SOURCE  :=
+GPL_INPUTS  := flow/global_place_post.tcl
 else
 FLOW_CONFIG := flow/config_b.mk
 A_PIN_DEF   ?= $(BUILD_A)/placed.def
 PIN_INPUTS  := flow/floorplan_b.tcl flow/pins_from_def.tcl $(A_PIN_DEF)
 PIN_SOURCE  := $(A_PIN_DEF)
+GPL_INPUTS  := flow/global_place_post.tcl flow/global_place_post_b.tcl flow/reset_tree.tcl
 endif
 
 # The flow's own rules go by dates, and its first netlist and constraints
@@ -100,7 +102,7 @@ STAGE_INPUTS = \
     2_3_floorplan_tapcell "flow/tapcell.tcl" \
     2_4_floorplan_pdn     "flow/pdn.tcl" \
     3_1_place_gp_skip_io  "flow/scan_stitch.tcl" \
-    3_3_place_gp          "flow/global_place_post.tcl" \
+    3_3_place_gp          "$(GPL_INPUTS)" \
     3_5_place_dp          "flow/detail_place_pre.tcl" \
     4_1_cts               "flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC)" \
     5_1_grt               "flow/grt_pre.tcl flow/antenna.tcl" \

@@ -14,6 +14,13 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 export DIE_AREA            = 0 0 3110.585 1488.32
 export CORE_AREA           = 5.52 5.44 3105.0 1485.12
 
+# The caps on the channels and bands leave global placement too little room
+# once the east strip is gone: at revision A's 35% it counted 94% of its
+# free area as used and packed the west block uniformly at 95% (run 025).
+# At 60% the placer sees about the use that it sees in revision A, and the
+# channels take the cells that the east strip held.
+export POSADAS_STRIP_DENSITY = 60
+
 # Pins at revision A's exact coordinates, and revision A's logic kept
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan_b.tcl
 export POSADAS_PIN_DEF    ?= $(PROJECT_DIR)/build/posadas_a/final.def
@@ -22,6 +29,13 @@ export POSADAS_PIN_DEF    ?= $(PROJECT_DIR)/build/posadas_a/final.def
 # so neither scan step runs again and the chain order stays.
 export POST_FLOORPLAN_TCL  =
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The reset nets get trees by place once the cells stand (run 026)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post_b.tcl
 
 # -----------------------------------------------------------------------------
 # Repair

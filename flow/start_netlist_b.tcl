@@ -103,4 +103,108 @@ foreach inst $tree {
 }
 utl::info FLW 910 "Removed $physical physical cells and [llength $tree] tree cells; [llength $moves] sinks moved to the tree's root nets."
 
+# -----------------------------------------------------------------------------
+# Repair repeaters
+# -----------------------------------------------------------------------------
+
+# Revision A's repairs buffered its nets for revision A's placement. In the
+# narrower outline the cells move, and those chains run across the die: the
+# core reset reached its registers through 40 buffers in series (run 025).
+# Every repeater that a repair added is taken out, so that revision B's own
+# repairs buffer its nets again. Loads behind an odd number of inverters
+# keep one inverter of their own. Port buffers stay, and so does a tree that
+# reaches a port.
+proc repair_repeater {inst} {
+    return [expr {[regexp {^(rebuffer|load_slew|hold|split|wire|max_length|fanout)\d+$} [$inst getName]]
+                  && [regexp {__(buf|clkbuf|inv|clkinv|bufinv|dlygate4sd\d|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]}]
+}
+
+proc repeater_inverting {inst} {
+    return [regexp {__(clkinv|inv|bufinv)_} [[$inst getMaster] getName]]
+}
+
+proc input_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            return $term
+        }
+    }
+    error "[$inst getName] has no input"
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+    if {![repair_repeater $inst]} {
+        continue
+    }
+    set net [[input_term $inst] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![repair_repeater [$driver getInst]]} {
+        dict set roots [$net getName] $net
+    }
+}
+
+set stripped 0
+set kept_trees 0
+set added_inverters 0
+dict for {name root} $roots {
+    set repeaters {}
+    set loads {}
+    set reaches_port 0
+    set pending [list [list $root 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net parity
+        set pending [lrange $pending 1 end]
+        if {$net ne $root && [llength [$net getBTerms]]} {
+            set reaches_port 1
+        }
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[repair_repeater $inst]} {
+                lappend repeaters $inst
+                set out [[output_term $inst] getNet]
+                if {$out ne "NULL"} {
+                    lappend pending [list $out [expr {$parity + [repeater_inverting $inst]}]]
+                }
+            } elseif {$net ne $root} {
+                lappend loads [list $term [expr {$parity % 2}]]
+            }
+        }
+    }
+    if {$reaches_port} {
+        incr kept_trees
+        continue
+    }
+
+    set inverted_net ""
+    foreach load $loads {
+        lassign $load term odd
+        $term disconnect
+        if {!$odd} {
+            $term connect $root
+            continue
+        }
+        if {$inverted_net eq ""} {
+            incr added_inverters
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] polarity_$added_inverters]
+            set inverted_net [odb::dbNet_create $block polarity_net_$added_inverters]
+            [$inverter findITerm A] connect $root
+            [$inverter findITerm Y] connect $inverted_net
+        }
+        $term connect $inverted_net
+    }
+    foreach inst $repeaters {
+        set net [[output_term $inst] getNet]
+        odb::dbInst_destroy $inst
+        incr stripped
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+utl::info FLW 911 "Removed $stripped repair repeaters from [dict size $roots] nets, added $added_inverters inverters for odd loads, kept $kept_trees trees that reach a port."
+
 write_verilog $::env(NETLIST_FILE)
