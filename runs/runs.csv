@@ -29,6 +29,6 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 024_builder_padding,2026-12-25,global route (padding dropped),-0.13,,0.14,164728,,,
 025_revision_b_signoff,2026-12-25,sign-off OPEN (22 passed; 8 open),-3.364,-5479,0.019,199985,352734,114185,973130
 026_routed_repair,2026-12-25,repair on the routed database (both rounds undone),-1.688,-1009.3,0.059,,23266,,
-027a_revision_b_placement,2026-12-25,global route (repeaters of revision A taken out),-1.97,,,201515,,,
+027a_revision_b_placement,2026-12-25,global route (repeaters of revision A taken out),-4.71,,,201515,,,
 027b_revision_b_placement,2026-12-25,global route (60% strip caps and 150 ps tree leaves added),-2.74,-2761,,191336,,,
 027c_revision_b_placement,2026-12-25,global route (placed reset tree added; kept),-4.20,-1380,,183434,,,
