@@ -20,7 +20,7 @@ EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 include tools/flow.mk
 
 .PHONY: synth views gds-tech netlist floorplan place cts grt route final handoff ci-flow ci \
-        signoff equivalence timing picture power-sources clean-layout FORCE
+        signoff equivalence timing regions picture power-sources clean-layout FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -288,6 +288,10 @@ signoff:
 	python3 scripts/compare_pins.py $(BUILD_A)/final.def build/posadas_b/final.def
 	python3 scripts/check_floorplan.py $(BUILD_A)/final.def --revision a \
 	    --config flow/config.mk --netlist $(BUILD_A)/synth.v
+
+# Placed cell area by logic region, as in the specification's region tables
+regions:
+	ODB_FILE=$(RESULTS)/3_place.odb $(LAYOUT_RUN) scripts/region_density.tcl | grep -v -e "^read " -e "^\[INFO" -e "^generated-by"
 
 picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def PNG_FILE=doc/posadas_$(REV).png \

@@ -691,22 +691,23 @@ Standard cells stand in the west block (420 um wide, full height), the two
 channels between the tiers (at least 70 um and 60 um high), the band under pix0,
 the north band above tier 3 (70 um), and in revision A the east strip
 beyond the tiers. During global placement the channels and both bands are
-held to 35% density, and the gaps inside a tier take no cells, because a
+held to 35% density in revision A (60% in revision B, section 14.6), and
+the gaps inside a tier take no cells, because a
 strip 60 to 70 um high routes its own nets only along itself, beside the
 routes that pass through it. The placed density of each region in
-revision A is listed below (run 012, placement of run 011d, taps and
-placement buffers included).
+revision A is listed below (placement of run 022, taps and placement
+buffers included, from ``make regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west block      0.621     0.461     74.2%
-north band      0.199     0.052     26.1%
-channel 1-2     0.190     0.048     25.0%
-channel 2-3     0.172     0.036     21.2%
-east strip      0.274     0.195     71.3%
-other           0.334     0.108     32.4%
-total           1.789     0.901     50.3%
+west block      0.621     0.466     75.0%
+north band      0.185     0.046     24.8%
+channel 1-2     0.190     0.044     23.4%
+channel 2-3     0.172     0.043     25.0%
+east strip      0.287     0.213     74.1%
+other           0.334     0.105     31.3%
+total           1.789     0.917     51.2%
 ============  ========  =========  =======
 
 The west block and the east strip exceed the 70% that the plan allows for
@@ -730,23 +731,25 @@ scan on the west edge.
 Revision B keeps the macros, the pins and the grid of revision A and loses
 the east strip, so the cells of the east strip move into the other
 regions. The placed density of each region in revision B is listed below
-(run 013, taps and placement buffers included).
+(placement of run 028, taps and placement buffers included, from
+``make REV=b regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west block      0.621     0.556     89.4%
-north band      0.187     0.064     34.3%
-channel 1-2     0.190     0.059     30.8%
-channel 2-3     0.172     0.051     30.0%
-east strip      0.043     0.033     76.2%
-other           0.334     0.137     41.1%
-total           1.547     0.900     58.2%
+west block      0.621     0.550     88.5%
+north band      0.185     0.092     49.9%
+channel 1-2     0.190     0.062     32.8%
+channel 2-3     0.172     0.072     41.9%
+east strip      0.045     0.025     56.6%
+other           0.334     0.123     36.8%
+total           1.547     0.925     59.8%
 ============  ========  =========  =======
 
-The total meets the specification's 58% for revision B, but the west block
-stands at 89%, above the 70% that review finding R7 allows. The east strip
-of revision B is the 30 um between the tiers and the new east edge.
+The total is near the specification's 58% for revision B, but the west
+block stands at 88.5%, above the 70% that review finding R7 allows. The
+east strip of revision B is the 30 um between the tiers and the new east
+edge.
 
 14.6 Revision B netlist
 -----------------------
@@ -754,8 +757,18 @@ of revision B is the 30 um between the tiers and the new east edge.
 Revision B starts from revision A's final netlist. The taps, fill cells,
 antenna diodes and the clock tree are taken out, and each sink of the tree
 goes back onto the clock port or clock gate output that fed it, since
-revision B places its own taps and builds its own tree. Every logic cell,
-cell size, repair buffer and scan connection of revision A stays. Revision
-B's layout then keeps the logic through every repair, with no pin swaps,
-rebuilt cones or copied gates, so it differs from revision A only by
-sizes, buffers and hold repair.
+revision B places its own taps and builds its own tree. The repeaters
+that revision A's repairs added are taken out as well, because they were
+placed for revision A's layout and run across the narrower die. Loads
+behind an odd number of those inverters keep one inverter, and the port
+buffers stay. Every logic cell, cell size and scan connection of revision
+A stays. Revision B's layout then keeps the logic through every repair,
+with no pin swaps, rebuilt cones or copied gates, so it differs from
+revision A only by sizes, buffers, inverter pairs and hold repair.
+
+Revision B holds the channels and bands to 60% during global placement,
+against 35% in revision A. Without the east strip, the 35% caps left the
+placer so little room that it packed the west block uniformly at 95%
+(run 027). After global placement the core reset net is given a buffer
+tree by place, three levels of quarters with leaves of about 40 registers,
+so that no reset pin sits behind a long chain of repair buffers.
