@@ -32,4 +32,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 027a_revision_b_placement,2026-12-25,global route (repeaters of revision A taken out),-4.71,,,201515,,,
 027b_revision_b_placement,2026-12-25,global route (60% strip caps and 150 ps tree leaves added),-2.74,-2761,,191336,,,
 027c_revision_b_placement,2026-12-25,global route (placed reset tree added; kept),-4.20,-1380,,183434,,,
+028_revision_b_signoff,2026-12-25,sign-off OPEN (22 passed; 8 open),-3.736,-1393,0.079,183434,193896,102586,993702
 029_lane_schedule,2026-12-25,analysis of the lane schedule (no layout),,,,,,,

@@ -18,14 +18,13 @@ tiers, the east strip and the north pins.
 The block is **not signed off**. Both revisions have a routed layout, a
 GDS and the hand-off views, but the router stops on both with violations
 left, because the channels between the SRAM tiers overflow in global
-routing in every floorplan tried (runs 002 to 025). The full sign-off runs
-of both revisions (runs 022 and 025) end OPEN: every item that misses is
+routing in every floorplan tried (runs 002 to 028). The full sign-off runs
+of both revisions (runs 022 and 028) end OPEN: every item that misses is
 listed in `signoff/pending`, and the misses are those that follow from
 the route (routing, antennas, DRC, LVS, setup slack, slew and clock-pin
-slew) and the throughput goal of four lanes. Revision B also misses reset
-recovery at the slow corner. Function, equivalence, crossings, coverage,
-mutants, gate simulation, grid, power, IR drop, hold in both revisions and
-revision B's frozen check pass. The hand-off views come from these
+slew) and the throughput goal of four lanes. Function, equivalence,
+crossings, coverage, mutants, gate simulation, grid, power, IR drop, hold
+and reset recovery in both revisions and revision B's frozen check pass. The hand-off views come from these
 layouts that do not close, so their timing is an estimate.
 
 Closed since the first full pass: the SRAM arrays are closed to the router
@@ -35,42 +34,53 @@ netlist and keeps its logic, the valid pins have flip-flops of their own
 (`hist_valid` now meets its output budget), revision B meets hold and the
 port-register skew, CI routes both revisions in detail and proves both
 final netlists, and the hand-off views are built by `make REV=a handoff`
-and `make REV=b handoff`.
+and `make REV=b handoff`. Revision B now drops revision A's repair
+buffers and buffers its nets for its own layout, holds its strips to 60%
+so that the placer no longer packs the west block at 95%, and gives the
+core reset a placed buffer tree: its reset recovery passes, and its
+failing setup endpoints and router violations fell by about half (runs
+027 and 028).
 
 The first thing left to do is an RTL change that the runs call for.
 Half of revision A's wire is inside the builder and the two lanes (run
 020), which synthesize to about 32,800 and 25,000 cells against the plan's
 16,000 and 15,000. Layout changes that spread them pushed other logic into
-the channels and made the overflow worse (runs 021, 023 and 024). A lane
-at the plan's size needs its schedule and the close bound derived again.
+the channels and made the overflow worse (runs 021, 023 and 024), and a
+timing repair on the routed layout lost in the reroute what it gained
+(run 026). The lane's schedule was derived again (run 029): splitting its
+covariance products over two cycles keeps every result exact and holds
+the close bound at exactly 26 cycles outside the passes, for about 9,100
+cells off the two lanes. That is 9.5% of the block and leaves the lanes
+well above the plan, so the builder's size must come down too.
 
 The targets against the measured results are listed below. Revision A's
-figures come from run 022 and revision B's from run 025, both built by the
-RTL and flow of commit 2511585 and signed off in full with the
-configuration and bench of that commit.
+figures come from run 022, built by the RTL and flow of commit 2511585.
+Revision B's come from run 028, built from that layout by the flow of
+commit b543dd6. Both were signed off in full with the configuration and
+bench of their commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.38 ns, B -1.41 ns | 022, 025 |
-| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.65 ns (1,130 of 23,568 endpoints), B -3.36 ns (5,151), on extracted layouts with shorts | 022, 025 |
-| Reset recovery, ss_100C_1v60 | >= 0 | A passes; B -2.26 ns (277 of 2,559 endpoints) | 022, 025 |
-| Hold, ff_n40C_1v95 | >= 0 | A +0.060 ns, B +0.019 ns | 022, 025 |
-| Output budget, north buses | 4.2 ns | met in A and B (`hist_valid` missed by 0.736 ns in run 018) | 022, 025 |
+| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.38 ns, B -0.67 ns | 022, 028 |
+| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.65 ns (1,130 of 23,568 endpoints), B -3.74 ns (2,242), on extracted layouts with shorts | 022, 028 |
+| Reset recovery, ss_100C_1v60 | >= 0 | passes in A and B (B missed by 2.26 ns in run 025) | 022, 028 |
+| Hold, ff_n40C_1v95 | >= 0 | A +0.060 ns, B +0.079 ns | 022, 028 |
+| Output budget, north buses | 4.2 ns | met in A and B (`hist_valid` missed by 0.736 ns in run 018) | 022, 028 |
 | Cells | about 88,000 (limit 176,000) | 95,936 synthesized, LANES = 2 | 022 |
 | Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
 | Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 44.2% | 022 |
-| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um | 025 |
-| Global routing overflow | 0 | A 112,560 edges, B 199,985 edges | 022, 025 |
-| Router violations | 0 | A 23,266, B 352,734 | 022, 025 |
-| Antennas | clean | A 759, B 901 nets over | 022, 025 |
-| LVS | clean | A 325 shorts, B 2,040; metal fill on the fill layers passes | 022, 025 |
-| Clock-pin slew, tt | 150 ps | A 171 ps on 39 of 11,412 pins, B 268 ps on 378 | 022, 025 |
-| Port-register skew | 0.5 ns | passes in A and B | 022, 025 |
-| Static IR drop | 2% per rail | A 0.56%, B 0.49% (estimate: SRAM power from the stated figures) | 022, 025 |
-| Power | estimate | A 172 mW, B 174 mW | 022, 025 |
-| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 025 |
-| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 022, 025 |
-| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 025 |
+| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 59.8% placed | 028 |
+| Global routing overflow | 0 | A 112,560 edges, B 183,434 edges | 022, 028 |
+| Router violations | 0 | A 23,266, B 193,896 | 022, 028 |
+| Antennas | clean | A 759, B 913 nets over | 022, 028 |
+| LVS | clean | A 325 shorts, B 1,760; metal fill on the fill layers passes | 022, 028 |
+| Clock-pin slew, tt | 150 ps | A 171 ps on 39 of 11,412 pins, B 173 ps on 38 | 022, 028 |
+| Port-register skew | 0.5 ns | passes in A and B | 022, 028 |
+| Static IR drop | 2% per rail | A 0.56%, B 0.50% (estimate: SRAM power from the stated figures) | 022, 028 |
+| Power | estimate | A 172 mW, B 179 mW | 022, 028 |
+| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 028 |
+| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 022, 028 |
+| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 028 |
 | Scan shift, every chain | passes | 16 chains, 11,412 flip-flops (A final netlist) | 022 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 022 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 022 |
@@ -88,6 +98,7 @@ and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 | `make REV=a final` | revision A to GDS, with the routing ECO stage |
 | `make REV=b final` | revision B to GDS, from revision A's final netlist |
 | `make REV=a handoff` | the hand-off views of a revision in `build/posadas_a/handoff` (GDS, netlist, LEF, floorplan DEF, SPEF and Liberty at three corners, SDC of both modes) |
+| `make REV=a regions` | placed cell area and density of each logic region, as in the specification's region tables |
 | `make REV=a equivalence` | equivalence of a revision's final netlist with the RTL (`REV=b` for revision B) |
 | `make signoff` | both revisions to GDS and hand-off views, then the sign-off command on each and the project's own checks |
 | `make -f tools/sim.mk sim` | the testbench runs in the simulator |
