@@ -30,8 +30,8 @@ valid high, ready low                          the same word stays on the pins
 ready falls in the cycle a word is offered     the word stays, and transfers at the next edge
                                                where ready is high
 ready toggles every cycle                      every word transfers once, in order
-``hit_ready`` falls                            up to four further hits may still be taken, so
-                                               the periphery may keep valid and data up
+``hit_ready`` falls                            no hit transfers until it is high again, and
+                                               the hits taken before it fell are not lost
 core reset or clear sweep                      ``hit_ready``, ``event_valid`` and
                                                ``hist_valid`` are low
 =============================================  =============================================

@@ -102,8 +102,10 @@ valid are held until the transfer. Every input is registered at its pin and
 every output comes from a flip-flop at its pin. ``event_ready`` and
 ``hist_ready`` drive the hold enable of their own bus's pin flip-flops
 directly, so that the output word changes only at an edge where it
-transfers. ``hit_ready`` comes from a flip-flop, and up to four hits offered
-after it falls are still taken into the skid buffer.
+transfers. ``hit_ready`` comes from a flip-flop, and a hit transfers only
+at an edge where it is high. The block sees each transfer one cycle late,
+at its pin registers, so a four-entry skid buffer (section 6) holds the
+hits that transferred before a fall of ``hit_ready`` took effect.
 
 2.5 North pin order
 -------------------
@@ -198,8 +200,10 @@ All registers are in the clk domain. A write takes effect at the end of the
 clk cycle in which the bridge performs it. Addresses that are not listed,
 unaligned addresses and writes to read-only registers complete with
 ``apb_slverr`` and have no effect. Reads of write-only registers return 0.
-A write ignores the data bits outside the register's fields, and no
-register has a field above bit 19.
+A write ignores the data bits outside the register's fields, and a read
+returns 0 in them, so an OFFSET entry reads back as 8 bits without sign
+extension. Apart from the 32-bit counters, no register has a field above
+bit 19.
 
 ==========  ============  ====  ===========  ============================================
 Address     Name          Type  Reset        Fields
@@ -291,7 +295,8 @@ core reset and the clear sweep. Taken hits enter the skid buffer in order
 and leave it in order to the builder.
 
 For each taken hit, the lag is the time base of that cycle minus the hit's
-ToA, modulo 2^20. The ingress keeps the lag of the latest taken hit.
+ToA, modulo 2^20. The ingress keeps the lag of the latest taken hit. After
+a core reset the lag is 0 until the first hit is taken.
 
 6.1 Current time
 ----------------
@@ -570,6 +575,12 @@ strobe, T0_PREVIOUS takes T0_LATEST, and T0_LATEST takes the time base of
 that cycle. A frame counter, restarted at each t0, counts time base
 advances, and sets T0_LATEST_EXPIRED when it reaches 2^20. The expired flag
 moves to the previous latch with its value.
+
+An advance is a cycle in which the time base is exactly one more than in
+the cycle before, whatever made it so. A tick in the cycle of a
+TIME_ADJUST write (section 5.1) is therefore counted only if the write
+adds 0, and a write that adds 1 in a cycle without a tick counts as an
+advance.
 
 11.2 Bin
 --------
