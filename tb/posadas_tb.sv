@@ -1154,17 +1154,6 @@ module posadas_tb;
     end
   endtask
 
-  // Bits outside a register's fields are not specified, so only the field
-  // is compared
-  task automatic reg_expect_field(logic [11:0] addr, logic [31:0] mask, logic [31:0] value);
-    logic [31:0] data;
-    reg_read(addr, data);
-    if ((data & mask) !== value) begin
-      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h in field 0x%08h",
-                     addr, data, value, mask));
-    end
-  endtask
-
   task automatic reg_expect_error(bit write, logic [11:0] addr);
     logic [31:0] data;
     bit          slverr;
@@ -2431,24 +2420,24 @@ module posadas_tb;
 
     // Field widths
     reg_write(ADDR_TICK, 32'hFFFF_FFFF);
-    reg_expect_field(ADDR_TICK, 32'h7, 32'h7);
+    reg_expect(ADDR_TICK, 32'h7);
     reg_write(ADDR_WINDOW, 32'hFFFF_FFFF);
-    reg_expect_field(ADDR_WINDOW, 32'hFFF, 32'hFFF);
+    reg_expect(ADDR_WINDOW, 32'hFFF);
     reg_write(ADDR_MARGIN, 32'hFFFF_FFFF);
-    reg_expect_field(ADDR_MARGIN, 32'hFFF, 32'hFFF);
+    reg_expect(ADDR_MARGIN, 32'hFFF);
     reg_write(ADDR_TILE, 32'hFFFF_FFFF);
-    reg_expect_field(ADDR_TILE, 32'h7_FFFF, 32'h7_FFFF);
+    reg_expect(ADDR_TILE, 32'h7_FFFF);
     reg_write(ADDR_TILE, 32'h0005_A5C3);
     reg_expect(ADDR_TILE, 32'h0005_A5C3);
     for (int k = 0; k < MODEL_EDGES; k++) begin
       reg_write(ADDR_TOF_EDGE + 12'(4 * k), 32'hFFF0_0000 | 32'(k * 37 + 5));
-      reg_expect_field(ADDR_TOF_EDGE + 12'(4 * k), 32'hF_FFFF, 32'(k * 37 + 5));
+      reg_expect(ADDR_TOF_EDGE + 12'(4 * k), 32'(k * 37 + 5));
     end
     reg_write(ADDR_TOF_EDGE + 12'h008, 32'hFFFF_FFFF);
-    reg_expect_field(ADDR_TOF_EDGE + 12'h008, 32'hF_FFFF, 32'hF_FFFF);
+    reg_expect(ADDR_TOF_EDGE + 12'h008, 32'hF_FFFF);
     for (int i = 0; i < MODEL_OFFSETS; i++) begin
       reg_write(ADDR_OFFSET + 12'(4 * i), {24'hFF_FFFF, 8'(i * 3 - 90)});
-      reg_expect_field(ADDR_OFFSET + 12'(4 * i), 32'hFF, {24'd0, 8'(i * 3 - 90)});
+      reg_expect(ADDR_OFFSET + 12'(4 * i), {24'd0, 8'(i * 3 - 90)});
     end
 
     // Errors: unlisted, unaligned and read-only addresses
@@ -2460,9 +2449,9 @@ module posadas_tb;
       reg_expect_error(1, unaligned[i]);
       reg_expect_error(0, unaligned[i]);
     end
-    reg_expect_field(ADDR_WINDOW, 32'hFFF, 32'hFFF);
-    reg_expect_field(ADDR_TOF_EDGE + 12'h000, 32'hF_FFFF, 32'd5);
-    reg_expect_field(ADDR_OFFSET + 12'h000, 32'hFF, 32'hA6);
+    reg_expect(ADDR_WINDOW, 32'hFFF);
+    reg_expect(ADDR_TOF_EDGE + 12'h000, 32'd5);
+    reg_expect(ADDR_OFFSET + 12'h000, 32'hA6);
     foreach (read_only[i]) begin
       reg_expect_error(1, read_only[i]);
     end
