@@ -83,7 +83,7 @@ FLOW_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # placement with another count gives another result. Routing runs wider.
 # The detailed routing hook is given to the routing calls alone, so that it
 # does not stand among the floorplan's inputs. The final report runs without
-# extraction, which refuses a layout with shorts (RCX-0577). The sign-off
+# extraction, which refuses a layout with shorts. The sign-off
 # command extracts the layout on its own. Antenna repair after detailed
 # routing is left out while the route does not close, because each of its
 # rounds reroutes the layout and raised revision A's violations from 18,490
