@@ -72,7 +72,9 @@
       "+test=t0frame",
       "+test=resets",
       "+test=config",
-      "+test=registers"
+      "+test=registers",
+      "+test=extremes",
+      "+test=octants"
     ]
   },
   "spec": "doc/spec.rst",

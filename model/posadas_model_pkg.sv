@@ -378,6 +378,44 @@ package posadas_model_pkg;
   // Close lane arithmetic
   // ---------------------------------------------------------------------------
 
+  localparam longint S0_LIMIT   = 64'd1 << 20;
+  localparam longint AXIS_LIMIT = 16388;
+
+  // Lane values of the latest cluster, and the largest magnitude of each
+  // over the run
+  typedef struct {
+    longint s0;
+    longint a;
+    longint b;
+    longint theta;
+    longint ux;
+    longint uy;
+    longint projection;
+  } lane_figures_t;
+
+  lane_figures_t last_figures   = '{default: 0};
+  lane_figures_t widest_figures = '{default: 0};
+  int            model_errors   = 0;
+
+  function automatic longint absolute(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic longint wider(longint widest, longint value);
+    return absolute(value) > widest ? absolute(value) : widest;
+  endfunction
+
+  function automatic void note_figures(lane_figures_t figures);
+    last_figures              = figures;
+    widest_figures.s0         = wider(widest_figures.s0, figures.s0);
+    widest_figures.a          = wider(widest_figures.a, figures.a);
+    widest_figures.b          = wider(widest_figures.b, figures.b);
+    widest_figures.theta      = wider(widest_figures.theta, figures.theta);
+    widest_figures.ux         = wider(widest_figures.ux, figures.ux);
+    widest_figures.uy         = wider(widest_figures.uy, figures.uy);
+    widest_figures.projection = wider(widest_figures.projection, figures.projection);
+  endfunction
+
   function automatic longint wrap18(longint value);
     longint low;
     low = value & 64'h3FFFF;
@@ -389,7 +427,44 @@ package posadas_model_pkg;
     return angle[i];
   endfunction
 
-  function automatic void principal_axis(longint a_full, longint b_full,
+  // The lane keeps both axis components in 16 bits signed
+  function automatic void check_axis(longint theta, longint ux, longint uy);
+    if (absolute(ux) > AXIS_LIMIT || absolute(uy) > AXIS_LIMIT) begin
+      model_errors++;
+      $error("axis (%0d, %0d) at theta %0d lies outside +/-%0d", ux, uy, theta, AXIS_LIMIT);
+    end
+  endfunction
+
+  function automatic void rotation_run(longint theta, output longint ux, output longint uy);
+    longint x;
+    longint y;
+    longint z;
+    longint next_x;
+    longint next_y;
+
+    x = 9949;
+    y = 0;
+    z = theta;
+    for (int i = 0; i < 14; i++) begin
+      if (z >= 0) begin
+        next_x = x - (y >>> i);
+        next_y = y + (x >>> i);
+        z      = z - cordic_angle(i);
+      end else begin
+        next_x = x + (y >>> i);
+        next_y = y - (x >>> i);
+        z      = z + cordic_angle(i);
+      end
+      x = wrap18(next_x);
+      y = wrap18(next_y);
+      z = wrap18(z);
+    end
+    ux = x;
+    uy = y;
+    check_axis(theta, ux, uy);
+  endfunction
+
+  function automatic void principal_axis(longint a_full, longint b_full, output longint theta,
                                          output longint ux, output longint uy);
     longint a;
     longint b;
@@ -398,12 +473,13 @@ package posadas_model_pkg;
     longint z;
     longint next_x;
     longint next_y;
-    longint theta;
     int     shift;
 
     if (a_full == 0 && b_full == 0) begin
-      ux = 16384;
-      uy = 0;
+      theta = 0;
+      ux    = 16384;
+      uy    = 0;
+      check_axis(theta, ux, uy);
       return;
     end
 
@@ -446,26 +522,7 @@ package posadas_model_pkg;
     end
     theta = z >>> 1;
 
-    // Rotation run
-    x = 9949;
-    y = 0;
-    z = theta;
-    for (int i = 0; i < 14; i++) begin
-      if (z >= 0) begin
-        next_x = x - (y >>> i);
-        next_y = y + (x >>> i);
-        z      = z - cordic_angle(i);
-      end else begin
-        next_x = x + (y >>> i);
-        next_y = y - (x >>> i);
-        z      = z + cordic_angle(i);
-      end
-      x = wrap18(next_x);
-      y = wrap18(next_y);
-      z = wrap18(z);
-    end
-    ux = x;
-    uy = y;
+    rotation_run(theta, ux, uy);
   endfunction
 
   function automatic longint clamp_pixel16(longint value);
@@ -492,6 +549,7 @@ package posadas_model_pkg;
     longint q;
     longint a_full;
     longint b_full;
+    longint theta;
     longint ux;
     longint uy;
     longint projection;
@@ -507,6 +565,7 @@ package posadas_model_pkg;
     int     reference_col;
     int     reference_row;
     logic [1:0] status;
+    lane_figures_t figures;
 
     // Pass 1
     s0    = 0;
@@ -537,7 +596,16 @@ package posadas_model_pkg;
     count  = cluster.hits.size() > 1023 ? 1023 : cluster.hits.size();
     status = {1'b0, cluster.overflow};
 
+    // The lane holds S0 in 20 bits
+    if (s0 >= S0_LIMIT) begin
+      model_errors++;
+      $error("S0 of %0d over %0d hits does not fit 20 bits", s0, cluster.hits.size());
+    end
+    figures    = '{default: 0};
+    figures.s0 = s0;
+
     if (s0 == 0) begin
+      note_figures(figures);
       status[1] = 1'b1;
       return {12'd0, 12'd0, cluster.toa, 10'(count), 6'd0, 2'(flags), status};
     end
@@ -545,7 +613,12 @@ package posadas_model_pkg;
     // Principal axis
     a_full = (s0 * sxx - sx * sx) - (s0 * syy - sy * sy);
     b_full = 2 * (s0 * sxy - sx * sy);
-    principal_axis(a_full, b_full, ux, uy);
+    principal_axis(a_full, b_full, theta, ux, uy);
+    figures.a     = a_full;
+    figures.b     = b_full;
+    figures.theta = theta;
+    figures.ux    = ux;
+    figures.uy    = uy;
 
     // Pass 2
     qa = 0;
@@ -556,7 +629,11 @@ package posadas_model_pkg;
       if (projection >= 0) begin
         qa += longint'(cluster.hits[i].tot);
       end
+      if (absolute(projection) > absolute(figures.projection)) begin
+        figures.projection = projection;
+      end
     end
+    note_figures(figures);
     asym = (64 * qa) / s0;
     if (asym > 63) begin
       asym = 63;

@@ -466,6 +466,15 @@ module posadas_tb;
       check_events(complete);
       check_histogram();
     endfunction
+
+    function void print_figures();
+      foreach (expected[c]) begin
+        void'(event_word(expected[c], versions[versions.size() - 1].offsets));
+        $display("cluster %0d: %0d hits, S0 %0d, A %0d, B %0d, P %0d, theta %0d, axis (%0d, %0d)",
+                 c, expected[c].hits.size(), last_figures.s0, last_figures.a, last_figures.b,
+                 last_figures.projection, last_figures.theta, last_figures.ux, last_figures.uy);
+      end
+    endfunction
   endclass
 
   scoreboard board = new();
@@ -674,6 +683,83 @@ module posadas_tb;
       pixel(group, col - 1, row + 1, 0);
       pixel(group, col + 1, row + 1, 0);
       pixel(group, col, row, 0);
+    endfunction
+
+    function void charged_pixel(int group, int col, int row, int tot);
+      pixel(group, col, row, 0);
+      shape[shape.size() - 1].tot = tot;
+    endfunction
+
+    // 2 x 2 square, tot[0] at (col, row), tot[1] right of it, tot[2] on the
+    // next row and tot[3] diagonal
+    function void square(int group, int col, int row, int tot[4]);
+      for (int i = 0; i < 4; i++) begin
+        charged_pixel(group, col + i % 2, row + i / 2, tot[i]);
+      end
+    endfunction
+
+    // Hits stacked on the pixels of a 2 x 2 square, count[i] on pixel i.
+    // Extensions of a full entry take its window, so 1024 hits fill all 32
+    // entries at one place.
+    function void stack(int group, int col, int row, int count[4], int tot);
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < count[i]; j++) begin
+          charged_pixel(group, col + i % 2, row + i / 2, tot);
+        end
+      end
+    endfunction
+
+    // Block b of a tiled track holds points 8b to 8b + 7, and its seed is
+    // placed so that a new root's window (seed - 3 to seed + 4) covers them.
+    // On a falling axis that puts the seed one pixel off the track.
+    function int tiled_seed(int start, int step, int block);
+      if (step > 0) begin
+        return start + 8 * block + 3;
+      end
+      if (step < 0) begin
+        return start - 8 * block - 4;
+      end
+      return start;
+    endfunction
+
+    // Track of 256 points in 32 blocks, one entry each, filled to 32 words
+    // at one ToT. All seeds go first, so that each block opens its own root
+    // with a window that holds exactly the block. Each block is then filled
+    // outwards from its seed and merges with the one before. Grown from one
+    // seed, extensions would overlap by a pixel and run out of entries
+    // before the track ends. The spare words of a block go to its end
+    // farther from the middle of the track, or to its first point when
+    // outer is 0.
+    function void tiled_track(int group, int col, int row, int step_col, int step_row, int tot,
+                              bit outer);
+      int fill_order[8] = '{3, 4, 2, 5, 1, 6, 0, 7};
+      int seed_col[32];
+      int seed_row[32];
+      int point;
+      int words;
+
+      for (int block = 0; block < 32; block++) begin
+        seed_col[block] = tiled_seed(col, step_col, block);
+        seed_row[block] = tiled_seed(row, step_row, block);
+        charged_pixel(group, seed_col[block], seed_row[block], tot);
+      end
+
+      for (int block = 0; block < 32; block++) begin
+        words = 1;
+        foreach (fill_order[i]) begin
+          point = 8 * block + fill_order[i];
+          if (col + point * step_col != seed_col[block] ||
+              row + point * step_row != seed_row[block]) begin
+            charged_pixel(group, col + point * step_col, row + point * step_row, tot);
+            words++;
+          end
+        end
+        point = outer && block >= 16 ? 8 * block + 7 : 8 * block;
+        while (words < MODEL_WORDS) begin
+          charged_pixel(group, col + point * step_col, row + point * step_row, tot);
+          words++;
+        end
+      end
     endfunction
 
     function void shuffle();
@@ -1481,6 +1567,9 @@ module posadas_tb;
     $display("segment %0d: %0d hits, %0d events, %0d overflow closes, %0d binned, %0d readouts",
              board.segment, board.hits_accepted, board.received_word.size(),
              board.builder.overflow_count, board.binned_expected, board.readouts.size());
+    $display("segment %0d: widest S0 %0d, A %0d, B %0d, P %0d, ux %0d, uy %0d", board.segment,
+             widest_figures.s0, widest_figures.a, widest_figures.b, widest_figures.projection,
+             widest_figures.ux, widest_figures.uy);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2541,6 +2630,180 @@ module posadas_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Widest lane values
+  // ---------------------------------------------------------------------------
+
+  // The cluster in the shape list goes out once the clusters before it have
+  // left their lanes, so that every entry is free for it.
+  task automatic send_alone();
+    longint deadline;
+    wait_stimulus_done();
+    flush_clusters();
+    deadline = cycle + 20000;
+    while (board.received_word.size() < board.expected.size() && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (board.received_word.size() < board.expected.size()) begin
+      fail("a cluster did not leave its lane");
+    end
+    @(negedge clk);
+    stimulus.commit(0);
+  endtask
+
+  // Full clusters of 1024 words at ToT 1023 give the largest S0. The tiled
+  // tracks give the widest A along a row or a column, the widest B along
+  // either diagonal, and the widest projection on the diagonal whose spare
+  // words sit at the low end of each block. Even offsets are -128 and odd
+  // ones 127, so capture points are pushed off the matrix at the corners.
+  task automatic test_extremes();
+    int uneven[4] = '{400, 300, 200, 124};
+    int right[4]  = '{0, 1024, 0, 0};
+    int upper[4]  = '{0, 0, 1024, 0};
+
+    configure(0, 8, 16);
+    for (int i = 0; i < MODEL_OFFSETS; i++) begin
+      reg_write(ADDR_OFFSET + 12'(4 * i), i % 2 == 0 ? 32'h80 : 32'h7F);
+    end
+    setup_histogram(0, 0, 4, 4096);
+    align_time();
+    t0_pulse();
+
+    // Full clusters at the corners, and one without charge
+    stimulus.stack(stimulus.new_group(), 0, 0, uneven, 1023);
+    send_alone();
+    stimulus.stack(stimulus.new_group(), 254, 254, uneven, 1023);
+    send_alone();
+    stimulus.stack(stimulus.new_group(), 254, 0, right, 1023);
+    send_alone();
+    stimulus.stack(stimulus.new_group(), 0, 254, upper, 1023);
+    send_alone();
+    stimulus.stack(stimulus.new_group(), 128, 128, uneven, 0);
+    send_alone();
+
+    // Tracks across the matrix
+    stimulus.tiled_track(stimulus.new_group(), 0, 255, 1, 0, 1023, 1);
+    send_alone();
+    stimulus.tiled_track(stimulus.new_group(), 0, 0, 0, 1, 1023, 1);
+    send_alone();
+    stimulus.tiled_track(stimulus.new_group(), 0, 0, 1, 1, 1023, 1);
+    send_alone();
+    stimulus.tiled_track(stimulus.new_group(), 0, 255, 1, -1, 1023, 1);
+    send_alone();
+    stimulus.tiled_track(stimulus.new_group(), 0, 0, 1, 1, 1023, 0);
+    send_alone();
+
+    finish_run();
+    board.print_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Axis angles at the octant boundaries
+  // ---------------------------------------------------------------------------
+
+  // Every theta that 14 vectoring steps can reach from a start angle of 0 or
+  // +/-16384 goes through the rotation run and its bound.
+  function automatic void rotation_sweep();
+    longint ux;
+    longint uy;
+    longint widest;
+    widest = 0;
+    for (longint theta = -17283; theta <= 17282; theta++) begin
+      rotation_run(theta, ux, uy);
+      widest = wider(widest, ux);
+      widest = wider(widest, uy);
+    end
+    $display("rotation run: largest component %0d for theta -17283 to 17282", widest);
+  endfunction
+
+  // A square of ToTs a, b, c and d, in the order of square(), has
+  // A = (a - d)(b - c) and B = 2 (a d - b c). Mirroring its columns negates
+  // B and swapping b with c negates A, so each row below goes out in four
+  // orientations. The rows put (A, B) on the rays B = 0, A = B and A = 0 and
+  // one step to either side, first with large ToTs and then with ToTs so
+  // small that the normalization shift is 0.
+  task automatic test_octants();
+    int square_tot[15][4] = '{
+      '{1023, 341, 3, 1}, '{1023, 511, 2, 1}, '{1023, 512, 2, 1},
+      '{1023, 1023, 0, 341}, '{1019, 998, 7, 338}, '{1015, 999, 12, 340},
+      '{1023, 1, 2, 1023}, '{1023, 2, 1, 1022},
+      '{0, 0, 1, 1}, '{1, 1, 2, 3},
+      '{1, 0, 3, 3}, '{1, 0, 2, 2}, '{1, 0, 3, 4},
+      '{1, 0, 0, 1}, '{1, 0, 1, 2}
+    };
+    int no_charge[4] = '{0, 0, 0, 0};
+    int turned[4];
+    int swap;
+    int place;
+
+    configure(0, 8, 16);
+    random_offsets(MODEL_OFFSETS, 127);
+    setup_histogram(0, 0, 4, 4096);
+    align_time();
+    t0_pulse();
+    rotation_sweep();
+
+    // Squares on the rays
+    place = 0;
+    foreach (square_tot[r]) begin
+      for (int orientation = 0; orientation < 4; orientation++) begin
+        turned = square_tot[r];
+        if (orientation % 2 == 1) begin
+          swap      = turned[0];
+          turned[0] = turned[1];
+          turned[1] = swap;
+          swap      = turned[2];
+          turned[2] = turned[3];
+          turned[3] = swap;
+        end
+        if (orientation >= 2) begin
+          swap      = turned[1];
+          turned[1] = turned[2];
+          turned[2] = swap;
+        end
+        stimulus.square(stimulus.new_group(), 8 + 6 * (place % 40), 8 + 6 * (place / 40), turned);
+        stimulus.commit(4);
+        place++;
+      end
+    end
+
+    // Pairs at the largest components. A horizontal pair gives theta -1 and
+    // ux 16388, and a vertical pair with A = -1245 gives theta 16392 and
+    // uy 16387. A vertical pair of ToT 1 starts the vectoring run at (0, 1),
+    // where it does not converge, and gives theta 17282.
+    stimulus.pair(stimulus.new_group(), 40, 100, 0, 500, 500);
+    stimulus.commit(4);
+    stimulus.pair(stimulus.new_group(), 46, 100, 1, 415, 3);
+    stimulus.commit(4);
+    stimulus.pair(stimulus.new_group(), 52, 100, 1, 1, 1);
+    stimulus.commit(4);
+    wait_stimulus_done();
+
+    // Single hits and clusters without charge, with offset 63 at each end
+    for (int sign = 0; sign < 2; sign++) begin
+      wait_quiet(300);
+      reg_write(ADDR_OFFSET + 12'(4 * 63), sign == 0 ? 32'h80 : 32'h7F);
+      stimulus.charged_pixel(stimulus.new_group(), 0, 0, 1023);
+      stimulus.commit(30);
+      stimulus.charged_pixel(stimulus.new_group(), 255, 255, 1023);
+      stimulus.commit(30);
+      stimulus.charged_pixel(stimulus.new_group(), 0, 255, 1);
+      stimulus.commit(30);
+      stimulus.charged_pixel(stimulus.new_group(), 255, 0, 0);
+      stimulus.commit(30);
+      stimulus.charged_pixel(stimulus.new_group(), 128, 128, 1023);
+      stimulus.commit(30);
+      stimulus.square(stimulus.new_group(), 140, 140, no_charge);
+      stimulus.commit(30);
+      stimulus.pair(stimulus.new_group(), 150, 140, 0, 700, 0);
+      stimulus.commit(30);
+      wait_stimulus_done();
+    end
+
+    finish_run();
+    board.print_figures();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection and watchdog
   // ---------------------------------------------------------------------------
 
@@ -2580,10 +2843,15 @@ module posadas_tb;
       "resets":    test_resets();
       "config":    test_config();
       "registers": test_registers();
+      "extremes":  test_extremes();
+      "octants":   test_octants();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
     $display("posadas_tb: test %s ends at cycle %0d", test_name, cycle);
+    if (model_errors > 0) begin
+      fail($sformatf("the model found %0d lane values outside their bounds", model_errors));
+    end
     if (bench_log::errors == 0) begin
       $display("BENCH PASS");
     end else begin
