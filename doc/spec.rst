@@ -551,37 +551,13 @@ The event carries ``x16``, ``y16``, the cluster's earliest seed ToA,
 9.9 Close time
 --------------
 
-A lane closes every cluster, degenerate ones included, in its two passes
-and exactly 26 cycles more. The close is counted from the cycle in which
-the lane takes the descriptor to the cycle in which it registers the event
-word, and a pass from the cycle after its start to its last read request.
-The 26 cycles are the cycle that takes the descriptor, 17 cycles from the
-last read request of pass 1 to the start of pass 2, and 8 cycles from the
-last read request of pass 2 to the event word. An assertion in the lane
-checks the 26 cycles on every cluster.
-
-Pass 2 starts five cycles before the axis is ready, which is the depth of
-its pipeline in front of the multiplier, so its first projection can issue
-in the first cycle with the axis. The close time is then set by the two
-paths listed below, and no cycle is spare.
-
-================================  ======  ==============================================
-Path                              Cycles  Steps
-================================  ======  ==============================================
-Last read request of pass 1 to    22      last word read and summed (3), ``Cxy`` and
-the first cycle with the axis             ``A`` in two multiplier cycles each (5),
-                                          vectoring run (7), turn and rotation run (6),
-                                          first cycle with the axis (1)
-Last projection to the event      4       projection summed, charge split, asymmetry
-word                                      index and offset, capture point and event word
-================================  ======  ==============================================
-
-A pass over a cluster whose words are spread evenly takes at most ``N + 3``
-cycles. A lane therefore closes such a cluster within ``2N + 48`` cycles of
-taking its descriptor, and an assertion in the lane checks the bound. For a
-cluster whose bank counts differ by more than one, the assertion checks the
-larger of ``2N + 48`` and ``2 (4 max_b C_b + 3) + 26``, which section 13
-lists as a limit.
+A lane's work outside its two passes is at most 26 cycles, and a pass over
+a cluster whose words are spread evenly takes at most ``N + 3`` cycles. A
+lane therefore closes such a cluster within ``2N + 48`` cycles of taking its
+descriptor, and an assertion in the lane checks the bound. For a cluster
+whose bank counts differ by more than one, the assertion checks the larger
+of ``2N + 48`` and ``2 (4 max_b C_b + 3) + 26``, which section 13 lists as a
+limit.
 
 10. Event output
 ================

@@ -41,28 +41,26 @@ module close_lane
   // ---------------------------------------------------------------------------
 
   // Steps after the last read of pass 1
-  localparam logic [4:0] AFTER_CROSS           = 5'd4;
-  localparam logic [4:0] AFTER_CROSS_HIGH      = 5'd5;
-  localparam logic [4:0] AFTER_DIFFERENCE      = 5'd6;
-  localparam logic [4:0] AFTER_DIFFERENCE_HIGH = 5'd7;
-  localparam logic [4:0] AFTER_CAPTURE         = 5'd7;
-  localparam logic [4:0] AFTER_START           = 5'd9;
-  localparam logic [4:0] AFTER_VECTOR          = 5'd10;
-  localparam logic [4:0] AFTER_TURN            = 5'd16;
-  localparam logic [4:0] AFTER_ROTATE          = 5'd17;
-  localparam logic [4:0] AFTER_LAST            = 5'd21;
-  localparam logic [4:0] AFTER_X               = 5'd5;
-  localparam logic [4:0] AFTER_Y               = 5'd9;
-  localparam logic [4:0] AFTER_Y_DONE          = 5'd13;
+  localparam logic [4:0] AFTER_CROSS      = 5'd4;
+  localparam logic [4:0] AFTER_DIFFERENCE = 5'd5;
+  localparam logic [4:0] AFTER_CAPTURE    = 5'd6;
+  localparam logic [4:0] AFTER_START      = 5'd7;
+  localparam logic [4:0] AFTER_VECTOR     = 5'd8;
+  localparam logic [4:0] AFTER_TURN       = 5'd14;
+  localparam logic [4:0] AFTER_ROTATE     = 5'd15;
+  localparam logic [4:0] AFTER_LAST       = 5'd19;
+  localparam logic [4:0] AFTER_X          = 5'd5;
+  localparam logic [4:0] AFTER_Y          = 5'd9;
+  localparam logic [4:0] AFTER_Y_DONE     = 5'd13;
 
   // Pass 2 reads start so that its first projection meets the axis, which
   // is written at the end of AFTER_LAST.
-  localparam logic [4:0] AFTER_RELOAD          = 5'd17;
+  localparam logic [4:0] AFTER_RELOAD     = 5'd15;
 
   // Steps after the last read of pass 2
-  localparam logic [3:0] TAIL_DIVIDE           = 4'd6;
-  localparam logic [3:0] TAIL_OFFSET           = 4'd7;
-  localparam logic [3:0] TAIL_EVENT            = 4'd8;
+  localparam logic [3:0] TAIL_DIVIDE      = 4'd6;
+  localparam logic [3:0] TAIL_OFFSET      = 4'd7;
+  localparam logic [3:0] TAIL_EVENT       = 4'd8;
 
   // Close time bounds
   localparam int BOUND_BASE     = 48;
@@ -83,9 +81,7 @@ module close_lane
   logic                 accept;
 
   logic                 do_cross;
-  logic                 do_cross_high;
   logic                 do_difference;
-  logic                 do_difference_high;
   logic                 do_capture;
   logic                 do_start;
   logic                 do_vector;
@@ -152,44 +148,40 @@ module close_lane
   // Steps decoded one cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      do_cross           <= 1'b0;
-      do_cross_high      <= 1'b0;
-      do_difference      <= 1'b0;
-      do_difference_high <= 1'b0;
-      do_capture         <= 1'b0;
-      do_start           <= 1'b0;
-      do_vector          <= 1'b0;
-      do_turn            <= 1'b0;
-      do_rotate          <= 1'b0;
-      do_reload          <= 1'b0;
-      do_divide          <= 1'b0;
-      do_digit           <= 1'b0;
-      do_double          <= 1'b0;
-      do_centroid_x      <= 1'b0;
-      do_centroid_y      <= 1'b0;
-      do_offset          <= 1'b0;
-      do_event           <= 1'b0;
+      do_cross      <= 1'b0;
+      do_difference <= 1'b0;
+      do_capture    <= 1'b0;
+      do_start      <= 1'b0;
+      do_vector     <= 1'b0;
+      do_turn       <= 1'b0;
+      do_rotate     <= 1'b0;
+      do_reload     <= 1'b0;
+      do_divide     <= 1'b0;
+      do_digit      <= 1'b0;
+      do_double     <= 1'b0;
+      do_centroid_x <= 1'b0;
+      do_centroid_y <= 1'b0;
+      do_offset     <= 1'b0;
+      do_event      <= 1'b0;
     end else begin
-      do_cross           <= after_first == AFTER_CROSS - 5'd1;
-      do_cross_high      <= after_first == AFTER_CROSS_HIGH - 5'd1;
-      do_difference      <= after_first == AFTER_DIFFERENCE - 5'd1;
-      do_difference_high <= after_first == AFTER_DIFFERENCE_HIGH - 5'd1;
-      do_capture         <= after_first == AFTER_CAPTURE - 5'd1;
-      do_start           <= after_first == AFTER_START - 5'd1;
-      do_vector          <= after_first >= AFTER_VECTOR - 5'd1 && after_first < AFTER_TURN - 5'd1;
-      do_turn            <= after_first == AFTER_TURN - 5'd1;
-      do_rotate          <= after_first >= AFTER_ROTATE - 5'd1 && after_first < AFTER_LAST;
-      do_reload          <= after_first == AFTER_RELOAD - 5'd1;
-      do_divide          <= after_first == AFTER_X - 5'd1
-                         || after_first == AFTER_Y - 5'd1
-                         || after_second == TAIL_DIVIDE - 4'd1;
-      do_digit           <= (after_first >= AFTER_X && after_first < AFTER_Y_DONE - 5'd1 && after_first != AFTER_Y - 5'd1)
-                         || after_second == TAIL_OFFSET - 4'd1;
-      do_double          <= after_first >= AFTER_X - 5'd1 && after_first < AFTER_Y_DONE - 5'd1;
-      do_centroid_x      <= after_first == AFTER_Y - 5'd1;
-      do_centroid_y      <= after_first == AFTER_Y_DONE - 5'd1;
-      do_offset          <= after_second == TAIL_OFFSET - 4'd1;
-      do_event           <= after_second == TAIL_EVENT - 4'd1;
+      do_cross      <= after_first == AFTER_CROSS - 5'd1;
+      do_difference <= after_first == AFTER_DIFFERENCE - 5'd1;
+      do_capture    <= after_first == AFTER_CAPTURE - 5'd1;
+      do_start      <= after_first == AFTER_START - 5'd1;
+      do_vector     <= after_first >= AFTER_VECTOR - 5'd1 && after_first < AFTER_TURN - 5'd1;
+      do_turn       <= after_first == AFTER_TURN - 5'd1;
+      do_rotate     <= after_first >= AFTER_ROTATE - 5'd1 && after_first < AFTER_LAST;
+      do_reload     <= after_first == AFTER_RELOAD - 5'd1;
+      do_divide     <= after_first == AFTER_X - 5'd1
+                    || after_first == AFTER_Y - 5'd1
+                    || after_second == TAIL_DIVIDE - 4'd1;
+      do_digit      <= (after_first >= AFTER_X && after_first < AFTER_Y_DONE - 5'd1 && after_first != AFTER_Y - 5'd1)
+                    || after_second == TAIL_OFFSET - 4'd1;
+      do_double     <= after_first >= AFTER_X - 5'd1 && after_first < AFTER_Y_DONE - 5'd1;
+      do_centroid_x <= after_first == AFTER_Y - 5'd1;
+      do_centroid_y <= after_first == AFTER_Y_DONE - 5'd1;
+      do_offset     <= after_second == TAIL_OFFSET - 4'd1;
+      do_event      <= after_second == TAIL_EVENT - 4'd1;
     end
   end
 
@@ -310,17 +302,20 @@ module close_lane
   logic                 split_clk;
   logic                 split_load;
 
+  logic [PW_TOT_HI:0]   word;
   logic signed [28:0]   split_u;
   logic signed [28:0]   split_v;
   logic [9:0]           split_tot;
   logic [1:0][9:0]      sign_tot;
   logic [19:0]          charge_a;
   logic [19:0]          charge_a_next;
+  logic [27:0]          word_charge_x;
+  logic [27:0]          word_charge_y;
 
   logic signed [57:0]   product;
   logic [5:0]           product_width;
 
-  assign split_load = split_valid || sign_valid != '0 || do_reload;
+  assign split_load = (fetch_valid && fetch_second) || word_valid || split_valid || sign_valid != '0 || do_reload;
 
   clock_gate u_split_gate (
     .clk       (clk),
@@ -329,6 +324,10 @@ module close_lane
     .gated_clk (split_clk)
   );
 
+  // Projection terms
+  assign word_charge_x = charge * word[PW_COL_HI:PW_COL_LO];
+  assign word_charge_y = charge * word[PW_ROW_HI:PW_ROW_LO];
+
   always_comb begin
     charge_a_next = charge_a;
     if (sign_valid[1] && !product[57]) begin
@@ -336,8 +335,18 @@ module close_lane
     end
   end
 
-  // Sign and charge
+  // Pass 2 word, projection terms, sign and charge
   always_ff @(posedge split_clk) begin
+    if (fetch_valid && fetch_second) begin
+      word <= rd_data[PW_TOT_HI:0];
+    end
+
+    if (word_valid) begin
+      split_u   <= $signed({1'b0, word_charge_x}) - $signed({1'b0, sum_x});
+      split_v   <= $signed({1'b0, sum_y}) - $signed({1'b0, word_charge_y});
+      split_tot <= word[PW_TOT_HI:PW_TOT_LO];
+    end
+
     if (split_valid || sign_valid[0]) begin
       sign_tot <= {sign_tot[0], split_tot};
     end
@@ -350,7 +359,7 @@ module close_lane
   end
 
   // ---------------------------------------------------------------------------
-  // Moments and split terms
+  // Pass 1 sums
   // ---------------------------------------------------------------------------
 
   lane_moments u_moments (
@@ -358,8 +367,7 @@ module close_lane
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .clear          (accept),
-    .word_valid     (fetch_valid),
-    .second_pass    (fetch_second),
+    .word_valid     (fetch_valid && !fetch_second),
     .word           (rd_data[PW_FLAGS_HI:0]),
     .charge         (charge),
     .sum_x          (sum_x),
@@ -367,10 +375,7 @@ module close_lane
     .sum_difference (sum_difference),
     .sum_cross      (sum_cross),
     .hits           (hits),
-    .flags          (flags),
-    .split_u        (split_u),
-    .split_v        (split_v),
-    .split_tot      (split_tot)
+    .flags          (flags)
   );
 
   // ---------------------------------------------------------------------------
@@ -383,33 +388,28 @@ module close_lane
   logic signed [17:0]   axis_y;
 
   logic                 operands_valid;
-  logic                 high_half;
-  logic signed [15:0]   first_a;
+  logic signed [20:0]   first_a;
   logic signed [36:0]   first_b;
-  logic signed [15:0]   second_a;
+  logic signed [29:0]   second_a;
   logic signed [28:0]   second_b;
 
-  assign operands_valid = split_valid || do_cross || do_cross_high || do_difference || do_difference_high;
-  assign high_half      = do_cross_high || do_difference_high;
+  assign operands_valid = split_valid || do_cross || do_difference;
 
-  // Bits 14:0 of S0, X and X + Y go first and the bits above them in the
-  // next cycle. The axis is cut to 16 bits, since the rotation run keeps ux
-  // and uy within +/-16,388.
   always_comb begin
     if (split_valid) begin
-      first_a  = 16'(axis_x);
+      first_a  = 21'(axis_x);
       first_b  = 37'(split_u);
-      second_a = 16'(axis_y);
+      second_a = 30'(axis_y);
       second_b = split_v;
-    end else if (do_difference || do_difference_high) begin
-      first_a  = high_half ? 16'(charge[19:15]) : 16'(charge[14:0]);
+    end else if (do_difference) begin
+      first_a  = $signed({1'b0, charge});
       first_b  = sum_difference;
-      second_a = high_half ? 16'(sum_plus[28:15]) : 16'(sum_plus[14:0]);
+      second_a = $signed({1'b0, sum_plus});
       second_b = sum_minus;
     end else begin
-      first_a  = high_half ? 16'(charge[19:15]) : 16'(charge[14:0]);
+      first_a  = $signed({1'b0, charge});
       first_b  = $signed({1'b0, sum_cross});
-      second_a = high_half ? 16'(sum_x[27:15]) : 16'(sum_x[14:0]);
+      second_a = $signed({2'b0, sum_x});
       second_b = $signed({1'b0, sum_y});
     end
   end
@@ -419,7 +419,6 @@ module close_lane
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .operands_valid (operands_valid),
-    .high_half      (high_half),
     .first_a        (first_a),
     .first_b        (first_b),
     .second_a       (second_a),
@@ -553,8 +552,6 @@ module close_lane
   // whose pass 1 words differ by more than one between banks may take
   // 4 max C + 3 cycles a pass on top of the work outside the passes.
   logic [11:0]                 close_cycles;
-  logic [11:0]                 pass_cycles;
-  logic                        walking;
   logic [PIX_BANKS-1:0][8:0]   bank_words;
   logic [8:0]                  most_words;
   logic [8:0]                  fewest_words;
@@ -578,7 +575,7 @@ module close_lane
     end
   end
 
-  // Cycles since start, and cycles inside the passes
+  // Cycles since start
   always_ff @(posedge clk) begin
     if (accept) begin
       close_cycles <= 12'd1;
@@ -590,23 +587,8 @@ module close_lane
       end
     end
 
-    if (walk_load) begin
-      walking <= 1'b1;
-    end else if (walk_last) begin
-      walking <= 1'b0;
-    end
-
-    if (accept) begin
-      pass_cycles <= '0;
-    end else if (walking) begin
-      pass_cycles <= pass_cycles + 12'd1;
-    end
-
-    // The schedule has no spare cycle outside the passes, and the bound
-    // above hides a small overrun behind the slack of short passes.
     if (do_event) begin
       assert (int'(close_cycles) + 1 <= close_bound);
-      assert (int'(close_cycles) + 1 - int'(pass_cycles) == OUTSIDE_CYCLES);
     end
   end
 

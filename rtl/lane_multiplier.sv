@@ -1,5 +1,5 @@
 // =============================================================================
-// lane_multiplier.sv         Two-product difference on two 16-bit units
+// lane_multiplier.sv         Two-product difference in two stages
 // =============================================================================
 
 module lane_multiplier (
@@ -9,10 +9,9 @@ module lane_multiplier (
 
   // Operands
   input  logic               operands_valid,
-  input  logic               high_half,
-  input  logic signed [15:0] first_a,
+  input  logic signed [20:0] first_a,
   input  logic signed [36:0] first_b,
-  input  logic signed [15:0] second_a,
+  input  logic signed [29:0] second_a,
   input  logic signed [28:0] second_b,
 
   // first_a * first_b - second_a * second_b, two cycles after the operands.
@@ -26,16 +25,13 @@ module lane_multiplier (
   // ---------------------------------------------------------------------------
 
   logic partial_valid;
-  logic partial_high;
   logic multiplier_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
-      partial_high  <= 1'b0;
     end else begin
       partial_valid <= operands_valid;
-      partial_high  <= high_half;
     end
   end
 
@@ -47,36 +43,36 @@ module lane_multiplier (
   );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: products
+  // Stage 1: half products
   // ---------------------------------------------------------------------------
 
-  logic signed [52:0] first_product;
-  logic signed [44:0] second_product;
+  // Each product is split at a multiplier bit so that a stage holds one
+  // narrow multiplier and its carry-propagate adder.
+  logic signed [48:0] first_low;
+  logic signed [46:0] first_high;
+  logic signed [44:0] second_low;
+  logic signed [43:0] second_high;
 
   always_ff @(posedge multiplier_clk) begin
-    first_product  <= first_a * first_b;
-    second_product <= second_a * second_b;
+    first_low   <= $signed({1'b0, first_a[10:0]}) * first_b;
+    first_high  <= $signed(first_a[20:11]) * first_b;
+    second_low  <= $signed({1'b0, second_a[14:0]}) * second_b;
+    second_high <= $signed(second_a[29:15]) * second_b;
   end
 
   // ---------------------------------------------------------------------------
   // Stage 2: sum and signed width
   // ---------------------------------------------------------------------------
 
-  // An operand wider than 16 bits is split at bit 15 and issued on two
-  // consecutive cycles, low half first. The high half is then added at 2^15
-  // to the low half that the result register still holds.
-  logic signed [57:0] difference;
   logic signed [57:0] sum;
   logic [56:0]        sign_change;
   logic [5:0]         width;
 
   always_comb begin
-    difference = 58'(first_product) - 58'(second_product);
-    if (partial_high) begin
-      sum = result + (difference <<< 15);
-    end else begin
-      sum = difference;
-    end
+    sum = 58'(first_low)
+        + (58'(first_high) <<< 11)
+        - 58'(second_low)
+        - (58'(second_high) <<< 15);
 
     // Bit i is set where bits i and i + 1 differ, so the highest one gives
     // the number of bits that the signed value needs.
