@@ -34,3 +34,13 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 027c_revision_b_placement,2026-12-25,global route (placed reset tree added; kept),-4.20,-1380,,183434,,,
 028_revision_b_signoff,2026-12-25,sign-off OPEN (22 passed; 8 open),-3.736,-1393,0.079,183434,193896,102586,993702
 029_lane_schedule,2026-12-25,analysis of the lane schedule (no layout),,,,,,,
+030a_smaller_lane,2026-12-25,global route (lane change taken out),-1.55,,,219104,,90761,3803228
+030b_smaller_lane_seed2,2026-12-25,global route (placement seed 2),-1.42,,,205859,,90761,3803228
+030c_old_netlist_seed2,2026-12-25,global route (run 022 netlist; placement seed 2),0.03,,,114566,,95948,3840832
+030d_no_wire_room,2026-12-25,global route (placement without room for wires),-1.48,,,208322,,90761,3803228
+030e_builder_full_height,2026-12-25,global route (builder region; whole west block),-2.40,,,223887,,90761,3803228
+030f_builder_south,2026-12-25,global route (builder region below 1140 um),-0.21,,,177244,,90761,3803228
+030g_builder_lane1_1500,2026-12-25,global route (builder below 1000 um; lane 1 region to 1500 um),0.03,,,294601,,90761,3803228
+030h_builder_lane1_2000,2026-12-25,global route (builder below 1140 um; lane 1 region to 2000 um),-3.97,,,293002,,90761,3803228
+030i_lane0_east,2026-12-25,global route (lane 0 region east),-2.64,,,290184,,90761,3803228
+030j_lane0_builder,2026-12-25,global route (lane 0 region east; builder below 1140 um),-2.88,,,343873,,90761,3803228

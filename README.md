@@ -51,7 +51,14 @@ timing repair on the routed layout lost in the reroute what it gained
 covariance products over two cycles keeps every result exact and holds
 the close bound at exactly 26 cycles outside the passes, for about 9,100
 cells off the two lanes. That is 9.5% of the block and leaves the lanes
-well above the plan, so the builder's size must come down too.
+well above the plan, so the builder's size must come down too. The lane
+change was made and taken out again (run 030): synthesis took 5,187 cells
+off, but global placement then put the builder in the east strip and both
+lanes in the west block on every seed tried, and global routing overflowed
+by 205,859 to 219,104 edges, against 112,560 in run 022. Regions that held
+the largest units in run 022's places did not bring it back. The RTL is
+that of runs 022 and 028 again, and the bench keeps the two directed runs
+(extreme clusters and octant boundaries) that were added with it.
 
 The targets against the measured results are listed below. Revision A's
 figures come from run 022, built by the RTL and flow of commit 2511585.
