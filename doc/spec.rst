@@ -706,7 +706,7 @@ Standard cells stand in the west block (420 um wide, full height), the two
 channels between the tiers (at least 70 um and 60 um high), the band under pix0,
 the north band above tier 3 (70 um), and in revision A the east strip
 beyond the tiers. During global placement the channels and both bands are
-held to 35% density in revision A (60% in revision B, section 14.6), and
+held to 35% density in revision A (75% in revision B, section 14.6), and
 the gaps inside a tier take no cells, because a
 strip 60 to 70 um high routes its own nets only along itself, beside the
 routes that pass through it. The placed density of each region in
@@ -746,23 +746,23 @@ scan on the west edge.
 Revision B keeps the macros, the pins and the grid of revision A and loses
 the east strip, so the cells of the east strip move into the other
 regions. The placed density of each region in revision B is listed below
-(placement of run 028, taps and placement buffers included, from
+(placement of run 031, taps and placement buffers included, from
 ``make REV=b regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west block      0.621     0.550     88.5%
-north band      0.185     0.092     49.9%
-channel 1-2     0.190     0.062     32.8%
-channel 2-3     0.172     0.072     41.9%
-east strip      0.045     0.025     56.6%
-other           0.334     0.123     36.8%
-total           1.547     0.925     59.8%
+west block      0.621     0.513     82.5%
+north band      0.185     0.108     58.2%
+channel 1-2     0.190     0.072     38.0%
+channel 2-3     0.172     0.079     46.2%
+east strip      0.045     0.024     54.1%
+other           0.334     0.122     36.4%
+total           1.547     0.918     59.3%
 ============  ========  =========  =======
 
 The total is near the specification's 58% for revision B, but the west
-block stands at 88.5%, above the 70% that review finding R7 allows. The
+block stands at 82.5%, above the 70% that review finding R7 allows. The
 east strip of revision B is the 30 um between the tiers and the new east
 edge.
 
@@ -781,9 +781,9 @@ A stays. Revision B's layout then keeps the logic through every repair,
 with no pin swaps, rebuilt cones or copied gates, so it differs from
 revision A only by sizes, buffers, inverter pairs and hold repair.
 
-Revision B holds the channels and bands to 60% during global placement,
+Revision B holds the channels and bands to 75% during global placement,
 against 35% in revision A. Without the east strip, the 35% caps left the
 placer so little room that it packed the west block uniformly at 95%
-(run 027). After global placement the core reset net is given a buffer
+(run 027), and at 60% it still stood at 88.5% (run 028). After global placement the core reset net is given a buffer
 tree by place, three levels of quarters with leaves of about 40 registers,
 so that no reset pin sits behind a long chain of repair buffers.

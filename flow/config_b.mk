@@ -17,9 +17,9 @@ export CORE_AREA           = 5.52 5.44 3105.0 1485.12
 # The caps on the channels and bands leave global placement too little room
 # once the east strip is gone: at revision A's 35% it counted 94% of its
 # free area as used and packed the west block uniformly at 95% (run 025).
-# At 60% the placer sees about the use that it sees in revision A, and the
-# channels take the cells that the east strip held.
-export POSADAS_STRIP_DENSITY = 60
+# At 75% the channels and the north band take the cells that the east
+# strip held, and the west block falls from 88.5% to 82.5% (run 031).
+export POSADAS_STRIP_DENSITY = 75
 
 # Pins at revision A's exact coordinates, and revision A's logic kept
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan_b.tcl
