@@ -34,9 +34,9 @@ strip. With the smaller lane the builder stands in the east strip and
 along channel 2-3, and both lanes in the west block, 2.7 mm from the hit
 pins and the pixel-store banks that the builder uses. Runs 006 and 007
 saw the builder in each of the two places. A second placement seed gave
-each netlist the arrangement of its first, and two more seeds on the
-smaller lane's placement put the builder's centre of area at x = 2,700 um
-and 2,687 um, against 238 um in run 022. The outcome follows the netlist,
+each netlist the arrangement of its first, and three more seeds on the
+smaller lane's placement put the builder's centre of area at x = 2,700,
+2,687 and 2,673 um, against 238 um in run 022. The outcome follows the netlist,
 not the draw.
 
 Trials
@@ -91,7 +91,7 @@ What was run and what was not
 =============================
 
 Synthesis, the bench (Verilator) and the flow to global routing were run
-for each trial, and placement alone for seeds 3 and 4. Detailed routing, sign-off, equivalence and revision B were
+for each trial, and placement alone for seeds 3 to 5. Detailed routing, sign-off, equivalence and revision B were
 not run on the smaller lane's netlist. Slack is the flow's figure after the
 tree at the slow corner. Unit tiles were read from each trial's placement
 with a script that is not part of the flow.
