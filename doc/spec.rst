@@ -784,6 +784,7 @@ revision A only by sizes, buffers, inverter pairs and hold repair.
 Revision B holds the channels and bands to 75% during global placement,
 against 35% in revision A. Without the east strip, the 35% caps left the
 placer so little room that it packed the west block uniformly at 95%
-(run 027), and at 60% it still stood at 88.5% (run 028). After global placement the core reset net is given a buffer
-tree by place, three levels of quarters with leaves of about 40 registers,
-so that no reset pin sits behind a long chain of repair buffers.
+(run 027), and at 60% it still stood at 88.5% (run 028). After global
+placement the core reset net is given a buffer tree by place, three
+levels of quarters with leaves of about 40 registers, so that no reset pin
+sits behind a long chain of repair buffers.

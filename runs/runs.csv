@@ -44,4 +44,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 030h_builder_lane1_2000,2026-12-25,global route (builder below 1140 um; lane 1 region to 2000 um),-3.97,,,293002,,90761,3803228
 030i_lane0_east,2026-12-25,global route (lane 0 region east),-2.64,,,290184,,90761,3803228
 030j_lane0_builder,2026-12-25,global route (lane 0 region east; builder below 1140 um),-2.88,,,343873,,90761,3803228
+031_revision_b_caps,2026-12-25,sign-off OPEN (22 passed; 8 open),-1.803,-1019,0.070,165809,136532,102586,996139
 032_builder_size,2026-12-25,analysis of the builder (no layout),,,,,,,

@@ -18,13 +18,14 @@ tiers, the east strip and the north pins.
 The block is **not signed off**. Both revisions have a routed layout, a
 GDS and the hand-off views, but the router stops on both with violations
 left, because the channels between the SRAM tiers overflow in global
-routing in every floorplan tried (runs 002 to 028). The full sign-off runs
-of both revisions (runs 022 and 028) end OPEN: every item that misses is
+routing in every floorplan tried (runs 002 to 031). The full sign-off runs
+of both revisions (runs 022 and 031) end OPEN: every item that misses is
 listed in `signoff/pending`, and the misses are those that follow from
 the route (routing, antennas, DRC, LVS, setup slack, slew and clock-pin
 slew) and the throughput goal of four lanes. Function, equivalence,
-crossings, coverage, mutants, gate simulation, grid, power, IR drop, hold
-and reset recovery in both revisions and revision B's frozen check pass. The hand-off views come from these
+crossings, coverage, mutants, gate simulation, grid, power, IR drop and
+hold in both revisions, reset recovery in revision A and revision B's
+frozen check pass. The hand-off views come from these
 layouts that do not close, so their timing is an estimate.
 
 Closed since the first full pass: the SRAM arrays are closed to the router
@@ -39,7 +40,11 @@ buffers and buffers its nets for its own layout, holds its strips to 60%
 so that the placer no longer packs the west block at 95%, and gives the
 core reset a placed buffer tree: its reset recovery passes, and its
 failing setup endpoints and router violations fell by about half (runs
-027 and 028).
+027 and 028). Its channels and bands are now held to 75% in placement, so
+that its west block stands at 82.5% rather than 88.5%: its setup miss
+fell from 3.74 ns to 1.80 ns and its router violations by another 30%,
+while reset recovery (0.61 ns at five registers), one north output and
+four unbuffered APB inputs now miss (run 031).
 
 The first thing left to do is an RTL change that the runs call for.
 Half of revision A's wire is inside the builder and the two lanes (run
@@ -57,40 +62,53 @@ off, but global placement then put the builder in the east strip and both
 lanes in the west block on every seed tried, and global routing overflowed
 by 205,859 to 219,104 edges, against 112,560 in run 022. Regions that held
 the largest units in run 022's places did not bring it back. The RTL is
-that of runs 022 and 028 again, and the bench keeps the two directed runs
-(extreme clusters and octant boundaries) that were added with it.
+that of runs 022, 028 and 031, and the bench keeps the two directed runs
+(extreme clusters and octant boundaries) that were added with it. The
+builder's 32 entries alone take about 20,200 of its cells, and the changes
+found that keep the specification's behaviour take about 4% off (run
+032), so a builder near the plan needs a change of the specification's
+section 7 (fewer entries, a smaller window or fewer root labels).
 
 The targets against the measured results are listed below. Revision A's
 figures come from run 022, built by the RTL and flow of commit 2511585.
-Revision B's come from run 028, built from that layout by the flow of
-commit b543dd6. Both were signed off in full with the configuration and
+Revision B's come from run 031, built from that layout by the flow of
+commit 2ab3372. Both were signed off in full with the configuration and
 bench of their commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.38 ns, B -0.67 ns | 022, 028 |
-| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.65 ns (1,130 of 23,568 endpoints), B -3.74 ns (2,242), on extracted layouts with shorts | 022, 028 |
-| Reset recovery, ss_100C_1v60 | >= 0 | passes in A and B (B missed by 2.26 ns in run 025) | 022, 028 |
-| Hold, ff_n40C_1v95 | >= 0 | A +0.060 ns, B +0.079 ns | 022, 028 |
-| Output budget, north buses | 4.2 ns | met in A and B (`hist_valid` missed by 0.736 ns in run 018) | 022, 028 |
+| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.38 ns, B -0.24 ns | 022, 031 |
+| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.65 ns (1,130 of 23,568 endpoints), B -1.80 ns (1,482), on extracted layouts with shorts | 022, 031 |
+| Reset recovery, ss_100C_1v60 | >= 0 | passes in A; B -0.61 ns at 5 lane 0 registers (passed in run 028) | 022, 031 |
+| Hold, ff_n40C_1v95 | >= 0 | A +0.060 ns, B +0.070 ns | 022, 031 |
+| Output budget, north buses | 4.2 ns | met in A; B misses `hist_data[31]` by 0.344 ns | 022, 031 |
 | Cells | about 88,000 (limit 176,000) | 95,936 synthesized, LANES = 2 | 022 |
 | Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
 | Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 44.2% | 022 |
-| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 59.8% placed | 028 |
-| Global routing overflow | 0 | A 112,560 edges, B 183,434 edges | 022, 028 |
-| Router violations | 0 | A 23,266, B 193,896 | 022, 028 |
-| Antennas | clean | A 759, B 913 nets over | 022, 028 |
-| LVS | clean | A 325 shorts, B 1,760; metal fill on the fill layers passes | 022, 028 |
-| Clock-pin slew, tt | 150 ps | A 171 ps on 39 of 11,412 pins, B 173 ps on 38 | 022, 028 |
-| Port-register skew | 0.5 ns | passes in A and B | 022, 028 |
-| Static IR drop | 2% per rail | A 0.56%, B 0.50% (estimate: SRAM power from the stated figures) | 022, 028 |
-| Power | estimate | A 172 mW, B 179 mW | 022, 028 |
-| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 028 |
-| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 022, 028 |
-| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 028 |
+| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 59.3% placed | 031 |
+| Global routing overflow | 0 | A 112,560 edges, B 165,809 edges | 022, 031 |
+| Router violations | 0 | A 23,266, B 136,532 | 022, 031 |
+| Antennas | clean | A 759, B 846 nets over | 022, 031 |
+| LVS | clean | A 325 shorts, B 1,817; metal fill on the fill layers passes | 022, 031 |
+| Clock-pin slew, tt | 150 ps | A 171 ps on 39 of 11,412 pins, B 176 ps on 2 | 022, 031 |
+| Port-register skew | 0.5 ns | passes in A and B | 022, 031 |
+| Static IR drop | 2% per rail | A 0.56%, B 0.53% (estimate: SRAM power from the stated figures) | 022, 031 |
+| Power | estimate | A 172 mW, B 180 mW | 022, 031 |
+| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 031 |
+| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 022, 031 |
+| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 031 |
 | Scan shift, every chain | passes | 16 chains, 11,412 flip-flops (A final netlist) | 022 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 022 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 022 |
+
+The mutant check passes with three survivors. Two cannot be told apart
+from the design by any test: `opened_last` without its reset is loaded in
+every cycle and read only for open entries, and there are none in the
+first cycle after reset, and `sign_change[11]` held at 0 changes only
+widths of 13 bits or less, for which the CORDIC's normalising shift is 0
+either way. The third, an inverted expiry flag, is caught only by the
+bench's expiry run, which needs 2^20 time base advances (39 s) and stays
+outside the sign-off list, whose twelve runs are its limit.
 
 ## Use
 
