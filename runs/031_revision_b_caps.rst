@@ -42,8 +42,7 @@ after the routing ECO           193,896       136,532
 router violations in CI         337,495       193,586
 ============================  ============  ============
 
-A second build of the same commit in another folder gave the same final
-DEF byte for byte. The final netlist is equivalent to the RTL (exit 0),
+A second build in another folder gave the same final DEF byte for byte. The final netlist is equivalent to the RTL (exit 0),
 and the hand-off views build.
 
 Sign-off
@@ -85,18 +84,19 @@ builder's match loop to lane 0's multiplier (``split_valid`` to
 ``second_high[41]``). The DRC faults by layer are met1 to met4 spacing
 9,905, 8,358, 16,998 and 3,821, hole area on met1 to met4 80, 1,068, 388
 and 457, 81 mcon spacing and 4 mcon length faults, 10 width faults on met3
-and met4, and 12 via faults. The LVS shorts rose slightly, and three
-items got worse. Reset recovery misses by 0.612 ns at five registers of lane 0
-(``u_multiplier.partial_valid`` among them), which stands in the
-north-east corner as in run 028, about 2.8 mm from the core reset's
-synchronizer in the west block. Why the same path met in run 028 was not
-traced.
-``hist_data[31]`` misses its output budget by 0.344 ns. Four APB address
-inputs (``apb_addr[2]``, ``[8]``, ``[10]`` and ``[11]``) reach logic with
-no buffer: revision A's repairs had put inverters on them, revision B's
-start netlist takes those out, and revision B's own repairs buffered them
-in run 028 but not in this run. The sign-off command's own count of
-routing faults stayed at about 46,000 while the router's fell by 30%.
+and met4, and 12 via faults.
+
+The LVS shorts rose slightly, and three items got worse. Reset recovery
+misses by 0.612 ns at five registers of lane 0 (``u_multiplier.partial_valid``
+among them), which stands in the north-east corner as in run 028, about
+2.8 mm from the core reset's synchronizer in the west block. Why the same
+path met in run 028 was not traced. ``hist_data[31]`` misses its output
+budget by 0.344 ns. Four APB address inputs (``apb_addr[2]``, ``[8]``,
+``[10]`` and ``[11]``) reach logic with no buffer: revision A's repairs had
+put inverters on them, revision B's start netlist takes those out, and
+revision B's own repairs buffered them in run 028 but not in this run. The
+sign-off command's own count of routing faults stayed at about 46,000
+while the router's fell by 30%.
 
 The 75% caps were kept, since routing, setup and the clock pins are the
 items furthest from closing. The three new misses stand in
