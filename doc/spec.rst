@@ -557,7 +557,9 @@ lane therefore closes such a cluster within ``2N + 48`` cycles of taking its
 descriptor, and an assertion in the lane checks the bound. For a cluster
 whose bank counts differ by more than one, the assertion checks the larger
 of ``2N + 48`` and ``2 (4 max_b C_b + 3) + 26``, which section 13 lists as a
-limit.
+limit. Because the slack of a short pass can hide an overrun elsewhere, a
+second assertion checks that the cycles outside the passes, counted from
+the descriptor to the event less the cycles of both passes, are at most 26.
 
 10. Event output
 ================

@@ -552,6 +552,8 @@ module close_lane
   // whose pass 1 words differ by more than one between banks may take
   // 4 max C + 3 cycles a pass on top of the work outside the passes.
   logic [11:0]                 close_cycles;
+  logic [11:0]                 pass_cycles;
+  logic                        walking;
   logic [PIX_BANKS-1:0][8:0]   bank_words;
   logic [8:0]                  most_words;
   logic [8:0]                  fewest_words;
@@ -575,7 +577,7 @@ module close_lane
     end
   end
 
-  // Cycles since start
+  // Cycles since start, and cycles inside the passes
   always_ff @(posedge clk) begin
     if (accept) begin
       close_cycles <= 12'd1;
@@ -587,8 +589,23 @@ module close_lane
       end
     end
 
+    if (walk_load) begin
+      walking <= 1'b1;
+    end else if (walk_last) begin
+      walking <= 1'b0;
+    end
+
+    if (accept) begin
+      pass_cycles <= '0;
+    end else if (walking) begin
+      pass_cycles <= pass_cycles + 12'd1;
+    end
+
+    // The close bound hides an overrun outside the passes behind the slack
+    // of short passes, so the work outside them is checked on its own.
     if (do_event) begin
       assert (int'(close_cycles) + 1 <= close_bound);
+      assert (int'(close_cycles) + 1 - int'(pass_cycles) <= OUTSIDE_CYCLES);
     end
   end
 
