@@ -46,3 +46,6 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 030j_lane0_builder,2026-12-25,global route (lane 0 region east; builder below 1140 um),-2.88,,,343873,,90761,3803228
 031_revision_b_caps,2026-12-25,sign-off OPEN (22 passed; 8 open),-1.803,-1019,0.070,165809,136532,102586,996139
 032_builder_size,2026-12-25,analysis of the builder (no layout),,,,,,,
+033a_anchors_022_netlist,2026-12-25,global route (anchors not kept),-0.11,-3.39,,128486,,95948,3840832
+033b_anchors_smaller_lane,2026-12-25,global route (anchors not kept),-0.14,-6.90,,177595,,90761,3803228
+033c_anchors_smaller_lane_draw2,2026-12-25,global route (anchors not kept),-0.07,-0.25,,178841,,90761,3803228
