@@ -61,7 +61,11 @@ change was made and taken out again (run 030): synthesis took 5,187 cells
 off, but global placement then put the builder in the east strip and both
 lanes in the west block on every seed tried, and global routing overflowed
 by 205,859 to 219,104 edges, against 112,560 in run 022. Regions that held
-the largest units in run 022's places did not bring it back. The RTL is
+the largest units in run 022's places did not bring it back. Starting
+global placement from each unit's place in run 022 kept run 022's
+arrangement, but the smaller lane still overflowed by about 178,000 edges
+and needed a tenth more wire than the lane of run 022 in the same places
+(run 033), so it is no way to a route that closes. The RTL is
 that of runs 022, 028 and 031, and the bench keeps the two directed runs
 (extreme clusters and octant boundaries) that were added with it. The
 builder's 32 entries alone take about 20,200 of its cells, and the changes
