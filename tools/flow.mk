@@ -23,11 +23,11 @@ SYNTH_RUN = NUM_CORES=$(NUM_CORES) POSADAS_RTL="$(RTL_FILES)" POSADAS_SDC=$(FLOW
 LAYOUT_EXE := /usr/local/bin/laypnr
 
 # The tree builder trades skew for slack unless it is bounded; port
-# registers must stay near the mean clock arrival. The leaves aim at the
-# sign-off limit of 150 ps at the slow corner, so that detoured leaf wires
-# stay within it at the typical one (runs 025, 034).
-CTS_ARGS_a := -sink_clustering_enable -repair_clock_nets -max_skew 0.15 -max_sink_slew 0.15
-CTS_ARGS_b := $(CTS_ARGS_a)
+# registers must stay near the mean clock arrival. Revision B's leaves aim
+# at the sign-off limit of 150 ps at the slow corner, since its routes
+# detour more and its clock pins reached 268 ps at the typical one (run 025).
+CTS_ARGS_a := -sink_clustering_enable -repair_clock_nets -max_skew 0.15
+CTS_ARGS_b := $(CTS_ARGS_a) -max_sink_slew 0.15
 
 LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) \
               CTS_ARGS="$(CTS_ARGS_$(REV))"
