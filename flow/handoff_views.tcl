@@ -92,4 +92,14 @@ if {$step eq "sdc"} {
     read_mode_constraints $::env(SDC_FILE) with_drive
 
     write_sdc $::env(SDC_OUT_FILE)
+
+    # The driving cells come out with the slow library's name, which a
+    # timing run at another corner does not load, so they name the cell alone.
+    set channel [open $::env(SDC_OUT_FILE) r]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+    set channel [open $::env(SDC_OUT_FILE) w]
+    puts -nonewline $channel $text
+    close $channel
 }
