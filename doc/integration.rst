@@ -249,9 +249,9 @@ this block. The figures of the full sign-off runs are listed below.
 ===========================  ===========  ===========  ========
 Figure                       Revision A   Revision B   Run
 ===========================  ===========  ===========  ========
-Power (estimate)             172 mW       180 mW       022, 031
-Static IR drop, VDD          0.56%        0.53%        022, 031
-Static IR drop, VSS          0.56%        0.53%        022, 031
+Power (estimate)             172 mW       179 mW       022, 034
+Static IR drop, VDD          0.56%        0.52%        022, 034
+Static IR drop, VSS          0.56%        0.50%        022, 034
 ===========================  ===========  ===========  ========
 
 Both are estimates. The IR analysis takes the stated 4 mW for each
@@ -299,29 +299,28 @@ with its figure. The open items are listed below. Hold is met at every
 corner and mode in both revisions, the final netlists of both revisions
 pass the equivalence check with the RTL, and revision B passes the frozen
 check against revision A (logic and pins). Reset recovery passes in
-revision A and misses by 0.612 ns at five registers of lane 0 in revision
+revision A and misses by 0.721 ns at 19 registers of lane 0 in revision
 B.
 
 =================  =================================================================
 Item               State
 =================  =================================================================
-Routing            The router leaves 23,266 violations in A and 136,532 in B,
+Routing            The router leaves 23,266 violations in A and 137,117 in B,
                    because the channels between the SRAM tiers overflow in global
-                   routing in every floorplan tried (runs 002 to 031).
+                   routing in every floorplan tried (runs 002 to 034).
 Setup              At ss_100C_1v60 on the routed layouts, A misses by 1.649 ns
-                   (1,130 of 23,568 endpoints) and B by 1.803 ns (1,482). After
+                   (1,130 of 23,568 endpoints) and B by 1.927 ns (1,286). After
                    the clock tree, before routing, A is at -0.38 ns and B at
-                   -0.24 ns. In B, ``hist_data[31]`` misses its output budget
-                   by 0.344 ns.
-Antennas           759 nets in A and 846 in B are over the ratio.
+                   -0.63 ns. In B, ``hist_data[4]`` and one more north output
+                   miss their output budget, by up to 0.927 ns.
+Antennas           759 nets in A and 820 in B are over the ratio.
 DRC and LVS        Spacing, short and hole faults lie at the routing violations,
-                   with 325 shorts in A and 1,817 in B. Where the router breaks the
+                   with 325 shorts in A and 1,170 in B. Where the router breaks the
                    SRAM array obstructions its wires touch the macros' inner metal.
-Slew and load      Slew is over the limit on 41 pins in A and 43 in B, and
-                   capacitance on 5 and 6, on nets that the router detoured.
-                   In B, four APB address inputs reach logic with no buffer.
-Clocks             Clock-pin slew at tt is 171 ps on 39 pins in A and 176 ps on 2
-                   pins in B (of 11,412), against 150 ps.
+Slew and load      Slew is over the limit on 41 pins in A and 72 in B, and
+                   capacitance on 5 and 15, on nets that the router detoured.
+Clocks             Clock-pin slew at tt is 171 ps on 39 of 11,412 pins in A,
+                   against 150 ps. B stays within the limit (116 ps).
 Throughput         645 hits per 1000 cycles on 24-hit clusters with two lanes,
                    against the 1000 that the limit sets for four lanes.
 Utilization        Revision A starts at 44.2% against 50% +/- 2.

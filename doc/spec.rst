@@ -748,23 +748,23 @@ scan on the west edge.
 Revision B keeps the macros, the pins and the grid of revision A and loses
 the east strip, so the cells of the east strip move into the other
 regions. The placed density of each region in revision B is listed below
-(placement of run 031, taps and placement buffers included, from
+(placement of run 034, taps and placement buffers included, from
 ``make REV=b regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west block      0.621     0.513     82.5%
+west block      0.621     0.513     82.6%
 north band      0.185     0.108     58.2%
 channel 1-2     0.190     0.072     38.0%
-channel 2-3     0.172     0.079     46.2%
-east strip      0.045     0.024     54.1%
+channel 2-3     0.172     0.079     46.3%
+east strip      0.045     0.024     54.0%
 other           0.334     0.122     36.4%
-total           1.547     0.918     59.3%
+total           1.547     0.918     59.4%
 ============  ========  =========  =======
 
 The total is near the specification's 58% for revision B, but the west
-block stands at 82.5%, above the 70% that review finding R7 allows. The
+block stands at 82.6%, above the 70% that review finding R7 allows. The
 east strip of revision B is the 30 um between the tiers and the new east
 edge.
 
@@ -789,4 +789,7 @@ placer so little room that it packed the west block uniformly at 95%
 (run 027), and at 60% it still stood at 88.5% (run 028). After global
 placement the core reset net is given a buffer tree by place, three
 levels of quarters with leaves of about 40 registers, so that no reset pin
-sits behind a long chain of repair buffers.
+sits behind a long chain of repair buffers. Every loaded input but the
+clocks then has a buffer of its own, added where timing-driven placement
+left none, and timing repair keeps these buffers, so that no input meets
+logic directly.

@@ -49,3 +49,6 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 033a_anchors_022_netlist,2026-12-25,global route (anchors not kept),-0.11,-3.39,,128486,,95948,3840832
 033b_anchors_smaller_lane,2026-12-25,global route (anchors not kept),-0.14,-6.90,,177595,,90761,3803228
 033c_anchors_smaller_lane_draw2,2026-12-25,global route (anchors not kept),-0.07,-0.25,,178841,,90761,3803228
+034a_revision_b_buffers_kept,2026-12-25,detailed route (electrical check only; three inputs still bare),,,,165356,138899,102586,
+034_revision_a_tree_leaves,2026-12-25,sign-off stopped (parasitics failed; tree setting taken out),-2.033,-1054,,108470,20586,95936,
+034b_revision_b_input_buffers,2026-12-25,sign-off OPEN (23 passed; 7 open),-1.927,-514.8,0.066,161503,137117,102586,1051410

@@ -18,14 +18,14 @@ tiers, the east strip and the north pins.
 The block is **not signed off**. Both revisions have a routed layout, a
 GDS and the hand-off views, but the router stops on both with violations
 left, because the channels between the SRAM tiers overflow in global
-routing in every floorplan tried (runs 002 to 031). The full sign-off runs
-of both revisions (runs 022 and 031) end OPEN: every item that misses is
+routing in every floorplan tried (runs 002 to 034). The full sign-off runs
+of both revisions (runs 022 and 034) end OPEN: every item that misses is
 listed in `signoff/pending`, and the misses are those that follow from
-the route (routing, antennas, DRC, LVS, setup slack, slew and clock-pin
-slew) and the throughput goal of four lanes. Function, equivalence,
-crossings, coverage, mutants, gate simulation, grid, power, IR drop and
-hold in both revisions, reset recovery in revision A and revision B's
-frozen check pass. The hand-off views come from these
+the route (routing, antennas, DRC, LVS, setup slack, slew, and revision
+A's clock-pin slew) and the throughput goal of four lanes. Function,
+equivalence, crossings, coverage, mutants, gate simulation, grid, power,
+IR drop and hold in both revisions, reset recovery in revision A, and
+revision B's clock pins and frozen check pass. The hand-off views come from these
 layouts that do not close, so their timing is an estimate.
 
 Closed since the first full pass: the SRAM arrays are closed to the router
@@ -42,9 +42,15 @@ core reset a placed buffer tree: its reset recovery passes, and its
 failing setup endpoints and router violations fell by about half (runs
 027 and 028). Its channels and bands are now held to 75% in placement, so
 that its west block stands at 82.5% rather than 88.5%: its setup miss
-fell from 3.74 ns to 1.80 ns and its router violations by another 30%,
-while reset recovery (0.61 ns at five registers), one north output and
-four unbuffered APB inputs now miss (run 031).
+fell from 3.74 ns to 1.80 ns and its router violations by another 30%
+(run 031). Every loaded input of revision B now has a buffer of its own
+that timing repair keeps, and its clock pins stay within the 150 ps limit
+(116 ps at the typical corner), while reset recovery misses by 0.72 ns at
+19 registers and two north outputs by up to 0.93 ns (run 034). The same
+clock tree setting made revision A's layout worse in recovery, setup and
+slew, so revision A keeps the tree of run 022 (run 034). The lane's
+cycles outside its passes have an assertion of their own, beside the
+close-time bound.
 
 The first thing left to do is an RTL change that the runs call for.
 Half of revision A's wire is inside the builder and the two lanes (run
@@ -66,7 +72,8 @@ global placement from each unit's place in run 022 kept run 022's
 arrangement, but the smaller lane still overflowed by about 178,000 edges
 and needed a tenth more wire than the lane of run 022 in the same places
 (run 033), so it is no way to a route that closes. The RTL is
-that of runs 022, 028 and 031, and the bench keeps the two directed runs
+that of runs 022, 028, 031 and 034 (the lane's later assertion leaves the
+netlist as it was), and the bench keeps the two directed runs
 (extreme clusters and octant boundaries) that were added with it. The
 builder's 32 entries alone take about 20,200 of its cells, and the changes
 found that keep the specification's behaviour take about 4% off (run
@@ -75,32 +82,32 @@ section 7 (fewer entries, a smaller window or fewer root labels).
 
 The targets against the measured results are listed below. Revision A's
 figures come from run 022, built by the RTL and flow of commit 2511585.
-Revision B's come from run 031, built from that layout by the flow of
-commit 2ab3372. Both were signed off in full with the configuration and
-bench of their commit.
+Revision B's come from run 034, built from that layout by the flow of
+commit 9418753. Both were signed off in full with the configuration and
+bench of their commit, revision B with the pending list of commit 8f93069.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.38 ns, B -0.24 ns | 022, 031 |
-| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.65 ns (1,130 of 23,568 endpoints), B -1.80 ns (1,482), on extracted layouts with shorts | 022, 031 |
-| Reset recovery, ss_100C_1v60 | >= 0 | passes in A; B -0.61 ns at 5 lane 0 registers (passed in run 028) | 022, 031 |
-| Hold, ff_n40C_1v95 | >= 0 | A +0.060 ns, B +0.070 ns | 022, 031 |
-| Output budget, north buses | 4.2 ns | met in A; B misses `hist_data[31]` by 0.344 ns | 022, 031 |
+| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.38 ns, B -0.63 ns | 022, 034 |
+| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.65 ns (1,130 of 23,568 endpoints), B -1.93 ns (1,286), on extracted layouts with shorts | 022, 034 |
+| Reset recovery, ss_100C_1v60 | >= 0 | passes in A; B -0.72 ns at 19 lane 0 registers (passed in run 028) | 022, 034 |
+| Hold, ff_n40C_1v95 | >= 0 | A +0.060 ns, B +0.066 ns | 022, 034 |
+| Output budget, north buses | 4.2 ns | met in A; B misses `hist_data[4]` by 0.927 ns and one more output | 022, 034 |
 | Cells | about 88,000 (limit 176,000) | 95,936 synthesized, LANES = 2 | 022 |
 | Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
 | Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 44.2% | 022 |
-| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 59.3% placed | 031 |
-| Global routing overflow | 0 | A 112,560 edges, B 165,809 edges | 022, 031 |
-| Router violations | 0 | A 23,266, B 136,532 | 022, 031 |
-| Antennas | clean | A 759, B 846 nets over | 022, 031 |
-| LVS | clean | A 325 shorts, B 1,817; metal fill on the fill layers passes | 022, 031 |
-| Clock-pin slew, tt | 150 ps | A 171 ps on 39 of 11,412 pins, B 176 ps on 2 | 022, 031 |
-| Port-register skew | 0.5 ns | passes in A and B | 022, 031 |
-| Static IR drop | 2% per rail | A 0.56%, B 0.53% (estimate: SRAM power from the stated figures) | 022, 031 |
-| Power | estimate | A 172 mW, B 180 mW | 022, 031 |
-| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 031 |
-| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 022, 031 |
-| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 031 |
+| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 59.4% placed | 034 |
+| Global routing overflow | 0 | A 112,560 edges, B 161,503 edges | 022, 034 |
+| Router violations | 0 | A 23,266, B 137,117 | 022, 034 |
+| Antennas | clean | A 759, B 820 nets over | 022, 034 |
+| LVS | clean | A 325 shorts, B 1,170; metal fill on the fill layers passes | 022, 034 |
+| Clock-pin slew, tt | 150 ps | A 171 ps on 39 of 11,412 pins; B 116 ps, passes | 022, 034 |
+| Port-register skew | 0.5 ns | passes in A and B | 022, 034 |
+| Static IR drop | 2% per rail | A 0.56%, B 0.52% (estimate: SRAM power from the stated figures) | 022, 034 |
+| Power | estimate | A 172 mW, B 179 mW | 022, 034 |
+| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 034 |
+| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 022, 034 |
+| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 034 |
 | Scan shift, every chain | passes | 16 chains, 11,412 flip-flops (A final netlist) | 022 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 022 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 022 |
