@@ -3,6 +3,7 @@
   "files": [
     "rtl/posadas_pkg.sv",
     "rtl/reset_sync.sv",
+    "rtl/unit_reset.sv",
     "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_pixel_bank.sv",

@@ -65,15 +65,17 @@ pclk   40 ns         40 ns          1.0 ns        1.0 ns       APB, asynchronous
 
 In mode func ``scan_en`` and ``scan_mode`` are 0. In mode shift both are 1,
 the tester runs both clocks at 25 MHz, and both reset synchronizers are
-bypassed so that the tester controls every reset. The two mode pins are
-static and are not timed. The only crossing between the clocks is the APB
-bridge, whose paths are bounded by a 9.0 ns maximum delay in each direction
-with no hold check.
+bypassed, with the units' reset registers, so that the tester controls
+every reset. The two mode pins are static and are not timed. The only
+crossing between the clocks is the APB bridge, whose paths are bounded by
+a 9.0 ns maximum delay in each direction with no hold check.
 
 Both resets are low active, asserted asynchronously and released through a
-two-stage synchronizer in their own domain. Their minimum low times, from
-the Posadas-CEP event processor specification, section 3.3, are listed
-below.
+two-stage synchronizer in their own domain; in the clk domain each unit
+then leaves reset through a register of its own, one edge later, so the
+core leaves reset three clk edges after ``rst_n`` rises. Their minimum low
+times, from the Posadas-CEP event processor specification, section 3.3,
+are listed below.
 
 =========  ======  ===========  ============================================================
 Reset      Domain  Minimum low  Effect

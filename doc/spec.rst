@@ -140,16 +140,25 @@ The two clocks are asynchronous. The only crossing is the APB bridge
 
 In mode func, ``scan_en`` and ``scan_mode`` are 0. In mode shift both are 1,
 both clocks run at 25 MHz from the tester, and each scan chain stays in one
-clock domain. In ``scan_mode`` both reset synchronizers are bypassed, so that
-the tester controls every reset directly.
+clock domain. In ``scan_mode`` both reset synchronizers and the units' reset
+registers are bypassed, so that the tester controls every reset directly.
 
 3.3 Resets
 ----------
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in
-its own domain. The minimum low time of each reset is listed below. It
-covers the synchronizers and the APB handshake.
+its own domain. In the clk domain each unit then takes the synchronized
+reset through a reset register of its own, placed with the unit: the
+register is cleared at once with the synchronizer and released one edge
+after it, so that every unit leaves reset at the same edge, three edges
+after ``rst_n`` rises, and no unit's reset pins sit behind a net that
+crosses the die. The clk side of the APB bridge, beside the synchronizer,
+takes the synchronizer's output directly. It starts an access only on a
+request rise that it sees after the reset (section 3.4), not before the
+fourth cycle after its release, when every unit is out of reset. The minimum low time of each reset is listed
+below. It covers the synchronizers and the APB handshake; the units'
+registers are cleared asynchronously and add nothing to it.
 
 =========  ==============  ==================================================
 Reset      Minimum low     Set by
@@ -160,8 +169,8 @@ presetn    160 ns          4 pclk periods
 
 A core reset alone (``rst_n``) clears every cluster, lane, event and
 histogram operation in flight and returns all configuration registers of
-section 4 to their reset values. After the synchronizer releases, the
-histogram clears all 4096 bins in a sweep of 512 cycles. During the reset
+section 4 to their reset values. After the units' reset registers release,
+the histogram clears all 4096 bins in a sweep of 512 cycles. During the reset
 and the sweep, ``hit_ready``, ``event_valid`` and ``hist_valid`` are low. An
 APB access that reaches the core while it is in reset completes with
 ``apb_slverr`` and has no effect. The APB port keeps working.
@@ -263,8 +272,8 @@ cycles from 0 to 2^P - 1, and the time base advances by one in the cycle in
 which the prescaler reaches 2^P - 1. A write of TICK sets P and restarts the
 prescaler at 0. A write of TIME_ADJUST adds its value to the time base,
 modulo 2^20, together with any advance in that cycle. After a core reset the
-time base and the prescaler start at 0 in the first cycle after the
-synchronizer releases.
+time base and the prescaler start at 0 in the first cycle after the units'
+reset registers release.
 
 The ToA of the periphery uses the same tick. Its count is not aligned with
 the time base by hardware. Software aligns them with the capture registers.
@@ -787,9 +796,9 @@ Revision B holds the channels and bands to 75% during global placement,
 against 35% in revision A. Without the east strip, the 35% caps left the
 placer so little room that it packed the west block uniformly at 95%
 (run 027), and at 60% it still stood at 88.5% (run 028). After global
-placement the core reset net is given a buffer tree by place, three
-levels of quarters with leaves of about 40 registers, so that no reset pin
-sits behind a long chain of repair buffers. Every loaded input but the
+placement each unit's reset net of 256 loads or more is given a buffer
+tree by place, three levels of quarters with leaves of about 40 registers,
+so that no reset pin sits behind a long chain of repair buffers. Every loaded input but the
 clocks then has a buffer of its own, added where timing-driven placement
 left none, and timing repair keeps these buffers, so that no input meets
 logic directly.

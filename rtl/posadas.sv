@@ -67,6 +67,26 @@ module posadas
     .rst_n_out  (apb_rst_n)
   );
 
+  // Each unit of the clk domain takes the synchronized reset through its own
+  // register. The bridge's clk side stays on the synchronizer, beside it at
+  // the west edge.
+  logic config_rst_n;
+  logic ingress_rst_n;
+  logic builder_rst_n;
+  logic pixels_rst_n;
+  logic queue_rst_n;
+  logic events_rst_n;
+  logic histogram_rst_n;
+  logic [LANES-1:0] lane_reset_state;
+
+  unit_reset u_config_reset    (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(config_rst_n));
+  unit_reset u_ingress_reset   (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(ingress_rst_n));
+  unit_reset u_builder_reset   (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(builder_rst_n));
+  unit_reset u_pixels_reset    (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(pixels_rst_n));
+  unit_reset u_queue_reset     (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(queue_rst_n));
+  unit_reset u_events_reset    (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(events_rst_n));
+  unit_reset u_histogram_reset (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(histogram_rst_n));
+
   // Scan chains are stitched in the layout
   assign scan_out = '0;
 
@@ -189,7 +209,7 @@ module posadas
 
   config_regs u_config_regs (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (config_rst_n),
     .scan_en               (scan_en),
     .reg_req               (reg_req),
     .reg_write             (reg_write),
@@ -237,7 +257,7 @@ module posadas
 
   hit_ingress u_hit_ingress (
     .clk                   (clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (ingress_rst_n),
     .hit_valid             (hit_valid),
     .hit_ready             (hit_ready),
     .hit_data              (hit_data),
@@ -266,7 +286,7 @@ module posadas
 
   cluster_builder u_cluster_builder (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (builder_rst_n),
     .scan_en         (scan_en),
     .in_valid        (ing_valid),
     .in_ready        (ing_ready),
@@ -291,7 +311,7 @@ module posadas
 
   pixel_store u_pixel_store (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pixels_rst_n),
     .wr_en        (store_wr_en),
     .wr_bank      (store_wr_bank),
     .wr_row       (store_wr_row),
@@ -304,7 +324,7 @@ module posadas
 
   close_queue u_close_queue (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (queue_rst_n),
     .desc_valid         (desc_valid),
     .desc               (desc),
     .lane_idle          (lane_idle),
@@ -321,11 +341,16 @@ module posadas
   // ---------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_rst_n;
+
+    unit_reset u_lane_reset (.clk(clk), .rst_n_in(core_rst_n), .scan_mode(scan_mode), .rst_n_out(lane_rst_n));
+    assign lane_reset_state[lane] = lane_rst_n;
+
     close_lane #(
       .LANE_INDEX (lane)
     ) u_close_lane (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (lane_rst_n),
       .scan_en       (scan_en),
       .idle          (lane_idle[lane]),
       .start         (lane_start[lane]),
@@ -350,7 +375,7 @@ module posadas
 
   event_output u_event_output (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (events_rst_n),
     .hold              (sweep_busy),
     .lane_event_valid  (lane_event_valid),
     .lane_event_ready  (lane_event_ready),
@@ -366,7 +391,7 @@ module posadas
 
   histogram u_histogram (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (histogram_rst_n),
     .scan_en           (scan_en),
     .t0                (t0),
     .time_now          (time_now),
@@ -392,5 +417,14 @@ module posadas
     .t0_latest         (t0_latest),
     .t0_previous       (t0_previous)
   );
+
+  // The bridge's clk side leaves reset one edge before the units, so no
+  // register access may start while one of them is still held.
+  always_ff @(posedge clk) begin
+    if (reg_req && !scan_mode) begin
+      assert (&{config_rst_n, ingress_rst_n, builder_rst_n, pixels_rst_n, queue_rst_n,
+                events_rst_n, histogram_rst_n, lane_reset_state});
+    end
+  end
 
 endmodule
