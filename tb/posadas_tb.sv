@@ -2369,11 +2369,12 @@ module posadas_tb;
     $display("APB with a core reset in pclk cycles 0 to 8 (K done, E slverr): write %s, read %s",
              outcomes.substr(0, 8), outcomes.substr(9, 17));
 
-    // scan_mode bypasses both two-stage reset synchronizers
+    // scan_mode bypasses both reset synchronizers and the units' reset
+    // registers, so the core release is three edges shorter than in func mode
     reset_release_times(0, func_core_cycles, func_apb_time);
     reset_release_times(1, scan_core_cycles, scan_apb_time);
-    if (func_core_cycles - scan_core_cycles != 2) begin
-      fail($sformatf("hit_ready rises %0d cycles after rst_n in scan mode, %0d otherwise",
+    if (func_core_cycles - scan_core_cycles != 3) begin
+      fail($sformatf("hit_ready rises %0d cycles after rst_n in scan mode and %0d in func mode, 3 more expected",
                      scan_core_cycles, func_core_cycles));
     end
     if (func_apb_time - scan_apb_time < 79.0 || func_apb_time - scan_apb_time > 81.0) begin
