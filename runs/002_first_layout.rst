@@ -34,8 +34,6 @@ and most of it horizontal::
     met1   280540  274621  97.89%
     met2   291567  268601  92.12%
     met3   277290  235740  85.02%
-    [WARNING GRT-1285] 2315 nets must cross the edge of the area from
-    (0.0, 0.0) to (1828.5, 1000.5) um ...
 
 Summed by region, the overflow is 33,900 in channel 2-3, 26,200 in
 channel 1-2 and 14,400 in the north band, nearly all horizontal. The

@@ -32,8 +32,6 @@ went::
     met2   291567  250593  85.95%
     met3   277290  228412  82.37%
     Total 1118089  903427  80.80%   149245
-    [WARNING GRT-1285] 1811 nets must cross the edge of the area from
-    (1621.5, 0.0) to (2339.1, 1488.3) um ...
 
 The overflow by region is listed below. It is horizontal wherever logic
 fills a strip: a strip 60 to 70 um high routes its own nets only along

@@ -7,7 +7,7 @@ run the channels, the band under pix0 and the north band carried partial
 blockages of 35% density during global placement, and the gaps inside
 each tier soft blockages. The caps were released after global placement,
 since the legalizer counts every cell under them as misplaced (the first
-try stopped at ``DPL-0033`` with 7,547 taps under a capped blockage).
+try stopped in legalization with 7,547 taps under a capped blockage).
 Placement density was raised to 0.78, so that the west block and the east
 strip could take the logic.
 
@@ -33,8 +33,6 @@ Global routing overflow fell by more than half::
     met3   277290  209065  75.40%
     met4   269526  147407  54.69%
     Total 1118634  798605  71.39%   69629
-    [WARNING GRT-9012] 14% of the die asks for more than detailed routing
-    can fill, up to 200% near (2815.2, 1035.0) um.
 
 The overflow by region is listed below.
 

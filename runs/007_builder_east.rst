@@ -18,7 +18,6 @@ channel::
     met2   291551  281338   96.50%
     met3   277335  258437   93.19%
     Total 1116163  999298   89.53%   206598
-    [INFO GRT-0018] Total wirelength: 9443488 um
 
 The comparison with run 006 is listed below.
 

@@ -29,8 +29,6 @@ the west block and at the macro edges as much as along the channels::
     met3   277335  265867   95.86%
     met4   269905  213513   79.11%
     Total 1115861 1073159   96.17%   197417
-    [WARNING GRT-9012] 43% of the die asks for more than detailed routing
-    can fill, up to 1858% near (427.8, 510.6) um.
 
 The comparison with run 007 is listed below.
 

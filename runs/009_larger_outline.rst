@@ -15,8 +15,6 @@ Global routing still overflowed::
     met3   339065  261683  77.18%
     met4   332198  171619  51.66%
     Total 1373666  969084  70.55%   133793
-    [WARNING GRT-9012] 23% of the die asks for more than detailed routing
-    can fill, up to 1932% near (565.8, 524.4) um.
 
 The congestion map shows where. Horizontal overflow runs the whole length
 of channels 1-2 and 2-3, vertical overflow fills the 40 um gaps between

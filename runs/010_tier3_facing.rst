@@ -16,8 +16,6 @@ Global routing overflowed about as much as before::
     met3   339180  255423  75.31%   25685
     met4   331997  173138  52.15%   21317
     Total 1373995  966145  70.32%  129596
-    [WARNING GRT-9012] 21% of the die asks for more than detailed routing
-    can fill, up to 1793% near (579.6, 552.0) um.
 
 The worst spot is the south-west corner of pix1, where its port 0 control
 pins meet the builder's write traffic at the west mouth of channel 1-2.

@@ -11,23 +11,17 @@ laid out from revision A's scan-stitched netlist, with the pins of revision
 A's placed DEF, in the outline 5% narrower.
 
 The router stopped on both revisions with violations left and reported
-that further passes gain nothing::
-
-    A  [INFO DRT-0199]   Number of violations = 37264.
-    A  [WARNING DRT-9976] 1 start(s) in a row left 37264 violations or more,
-       and the router rests.
-    A  ECO  [WARNING DRT-9910] 36516 violations are left after 0 rounds;
-       this layout does not close.
-    B  [INFO DRT-0199]   Number of violations = 416061.
-    B  ECO  [WARNING DRT-9910] 509069 violations are left after 2 rounds;
-       this layout does not close.
+that further passes gain nothing. Revision A ended its passes with 37,264
+violations and the routing ECO with 36,516, after no further round.
+Revision B ended with 416,061, and the routing ECO, after two more rounds,
+with 509,069.
 
 Revision A's remaining violations are 25,730 shorts, 10,575 metal spacing,
 166 cut shorts, 43 cut spacing and 2 minimum holes, with open nets left.
 They lie where global routing overflowed: along the channels, at the west
 mouths of the channels beside the pixel-store banks, and in the west block
 at 74% placed density. Extraction refuses the layout because of the shorts
-(``RCX-0577``, 8,524 faults), so the flow's final report runs without it.
+(8,524 faults), so the flow's final report runs without it.
 The routing ECO made revision B worse (416,061 to 509,069), and the stage
 keeps its result whichever way it goes, which is a fault of the stage.
 

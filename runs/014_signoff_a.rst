@@ -26,7 +26,7 @@ routing       shorts (2,576 on met1, 6,700 on met2 and more), metal spacing (3,2
               violations of run 013
 antenna       789 nets, e.g. ``apb_addr[10] on met4 at rebuffer1011/A (ratio 1026.91,
               at most 400.00)``; the router cures no antenna while the route is far
-              from closing (ANT-9407)
+              from closing
 drc           spacing on met1 to met4 (3,629, 2,593, 5,158 and 649), hole areas, mcon
               rules, all at the routing violations
 lvs           495 shorts, the supplies among them; wires touching the SRAMs' inner

@@ -22,11 +22,9 @@ Repair with the logic held
 
 Timing repair may now only size and buffer. After the tree, setup at
 ss_100C_1v60 was -1.23 ns, and hold repair left endpoints at -0.67 ns
-because it would not give up more setup slack::
-
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
-    [INFO RSZ-9480] Cells that make way do not mend hold here: a clock
-    would lose over 5 % of the period in setup slack
+because it would not give up more setup slack: the repair reported that
+moving cells aside does not mend hold there, since a clock would lose over
+5% of the period in setup slack.
 
 Routing
 =======
