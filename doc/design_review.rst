@@ -61,7 +61,7 @@ R11   medium    An event in flight when t0 arrives is         The previous t0 is
                 longer than 2^20 cycles wrapped silently.     2^20 ticks is not binned (specification
                                                               11.1, 11.2).
 R12   medium    One pclk chain of about 90 flip-flops cannot  The 15 clk chains are balanced within 5%      scan shift simulation through every chain
-                be within 5% of clk chains of several         of each other, and the pclk chain stands      (tools), 755 to 756 flip-flops on clk and
+                be within 5% of clk chains of several         of each other, and the pclk chain stands      (tools), 756 to 757 flip-flops on clk and
                 hundred.                                      alone.                                        76 on pclk in revision A's final netlist
 ====  ========  ============================================  ============================================  ===========================================
 

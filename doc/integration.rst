@@ -289,7 +289,7 @@ revision A's final netlist. Revision B keeps revision A's scan order.
 ========  =================================  =====  ===============
 Chains    Ports                              Clock  Flip-flops each
 ========  =================================  =====  ===============
-0 to 14   ``scan_in[i]``, ``scan_out[i]``    clk    755 to 756
+0 to 14   ``scan_in[i]``, ``scan_out[i]``    clk    756 to 757
 15        ``scan_in[15]``, ``scan_out[15]``  pclk   76
 ========  =================================  =====  ===============
 
@@ -300,30 +300,29 @@ The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The open items are listed below. Hold is met at every
 corner and mode in both revisions, the final netlists of both revisions
 pass the equivalence check with the RTL, and revision B passes the frozen
-check against revision A (logic and pins). Reset recovery passes in
-revision A and misses by 0.721 ns at 19 registers of lane 0 in revision
-B.
+check against revision A (logic and pins). Reset recovery and the output
+budgets are met in both revisions. The figures are those of run 035.
 
 =================  =================================================================
 Item               State
 =================  =================================================================
-Routing            The router leaves 23,266 violations in A and 137,117 in B,
-                   because the channels between the SRAM tiers overflow in global
-                   routing in every floorplan tried (runs 002 to 034).
-Setup              At ss_100C_1v60 on the routed layouts, A misses by 1.649 ns
-                   (1,130 of 23,568 endpoints) and B by 1.927 ns (1,286). After
-                   the clock tree, before routing, A is at -0.38 ns and B at
-                   -0.63 ns. In B, ``hist_data[4]`` and one more north output
-                   miss their output budget, by up to 0.927 ns.
-Antennas           759 nets in A and 820 in B are over the ratio.
+Routing            The router leaves 32,383 violations in A and 335,921 in B,
+                   because global routing overflows in the channels between the
+                   SRAM tiers and around the builder's logic in every floorplan
+                   tried (runs 002 to 035).
+Setup              At ss_100C_1v60 on the routed layouts, A misses by 3.356 ns
+                   (1,540 of 23,586 endpoints) and B by 2.094 ns (3,833). After
+                   the clock tree, before routing, A is at -0.22 ns and B at
+                   -0.78 ns.
+Antennas           786 nets in A and 928 in B are over the ratio.
 DRC and LVS        Spacing, short and hole faults lie at the routing violations,
-                   with 325 shorts in A and 1,170 in B. Where the router breaks the
+                   with 245 shorts in A and 1,845 in B. Where the router breaks the
                    SRAM array obstructions its wires touch the macros' inner metal.
-Slew and load      Slew is over the limit on 41 pins in A and 72 in B, and
-                   capacitance on 5 and 15, on nets that the router detoured.
-Clocks             Clock-pin slew at tt is 171 ps on 39 of 11,412 pins in A,
-                   against 150 ps. B stays within the limit (116 ps).
+Slew and load      Slew is over the limit on 101 pins in A and 38 in B, and
+                   capacitance on 22 and 2, on nets that the router detoured.
+Clocks             Clock-pin slew at tt is 572 ps on 91 of 11,421 pins in A,
+                   against 150 ps. B stays within the limit.
 Throughput         645 hits per 1000 cycles on 24-hit clusters with two lanes,
                    against the 1000 that the limit sets for four lanes.
-Utilization        Revision A starts at 44.2% against 50% +/- 2.
+Utilization        Revision A starts at 46.2% against 50% +/- 2.
 =================  =================================================================

@@ -687,8 +687,8 @@ the height, with the core 5.52 um inside the west and east edges and
 5.44 um and 3.2 um inside the south and north edges. It was sized so that
 the cells of the first full synthesis, with scan flip-flops and taps,
 filled half of the core less the macros. The starting utilization as
-defined here, synthesized cells over the core less the macros, is 44.2%
-(791,338 um2 over 1,789,393 um2, run 022). Revision B takes away the east
+defined here, synthesized cells over the core less the macros, is 46.2%
+(826,712 um2 over 1,789,393 um2, run 035). Revision B takes away the east
 5% of revision A's width, full height, and is 3110.585 um wide.
 
 14.2 Macro tiers
@@ -721,19 +721,19 @@ held to 35% density in revision A (75% in revision B, section 14.6), and
 the gaps inside a tier take no cells, because a
 strip 60 to 70 um high routes its own nets only along itself, beside the
 routes that pass through it. The placed density of each region in
-revision A is listed below (placement of run 022, taps and placement
+revision A is listed below (placement of run 035, taps and placement
 buffers included, from ``make regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west block      0.621     0.466     75.0%
-north band      0.185     0.046     24.8%
-channel 1-2     0.190     0.044     23.4%
-channel 2-3     0.172     0.043     25.0%
-east strip      0.287     0.213     74.1%
-other           0.334     0.105     31.3%
-total           1.789     0.917     51.2%
+west block      0.621     0.465     74.8%
+north band      0.185     0.045     24.5%
+channel 1-2     0.190     0.048     25.2%
+channel 2-3     0.172     0.040     23.1%
+east strip      0.287     0.209     72.7%
+other           0.334     0.107     32.2%
+total           1.789     0.914     51.1%
 ============  ========  =========  =======
 
 The west block and the east strip exceed the 70% that the plan allows for
@@ -757,23 +757,23 @@ scan on the west edge.
 Revision B keeps the macros, the pins and the grid of revision A and loses
 the east strip, so the cells of the east strip move into the other
 regions. The placed density of each region in revision B is listed below
-(placement of run 034, taps and placement buffers included, from
+(placement of run 035, taps and placement buffers included, from
 ``make REV=b regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west block      0.621     0.513     82.6%
-north band      0.185     0.108     58.2%
-channel 1-2     0.190     0.072     38.0%
-channel 2-3     0.172     0.079     46.3%
-east strip      0.045     0.024     54.0%
-other           0.334     0.122     36.4%
-total           1.547     0.918     59.4%
+west block      0.621     0.522     84.0%
+north band      0.185     0.111     59.8%
+channel 1-2     0.190     0.069     36.6%
+channel 2-3     0.172     0.077     44.8%
+east strip      0.045     0.026     57.1%
+other           0.334     0.124     37.1%
+total           1.547     0.929     60.0%
 ============  ========  =========  =======
 
 The total is near the specification's 58% for revision B, but the west
-block stands at 82.6%, above the 70% that review finding R7 allows. The
+block stands at 84.0%, above the 70% that review finding R7 allows. The
 east strip of revision B is the 30 um between the tiers and the new east
 edge.
 

@@ -7,9 +7,9 @@ and counts every event in a 4096-bin time-of-flight histogram. It is one
 flat sky130hd block at 108 MHz with twelve SRAM macros, closed as revision A
 and re-closed as revision B in an outline 5% narrower.
 
-![Revision A routed (run 022)](doc/posadas_a.png)
+![Revision A routed (run 035)](doc/posadas_a.png)
 
-The picture is revision A after detailed routing in run 022: three SRAM
+The picture is revision A after detailed routing in run 035: three SRAM
 tiers against the south edge, the west block, the channels between the
 tiers, the east strip and the north pins.
 
@@ -17,100 +17,91 @@ tiers, the east strip and the north pins.
 
 The block is **not signed off**. Both revisions have a routed layout, a
 GDS and the hand-off views, but the router stops on both with violations
-left, because the channels between the SRAM tiers overflow in global
-routing in every floorplan tried (runs 002 to 034). The full sign-off runs
-of both revisions (runs 022 and 034) end OPEN: every item that misses is
-listed in `signoff/pending`, and the misses are those that follow from
-the route (routing, antennas, DRC, LVS, setup slack, slew, and revision
-A's clock-pin slew) and the throughput goal of four lanes. Function,
-equivalence, crossings, coverage, mutants, gate simulation, grid, power,
-IR drop and hold in both revisions, reset recovery in revision A, and
-revision B's clock pins and frozen check pass. The hand-off views come from these
-layouts that do not close, so their timing is an estimate.
+left, because global routing overflows in the channels between the SRAM
+tiers and around the builder's logic in every floorplan tried (runs 002 to
+035). The full sign-off runs of both revisions (run 035) end OPEN: every
+item that misses is listed in `signoff/pending`, and the misses are those
+that follow from the route (routing, antennas, DRC, LVS, setup slack, slew
+and capacitance, and revision A's clock-pin slew) and the throughput goal
+of four lanes. Function, equivalence, crossings, coverage, mutants, gate
+simulation, grid, power, IR drop, hold and reset recovery in both
+revisions, the output budgets, and revision B's clock pins and frozen
+check pass. The hand-off views come from these layouts that do not close,
+so their timing is an estimate.
 
 Closed since the first full pass: the SRAM arrays are closed to the router
 on met3 and met4, the metal fill is on the kit's fill layers, each SRAM
 clock has its own buffer, revision B starts from revision A's final
-netlist and keeps its logic, the valid pins have flip-flops of their own
-(`hist_valid` now meets its output budget), revision B meets hold and the
-port-register skew, CI routes both revisions in detail and proves both
-final netlists, and the hand-off views are built by `make REV=a handoff`
-and `make REV=b handoff`. Revision B now drops revision A's repair
-buffers and buffers its nets for its own layout, holds its strips to 60%
-so that the placer no longer packs the west block at 95%, and gives the
-core reset a placed buffer tree: its reset recovery passes, and its
-failing setup endpoints and router violations fell by about half (runs
-027 and 028). Its channels and bands are now held to 75% in placement, so
-that its west block stands at 82.5% rather than 88.5%: its setup miss
-fell from 3.74 ns to 1.80 ns and its router violations by another 30%
-(run 031). Every loaded input of revision B now has a buffer of its own
-that timing repair keeps, and its clock pins stay within the 150 ps limit
-(116 ps at the typical corner), while reset recovery misses by 0.72 ns at
-19 registers and two north outputs by up to 0.93 ns (run 034). The same
-clock tree setting made revision A's layout worse in recovery, setup and
-slew, so revision A keeps the tree of run 022 (run 034). The lane's
-cycles outside its passes have an assertion of their own, beside the
-close-time bound.
+netlist and keeps its logic, the valid pins have flip-flops of their own,
+revision B meets hold and the port-register skew, CI routes both
+revisions in detail and proves both final netlists, and the hand-off views
+are built by `make REV=a handoff` and `make REV=b handoff`. Revision B
+drops revision A's repair buffers and buffers its nets for its own layout,
+holds its channels and bands to 75% in global placement, gives its large
+reset nets a placed buffer tree, keeps a buffer on every loaded input, and
+builds its clock tree to the 150 ps clock-pin limit (runs 027 to 034).
+The lane's cycles outside its passes have an assertion of their own,
+beside the close-time bound. Each unit of the clk domain now leaves reset
+through a register of its own, so reset recovery no longer depends on one
+net across the die: it passes in both revisions, where revision B missed
+it by 0.72 ns at 19 lane 0 registers in run 034 (run 035).
+
+That RTL change gave global placement a new arrangement in both
+revisions. Revision A's global wire fell by 8% and its overflow by a third
+(74,416 edges against 112,560 in run 022), but its router left 32,383
+violations against 23,266, most of them at one spot where the builder's
+shared logic meets the north-west pixel-store bank, and its setup miss
+grew from 1.65 to 3.36 ns on nets detoured there. Revision B's arrangement
+put lane 0 beside the builder in the west block, and its router left
+335,921 violations against 137,117 in run 034. The layouts of run 035
+are the ones this README and the hand-off views carry.
 
 The first thing left to do is an RTL change that the runs call for.
 Half of revision A's wire is inside the builder and the two lanes (run
-020), which synthesize to about 32,800 and 25,000 cells against the plan's
-16,000 and 15,000. Layout changes that spread them pushed other logic into
-the channels and made the overflow worse (runs 021, 023 and 024), and a
-timing repair on the routed layout lost in the reroute what it gained
-(run 026). The lane's schedule was derived again (run 029): splitting its
-covariance products over two cycles keeps every result exact and holds
-the close bound at exactly 26 cycles outside the passes, for about 9,100
-cells off the two lanes. That is 9.5% of the block and leaves the lanes
-well above the plan, so the builder's size must come down too. The lane
-change was made and taken out again (run 030): synthesis took 5,187 cells
-off, but global placement then put the builder in the east strip and both
-lanes in the west block on every seed tried, and global routing overflowed
-by 205,859 to 219,104 edges, against 112,560 in run 022. Regions that held
-the largest units in run 022's places did not bring it back. Starting
-global placement from each unit's place in run 022 kept run 022's
-arrangement, but the smaller lane still overflowed by about 178,000 edges
-and needed a tenth more wire than the lane of run 022 in the same places
-(run 033), so it is no way to a route that closes. The RTL is
-that of runs 022, 028, 031 and 034 (the lane's later assertion leaves the
-netlist as it was), and the bench keeps the two directed runs
-(extreme clusters and octant boundaries) that were added with it. The
-builder's 32 entries alone take about 20,200 of its cells, and the changes
-found that keep the specification's behaviour take about 4% off (run
-032), so a builder near the plan needs a change of the specification's
-section 7 (fewer entries, a smaller window or fewer root labels).
+020), which synthesize to about 32,800 and 25,000 cells each against the
+plan's 16,000 and 15,000. Layout changes that spread them pushed other
+logic into the channels and made the overflow worse (runs 021, 023 and
+024), and a timing repair on the routed layout lost in the reroute what
+it gained (run 026). A lane whose covariance products take two cycles
+(run 029) took 5,187 cells off, but needed more wire than the present
+lane wherever placement put it (runs 030 and 033), so it was not kept.
+The builder's 32 entries alone take about 20,200 of its cells, and the
+changes found that keep the specification's behaviour take about 4% off
+(run 032), so a builder near the plan needs a change of the
+specification's section 7 (fewer entries, a smaller window or fewer root
+labels), which the requirements' 32 open clusters bound.
 
-The targets against the measured results are listed below. Revision A's
-figures come from run 022, built by the RTL and flow of commit 2511585.
-Revision B's come from run 034, built from that layout by the flow of
-commit 9418753. Both were signed off in full with the configuration and
-bench of their commit, revision B with the pending list of commit 8f93069.
+The targets against the measured results are listed below. Both
+revisions come from run 035: revision A built by the RTL and flow of
+commit 1550765, and revision B from that layout by the same flow. Both
+were signed off in full with the configuration, bench and pending list of
+that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.38 ns, B -0.63 ns | 022, 034 |
-| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.65 ns (1,130 of 23,568 endpoints), B -1.93 ns (1,286), on extracted layouts with shorts | 022, 034 |
-| Reset recovery, ss_100C_1v60 | >= 0 | passes in A; B -0.72 ns at 19 lane 0 registers (passed in run 028) | 022, 034 |
-| Hold, ff_n40C_1v95 | >= 0 | A +0.060 ns, B +0.066 ns | 022, 034 |
-| Output budget, north buses | 4.2 ns | met in A; B misses `hist_data[4]` by 0.927 ns and one more output | 022, 034 |
-| Cells | about 88,000 (limit 176,000) | 95,936 synthesized, LANES = 2 | 022 |
+| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.22 ns, B -0.78 ns | 035 |
+| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -3.36 ns (1,540 of 23,586 endpoints), B -2.09 ns (3,833), on extracted layouts with shorts | 035 |
+| Reset recovery, ss_100C_1v60 | >= 0 | passes in A and B | 035 |
+| Hold, ff_n40C_1v95 | >= 0 | A +0.085 ns, B +0.094 ns | 035 |
+| Output budget, north buses | 4.2 ns | met in A and B | 035 |
+| Cells | about 88,000 (limit 176,000) | 95,945 synthesized, LANES = 2 | 035 |
 | Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
-| Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 44.2% | 022 |
-| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 59.4% placed | 034 |
-| Global routing overflow | 0 | A 112,560 edges, B 161,503 edges | 022, 034 |
-| Router violations | 0 | A 23,266, B 137,117 | 022, 034 |
-| Antennas | clean | A 759, B 820 nets over | 022, 034 |
-| LVS | clean | A 325 shorts, B 1,170; metal fill on the fill layers passes | 022, 034 |
-| Clock-pin slew, tt | 150 ps | A 171 ps on 39 of 11,412 pins; B 116 ps, passes | 022, 034 |
-| Port-register skew | 0.5 ns | passes in A and B | 022, 034 |
-| Static IR drop | 2% per rail | A 0.56%, B 0.52% (estimate: SRAM power from the stated figures) | 022, 034 |
-| Power | estimate | A 172 mW, B 179 mW | 022, 034 |
-| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 034 |
-| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 022, 034 |
-| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 034 |
-| Scan shift, every chain | passes | 16 chains, 11,412 flip-flops (A final netlist) | 022 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 022 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches | 022 |
+| Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 46.2% | 035 |
+| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 60.0% placed | 035 |
+| Global routing overflow | 0 | A 74,416 edges, B 194,413 edges | 035 |
+| Router violations | 0 | A 32,383, B 335,921 | 035 |
+| Antennas | clean | A 786, B 928 nets over | 035 |
+| LVS | clean | A 245 shorts, B 1,845; metal fill on the fill layers passes | 035 |
+| Clock-pin slew, tt | 150 ps | A 572 ps on 91 of 11,421 pins; B passes | 035 |
+| Port-register skew | 0.5 ns | passes in A and B | 035 |
+| Static IR drop | 2% per rail | A 0.54%, B 0.62% (estimate: SRAM power from the stated figures) | 035 |
+| Power | estimate | A 169 mW, B 180 mW | 035 |
+| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 035 |
+| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 035 |
+| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 035 (CI) |
+| Scan shift, every chain | passes | 16 chains, 11,421 flip-flops (A final netlist) | 035 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 035 |
+| Coverage | 90% lines and branches | 98.7% lines, 97.9% branches | 035 |
 
 The mutant check passes with three survivors. Two cannot be told apart
 from the design by any test: `opened_last` without its reset is loaded in
