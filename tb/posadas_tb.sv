@@ -1684,6 +1684,63 @@ module posadas_tb;
     wait_stimulus_done();
   endtask
 
+  // Every entry holds a one-hit cluster, except entries 3 and 4, whose seeds
+  // 0 and 6 are joined by a bridge hit, so that the earliest seed of all is
+  // not the latest seed of its cluster. Entry 13 (seed 2) has the oldest
+  // latest seed, and entries 18 and 27 tie for the next (seed 4). Two hits
+  // away from every cluster then find no entry free, none closing and no
+  // cluster old, so each starts the oldest cluster search. The first must
+  // close entry 13 and the second entry 18, both with the overflow status.
+  // The seeds lie within 16 ticks of both hits, so with W = 8 and M = 16 no
+  // close by age can take precedence over either search.
+  task automatic oldest_cluster_search();
+    int group;
+    int first;
+    int found;
+    int seed[MODEL_ENTRIES] = '{default: 8};
+    int victim[2]           = '{13, 18};
+
+    seed[3]  = 0;
+    seed[4]  = 6;
+    seed[13] = 2;
+    seed[18] = 4;
+    seed[27] = 4;
+    wait_quiet(100);
+    first = board.expected.size();
+
+    group = stimulus.new_group();
+    for (int entry = 0; entry < MODEL_ENTRIES; entry++) begin
+      if (entry == 4) begin
+        stimulus.pixel(group, slot_col(3) + 2, slot_row(3), seed[entry]);
+        stimulus.pixel(group, slot_col(3) + 1, slot_row(3), 3);
+      end else begin
+        stimulus.pixel(group, slot_col(entry), slot_row(entry), seed[entry]);
+      end
+    end
+    stimulus.pixel(group, 240, 240, 14);
+    stimulus.pixel(group, 240, 200, 16);
+    stimulus.commit(0);
+    wait_stimulus_done();
+
+    // Overflow closes in the model
+    found = 0;
+    for (int c = first; c < board.expected.size(); c++) begin
+      if (board.expected[c].overflow) begin
+        if (found < 2 && (board.expected[c].hits[0].col != slot_col(victim[found]) ||
+                          board.expected[c].hits[0].row != slot_row(victim[found]))) begin
+          fail($sformatf("model overflow close %0d takes the cluster at (%0d, %0d), not entry %0d",
+                         found + 1, board.expected[c].hits[0].col, board.expected[c].hits[0].row,
+                         victim[found]));
+        end
+        found++;
+      end
+    end
+    if (found != 2) begin
+      fail($sformatf("the model made %0d overflow closes in the oldest cluster case, 2 expected",
+                     found));
+    end
+  endtask
+
   task automatic test_overflow();
     int group;
     int line_rows[3] = '{4, 18, 32};
@@ -1735,6 +1792,7 @@ module posadas_tb;
     for (int reference = 1; reference < MODEL_ENTRIES; reference++) begin
       waiting_extension(reference);
     end
+    oldest_cluster_search();
     finish_run();
   endtask
 
