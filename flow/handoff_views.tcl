@@ -99,7 +99,23 @@ if {$step eq "sdc"} {
     set text [read $channel]
     close $channel
     regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+
+    # The SRAM derates name this flow's own copies of the SRAM views, one
+    # line for each corner, which match nothing where the kit's views are
+    # read. They name the cell in any library, once.
+    regsub -all -line {\[get_lib_cells \{[^/\}]+/(sky130_sram_[^\}]+)\}\]} $text {[get_lib_cells */\1]} text
+    set kept {}
+    set seen [dict create]
+    foreach line [split $text "\n"] {
+        if {[string match {set_timing_derate*get_lib_cells*} $line]} {
+            if {[dict exists $seen $line]} {
+                continue
+            }
+            dict set seen $line 1
+        }
+        lappend kept $line
+    }
     set channel [open $::env(SDC_OUT_FILE) w]
-    puts -nonewline $channel $text
+    puts -nonewline $channel [join $kept "\n"]
     close $channel
 }
