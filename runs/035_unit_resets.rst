@@ -118,10 +118,19 @@ pass the same spot. Revision B's layout is worse than run 034b's in the
 router's count, DRC and LVS, though the sign-off command's own routing
 count fell, and its setup misses at three times as many endpoints.
 
-Coverage fell because the bench no longer reaches the judge step of the
-builder's oldest-cluster search: with the release one cycle later, every
-search in the bench now starts while a cluster is closing and is given up.
-The sign-off check still passes (90% is its limit).
+Coverage fell because the bench no longer reached the judge step of the
+builder's oldest-cluster search. With the release one cycle later, every
+search in the bench started in a cycle in which a close by age was judged,
+and was given up, as section 7.4 requires. The check still passed (its
+limit is 90%), but the bench had covered the step only by a lucky
+alignment. A directed case in the overflow run now fills every entry with
+no cluster old or closing and sends two hits that merge with none, so that
+the search must close the cluster with the oldest latest seed and then
+the lower root of a tie. With it, the coverage check alone (commit
+96909b5) reads 99.7% of lines and 99.6% of branches, with the two items
+that were uncovered before the change, and a search that picks the highest
+root, or an inverted aged-root test, fails the overflow run. The bench and
+mutant checks pass with it (28 of 30, 19 of 20).
 
 Outcome
 =======

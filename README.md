@@ -101,7 +101,7 @@ that commit.
 | Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 035 (CI) |
 | Scan shift, every chain | passes | 16 chains, 11,421 flip-flops (A final netlist) | 035 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 035 |
-| Coverage | 90% lines and branches | 98.7% lines, 97.9% branches | 035 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (coverage check alone, bench of commit 96909b5); 98.7% and 97.9% in the full runs of run 035, before the bench's oldest-cluster case | 035 |
 
 The mutant check passes with three survivors. Two cannot be told apart
 from the design by any test: `opened_last` without its reset is loaded in
