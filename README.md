@@ -56,8 +56,9 @@ put lane 0 beside the builder in the west block, and its router left
 335,921 violations against 137,117 in run 034. The layouts of run 035
 are the ones this README and the hand-off views carry.
 
-The first thing left to do is an RTL change that the runs call for.
-Half of revision A's wire is inside the builder and the two lanes (run
+What keeps the route from closing is the size of the builder and the
+lanes, and bringing it down needs a decision above this block. Half of
+revision A's wire is inside the builder and the two lanes (run
 020), which synthesize to about 32,800 and 25,000 cells each against the
 plan's 16,000 and 15,000. Layout changes that spread them pushed other
 logic into the channels and made the overflow worse (runs 021, 023 and
