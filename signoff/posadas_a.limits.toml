@@ -96,4 +96,18 @@ load_ff   = 20
 
 [[goal]]
 figure = "bench_hits_per_kcycle"    # sustained workload, 24-hit clusters
-min    = 1000
+min    = 500                        # two lanes: half of one hit per cycle
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"             # 50% starting utilization, 2.2:1
+max    = 4740000
+
+[[goal]]
+figure = "aspect"
+value  = "width_um / height_um"
+min    = 2.19
+max    = 2.21
