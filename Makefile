@@ -20,7 +20,7 @@ EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 include tools/flow.mk
 
 .PHONY: synth views gds-tech netlist floorplan place cts grt route final handoff ci-flow ci \
-        signoff equivalence timing regions picture power-sources clean-layout FORCE
+        signoff equivalence timing regions budget picture power-sources clean-layout FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -292,6 +292,11 @@ signoff:
 # Placed cell area by logic region, as in the specification's region tables
 regions:
 	ODB_FILE=$(RESULTS)/3_place.odb $(LAYOUT_RUN) scripts/region_density.tcl | grep -v -e "^read " -e "^\[INFO" -e "^generated-by"
+
+# Routing capacity and global route wire by region and by unit
+budget:
+	ODB_FILE=$(RESULTS)/5_1_grt.odb DEF_FILE=$(BUILD)/grt.def $(LAYOUT_RUN) scripts/write_def.tcl > /dev/null
+	python3 scripts/wire_budget.py $(BUILD)/grt.def $(RESULTS)/route.guide --macro-lef $(wildcard $(BUILD)/views/*.lef)
 
 picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def PNG_FILE=doc/posadas_$(REV).png \

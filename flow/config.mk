@@ -43,23 +43,32 @@ export ADDITIONAL_GDS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Height from the three SRAM tiers and the north band, width 2.2 times the
-# height, and the standard cells at 50% of the core less the macros.
-export POSADAS_WIDTH_A     = 3274.3
-export DIE_AREA            = 0 0 3274.3 1488.32
-export CORE_AREA           = 5.52 5.44 3268.76 1485.12
+# The specification's outline: width 2.2 times the height, and the
+# synthesized cells at 50% of the core less the macros. Revision B's core
+# edge bounds every macro, so that revision B moves standard cells only.
+export POSADAS_WIDTH_A     = 3226.44
+export DIE_AREA            = 0 0 3226.44 1466.56
+export CORE_AREA           = 5.52 5.44 3220.92 1463.36
+export POSADAS_CORE_EAST_B = 3059.46
 
-export POSADAS_WEST_BLOCK  = 420.0
-export POSADAS_TIER_GAP    = 40.0
-export POSADAS_CHANNEL_12  = 70.0
-export POSADAS_CHANNEL_23  = 60.0
-export POSADAS_STRIP_DENSITY = 35
+export POSADAS_ARRANGEMENT ?= stacked
+export POSADAS_TIER_GAP    = 20.0
+export POSADAS_CHANNELS    = 40.0 70.0
+export POSADAS_PIXEL_EAST_SIDE = 525.0
+export POSADAS_BUILDER_REACH   = 480.0
+export POSADAS_UNIT_REGIONS    = 0
 
-export MACRO_PLACE_HALO    = 5 5
+# North pin spans, above the builder, the histogram and the lanes
+export POSADAS_NORTH_HIT   = 20.0 500.0
+export POSADAS_NORTH_HIST  = 540.0 900.0
+export POSADAS_NORTH_EVENT = 1500.0 2700.0
+
+export MACRO_PLACE_HALO    = 4 4
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POSADAS_STRAP_PITCH = 108.56
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
 export MIN_ROUTING_LAYER     = met1
@@ -72,6 +81,11 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY           = 0.78
+
+# Global placement is judged on two seeds, since overflow has swung by a
+# factor of two between placements of one netlist (runs 030, 033, 035)
+export POSADAS_PLACE_SEED      ?= 1
+export GLOBAL_PLACEMENT_ARGS   = -random_seed $(POSADAS_PLACE_SEED)
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/detail_place_pre.tcl

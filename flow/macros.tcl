@@ -1,5 +1,5 @@
 # =============================================================================
-# macros.tcl                 SRAM tiers against the south edge
+# macros.tcl                 SRAM tiers, keep-outs and unit regions
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -7,6 +7,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 
 proc microns {value} {
     return [expr {round($value * 200) / 200.0}]
@@ -28,29 +29,49 @@ if {[llength $pixel_banks] != 4 || [llength $hist_banks] != 8} {
     error "expected 4 pixel-store and 8 histogram banks, found\
         [llength $pixel_banks] and [llength $hist_banks]"
 }
+lassign $pixel_banks pix0 pix1 pix2 pix3
+lassign $hist_banks hist0 hist1 hist2 hist3 hist4 hist5 hist6 hist7
 
 # -----------------------------------------------------------------------------
-# Tiers, west to east
+# Arrangement
 # -----------------------------------------------------------------------------
 
-# Each entry is a bank and its orientation. A histogram bank uses port 0
-# only, so it faces the channel that carries the update pipeline: tier 1
-# and tier 2 face channel 1-2, and tier 3 faces channel 2-3, which is
-# nearer to that pipeline than the north band.
-set tiers [list \
-    [list [lindex $pixel_banks 0] MX [lindex $hist_banks 0] MX \
-          [lindex $hist_banks 1] MX [lindex $hist_banks 2] MX] \
-    [list [lindex $pixel_banks 1] R0 [lindex $hist_banks 3] R0 \
-          [lindex $hist_banks 4] R0 [lindex $hist_banks 5] R0] \
-    [list [lindex $pixel_banks 2] R0 [lindex $pixel_banks 3] R0 \
-          [lindex $hist_banks 6] R0 [lindex $hist_banks 7] R0]]
+# Revision B's core edge bounds every macro and its keep-out, so that
+# revision B moves standard cells only.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set east_limit [expr {$::env(POSADAS_CORE_EAST_B) - $halo_x}]
+set tier_gap   $::env(POSADAS_TIER_GAP)
+set channels   $::env(POSADAS_CHANNELS)
+set grid_step   6.9
+set grid_offset 0.8
 
-set west_block   $::env(POSADAS_WEST_BLOCK)
-set tier_gap     $::env(POSADAS_TIER_GAP)
-set under_pix0   39.0
-set channels     [list $::env(POSADAS_CHANNEL_12) $::env(POSADAS_CHANNEL_23)]
-set grid_step    6.9
-set grid_offset  0.8
+# Each tier is a list of bank and orientation, west to east, and ends at
+# the east limit. A histogram bank uses port 0 only, so it faces the
+# channel that holds its wrapper. A pixel-store bank faces its port 0 face
+# (south in R0) to the builder and its port 1 face to the lanes.
+switch $::env(POSADAS_ARRANGEMENT) {
+    stacked {
+        set tiers [list \
+            [list $hist0 MX $hist1 MX $hist2 MX $hist3 MX] \
+            [list $hist4 R0 $hist5 R0 $hist6 R0 $hist7 R0] \
+            [list $pix0 R0 $pix1 R0 $pix2 R0 $pix3 R0]]
+        set tier_east [list $east_limit $east_limit \
+            [expr {$east_limit - $::env(POSADAS_PIXEL_EAST_SIDE)}]]
+        set lift {0 0 0}
+    }
+    tiers {
+        set tiers [list \
+            [list $pix0 MX $hist0 MX $hist1 MX $hist2 MX] \
+            [list $pix1 R0 $hist3 R0 $hist4 R0 $hist5 R0] \
+            [list $pix2 R0 $pix3 R0 $hist6 R0 $hist7 R0]]
+        set tier_east [list $east_limit $east_limit $east_limit]
+        # pix0's port 1 face looks south, onto a band above the core edge
+        set lift {39.0 0 0}
+    }
+    default {
+        error "POSADAS_ARRANGEMENT is $::env(POSADAS_ARRANGEMENT), not stacked or tiers"
+    }
+}
 
 # Bottom edge, at or above floor, that puts the top edge just above a
 # multiple of the grid step. Tops so placed let the router reach the met4
@@ -61,67 +82,56 @@ proc tier_bottom {floor height} {
     return [microns [expr {$step * $grid_step + $grid_offset - $height}]]
 }
 
+proc size_of {name} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[$block findInst $name] getMaster]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
 set floor $core_y
-set tier_index 0
-foreach tier $tiers {
-    set x [expr {$core_x + $west_block}]
-    set tier_top 0.0
+set boxes {}
+for {set tier_index 0} {$tier_index < 3} {incr tier_index} {
+    set tier [lindex $tiers $tier_index]
+    set width [expr {-$tier_gap}]
     foreach {name orient} $tier {
-        set inst   [$block findInst $name]
-        set master [$inst getMaster]
-        set width  [expr {[$master getWidth] / double($dbu)}]
-        set height [expr {[$master getHeight] / double($dbu)}]
-
-        # Tier 1 histogram banks sit on the core edge, and pix0 above a
-        # channel for its port 1 face.
-        if {$tier_index == 0 && [string match *1kbyte* [$master getName]]} {
-            set y [tier_bottom [expr {$floor + $under_pix0}] $height]
-        } elseif {$tier_index == 0} {
-            set y $floor
+        set width [expr {$width + [lindex [size_of $name] 0] + $tier_gap}]
+    }
+    set x [expr {[lindex $tier_east $tier_index] - $width}]
+    set tier_top 0.0
+    set row {}
+    foreach {name orient} $tier {
+        lassign [size_of $name] width height
+        set lifted [expr {$floor + [lindex $lift $tier_index]}]
+        if {$tier_index == 0 && $lifted == $core_y} {
+            set y $core_y
         } else {
-            set y [tier_bottom $floor $height]
+            set y [tier_bottom $lifted $height]
         }
-
+        set inst [$block findInst $name]
         $inst setOrient $orient
         $inst setLocation [expr {round([microns $x] * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM
         puts [format "macro %-48s %-3s at %9.3f %9.3f top %9.3f" $name $orient $x $y [expr {$y + $height}]]
-
+        lappend row [list [microns $x] $y [microns [expr {$x + $width}]] [expr {$y + $height}]]
         set x [expr {$x + $width + $tier_gap}]
         set tier_top [expr {max($tier_top, $y + $height)}]
     }
+    lappend boxes $row
     if {$tier_index < 2} {
         set floor [expr {$tier_top + [lindex $channels $tier_index]}]
     }
-    incr tier_index
+}
+
+if {[lindex [lindex [lindex $boxes 0] 0] 0] < $core_x + $halo_x} {
+    error "tier 1 does not fit west of the east limit"
 }
 
 # -----------------------------------------------------------------------------
-# East limit of revision A
+# Keep-outs
 # -----------------------------------------------------------------------------
 
-# Revision B removes the east 5% of the width, so every macro and its halo
-# must end west of that line.
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set east_limit [expr {0.95 * $::env(POSADAS_WIDTH_A)}]
-foreach name [concat $pixel_banks $hist_banks] {
-    set east [expr {[[[$block findInst $name] getBBox] xMax] / double($dbu) + $halo_x}]
-    if {$east > $east_limit} {
-        error "$name ends at $east um, east of the line at $east_limit um"
-    }
-}
-
-# -----------------------------------------------------------------------------
-# Channels and bands
-# -----------------------------------------------------------------------------
-
-# Logic packed into a strip 60 to 70 um high can route its own nets only
-# along the strip, on met1 and met3, and the strips also carry every route
-# between the west block and the east. The channels, the band under pix0
-# and the north band are therefore held to a low density, which leaves
-# room for the bank and pin registers that belong there. The gaps inside a
-# tier carry only address and control routes and take no logic.
-
+# The gaps inside a tier carry the banks' edge pins and take no cells.
 proc blockage {x1 y1 x2 y2 {density 0}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -135,21 +145,6 @@ proc blockage {x1 y1 x2 y2 {density 0}} {
     }
 }
 
-set strip_density $::env(POSADAS_STRIP_DENSITY)
-set core_top [expr {[$core yMax] / double($dbu)}]
-
-set boxes {}
-foreach tier $tiers {
-    set row {}
-    foreach {name orient} $tier {
-        set box [[$block findInst $name] getBBox]
-        lappend row [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-                          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    }
-    lappend boxes $row
-}
-
-# Gaps inside a tier
 foreach row $boxes {
     for {set index 1} {$index < [llength $row]} {incr index} {
         lassign [lindex $row [expr {$index - 1}]] west_x1 west_y1 west_x2 west_y2
@@ -159,32 +154,83 @@ foreach row $boxes {
     }
 }
 
-# Band under pix0
-lassign [lindex [lindex $boxes 0] 0] pix0_x1 pix0_y1 pix0_x2 pix0_y2
-blockage $pix0_x1 $core_y $pix0_x2 $pix0_y1 $strip_density
+# -----------------------------------------------------------------------------
+# Unit regions
+# -----------------------------------------------------------------------------
 
-# Channels between tiers, from the west end of the tiers to the east end
-# of the longer tier
-for {set tier_index 0} {$tier_index < 2} {incr tier_index} {
-    set lower [lindex $boxes $tier_index]
-    set upper [lindex $boxes [expr {$tier_index + 1}]]
-    set bottom 0.0
-    foreach box $lower {
-        set bottom [expr {max($bottom, [lindex $box 3])}]
-    }
-    set top 1e9
-    foreach box $upper {
-        set top [expr {min($top, [lindex $box 1])}]
-    }
-    set west_x [lindex [lindex $lower 0] 0]
-    set east_x [expr {max([lindex [lindex $lower end] 2], [lindex [lindex $upper end] 2])}]
-    blockage $west_x $bottom $east_x $top $strip_density
+# Each region is a guide: its units must stay inside it, and other cells
+# may use what is left. The edges come from the arrangement above.
+proc tier_west {row} { return [lindex [lindex $row 0] 0] }
+proc tier_east {row} { return [lindex [lindex $row end] 2] }
+proc tier_top {row} {
+    set top 0.0
+    foreach box $row { set top [expr {max($top, [lindex $box 3])}] }
+    return $top
+}
+proc tier_bottom_edge {row} {
+    set bottom 1e9
+    foreach box $row { set bottom [expr {min($bottom, [lindex $box 1])}] }
+    return $bottom
 }
 
-# North band over tier 3, as far east as the tiers below it reach
-set north_bottom 0.0
-foreach box [lindex $boxes 2] {
-    set north_bottom [expr {max($north_bottom, [lindex $box 3])}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set region_boxes {}
+switch $::env(POSADAS_ARRANGEMENT) {
+    stacked {
+        # Builder and ingress west of the pixel banks' middle, under the hit
+        # pins; lanes east of it, between the port 1 faces and the event
+        # pins; the histogram in the channel that its banks face.
+        set split [expr {[tier_west [lindex $boxes 2]] + $::env(POSADAS_BUILDER_REACH)}]
+        dict set region_boxes builder [list $core_x $core_y $split $core_top]
+        dict set region_boxes lanes   [list $split [tier_top [lindex $boxes 1]] $core_east $core_top]
+        dict set region_boxes banks   [list [tier_west [lindex $boxes 0]] [tier_top [lindex $boxes 0]] \
+                                            $core_east [tier_bottom_edge [lindex $boxes 1]]]
+    }
+    tiers {
+        set split [expr {[tier_west [lindex $boxes 0]] + $::env(POSADAS_BUILDER_REACH)}]
+        dict set region_boxes builder [list $core_x $core_y $split $core_top]
+        dict set region_boxes lanes   [list [tier_west [lindex $boxes 0]] [tier_top [lindex $boxes 0]] \
+                                            $core_east $core_top]
+        dict set region_boxes banks   [list [tier_west [lindex $boxes 0]] [tier_top [lindex $boxes 0]] \
+                                            $core_east [tier_bottom_edge [lindex $boxes 2]]]
+    }
 }
-set north_east [lindex [lindex [lindex $boxes 1] end] 2]
-blockage [lindex [lindex [lindex $boxes 2] 0] 0] $north_bottom $north_east $core_top $strip_density
+
+# Units by instance path. Pin-side registers stay free, since they belong
+# beside their pins.
+set members {
+    builder {u_cluster_builder. u_hit_ingress.}
+    lanes   {g_lane}
+    banks   {u_histogram.g_bank}
+}
+
+if {!$::env(POSADAS_UNIT_REGIONS)} {
+    set members {}
+}
+
+foreach {region_name prefixes} $members {
+    lassign [dict get $region_boxes $region_name] x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                              [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $region_name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[string match *u_pins* $name] || [string match *.pin_* $name]} {
+            continue
+        }
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts [format "region %-8s %8.1f %8.1f %8.1f %8.1f  %6d cells" $region_name $x1 $y1 $x2 $y2 $count]
+}

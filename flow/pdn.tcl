@@ -25,7 +25,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+# The met4 pitch over the cells is set by the static drop budget, not by
+# the rails: the drop is almost all on the met5 straps from the die edges,
+# and each met4 pair with its via stacks takes signal tracks on met2 to met4.
+add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch $::env(POSADAS_STRAP_PITCH) -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60 \
     -extend_to_boundary
 

@@ -41,27 +41,32 @@ proc on_track {layer_name position axis} {
 # North edge
 # -----------------------------------------------------------------------------
 
-# The periphery's order, west to east
-set north [concat \
-    [bus hit_data 48] hit_valid hit_ready \
-    hist_ready hist_valid [bus hist_data 32] \
-    event_ready event_valid [bus event_data 64]]
-
+# The periphery's order, west to east. Each bus is spread over its own
+# span, which lies above the unit that drives or takes it.
 set north_layer  met2
-set north_start  100.0
-set north_pitch  19.0
-set north_end    [expr {$north_start + ([llength $north] - 1) * $north_pitch}]
 set east_limit   [expr {0.95 * $::env(POSADAS_WIDTH_A)}]
-if {$north_end >= $east_limit - 20.0} {
-    error "north pins end at $north_end um, too close to the line at $east_limit um"
-}
+set north_buses [list \
+    [concat [bus hit_data 48] hit_valid hit_ready]            $::env(POSADAS_NORTH_HIT) \
+    [concat hist_ready hist_valid [bus hist_data 32]]         $::env(POSADAS_NORTH_HIST) \
+    [concat event_ready event_valid [bus event_data 64]]      $::env(POSADAS_NORTH_EVENT)]
 
-set index 0
-foreach port $north {
-    set x [on_track $north_layer [expr {$north_start + $index * $north_pitch}] x]
-    place_pin -pin_name $port -layer $north_layer -location [list $x $die_height] \
-        -force_to_die_boundary
-    incr index
+set north {}
+set previous_end 0.0
+foreach {ports span} $north_buses {
+    lassign $span span_start span_end
+    if {$span_start <= $previous_end || $span_end >= $east_limit - 20.0} {
+        error "north span $span_start to $span_end um overlaps its neighbour or the line at $east_limit um"
+    }
+    set pitch [expr {($span_end - $span_start) / ([llength $ports] - 1)}]
+    set index 0
+    foreach port $ports {
+        set x [on_track $north_layer [expr {$span_start + $index * $pitch}] x]
+        place_pin -pin_name $port -layer $north_layer -location [list $x $die_height] \
+            -force_to_die_boundary
+        incr index
+    }
+    set north [concat $north $ports]
+    set previous_end $span_end
 }
 
 # -----------------------------------------------------------------------------

@@ -54,3 +54,8 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 034b_revision_b_input_buffers,2026-12-25,sign-off OPEN (23 passed; 7 open),-1.927,-514.8,0.066,161503,137117,102586,1051410
 035a_unit_resets_revision_a,2026-12-26,sign-off OPEN (21 passed; 8 open),-3.356,-1018,0.085,74416,32383,95933,953312
 035b_unit_resets_revision_b,2026-12-26,sign-off OPEN (23 passed; 7 open),-2.094,-2143,0.094,194413,335921,101506,1027798
+037a_tiers_seed1,2026-12-26,global route (revision B outline; run 035 netlist),-0.94,,,193905,,95945,
+037b_tiers_seed2,2026-12-26,global route (revision B outline; run 035 netlist),-1.45,,,189955,,95945,
+037c_stacked_seed1,2026-12-26,global route (revision B outline; run 035 netlist),0.05,,,131248,,95945,
+037d_stacked_seed2,2026-12-26,global route (revision B outline; run 035 netlist),0.00,,,133083,,95945,
+037e_stacked_grid_108um,2026-12-26,global route (revision B outline; run 035 netlist),0.03,,,112083,,95945,

@@ -21,8 +21,8 @@ UTILIZATION_PCT    = {"a": 50.0, "b": 58.0}
 UTILIZATION_SPREAD = {"a": 2.0, "b": 3.0}
 REVISION_B_WIDTH   = 0.95
 PIN_LINE           = 0.95
-TIER_GAP_UM        = 40.0
-CHANNEL_UM         = 60.0
+TIER_GAP_UM        = 20.0
+CHANNEL_UM         = (40.0, 70.0)
 GRID_SLACK_UM      = 0.5
 SCAN_CHAINS        = 16
 PCLK_CHAIN         = 15
@@ -34,12 +34,12 @@ HIST_SRAM  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 # Tiers from south to north, with the bank count of each kind and the DEF
 # orientation that turns port 0 (the south face in the LEF) to its channel.
-# Tier 3 histogram banks face channel 2-3, nearer the update pipeline than
-# the north band.
+# The two histogram tiers face the channel between them, and the pixel-store
+# tier faces channel 2-3 with port 0 and the north band with port 1.
 TIERS = [
-    {PIXEL_SRAM: (1, "FS"), HIST_SRAM: (3, "FS")},
-    {PIXEL_SRAM: (1, "N"),  HIST_SRAM: (3, "N")},
-    {PIXEL_SRAM: (2, "N"),  HIST_SRAM: (2, "N")},
+    {HIST_SRAM: (4, "FS")},
+    {HIST_SRAM: (4, "N")},
+    {PIXEL_SRAM: (4, "N")},
 ]
 
 # The first stage of a bit or reset synchronizer must not end a chain
@@ -554,7 +554,7 @@ def check_macros(report, design, masters, settings, reference, line_x, revision)
                 problems.append(f"tier {number} gap {gap:.1f} um between {west} and {east}")
     for number in range(1, len(tiers)):
         channel = min(boxes[name][1] for name in tiers[number]) - max(boxes[name][3] for name in tiers[number - 1])
-        if channel < CHANNEL_UM - GRID_SLACK_UM:
+        if channel < CHANNEL_UM[number - 1] - GRID_SLACK_UM:
             problems.append(f"channel {number}-{number + 1} is {channel:.1f} um")
     report.result("tiers", not problems, "three tiers with the planned banks, orientations, gaps and channels" if not problems else "; ".join(problems[:6]))
 

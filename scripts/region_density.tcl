@@ -2,7 +2,7 @@
 # region_density.tcl         Placed cell area by logic region
 # =============================================================================
 
-# The regions are those of the specification's floorplan (section 14.3),
+# The regions are those of the specification's floorplan (section 14.4),
 # found from the SRAM tiers of the database. Each cell counts in the region
 # that holds its centre.
 read_db $::env(ODB_FILE)
@@ -44,19 +44,20 @@ proc span {boxes index function} {
     return [tcl::mathfunc::$function {*}$values]
 }
 
-set west_x [span $macros 0 min]
-set east_x [span $macros 2 max]
+# Regions of the stacked arrangement: the two histogram tiers and the
+# pixel-store tier with the channels between them, and the logic blocks
+# beside the tiers
+set tier1 [lindex $tiers 0]
+set tier2 [lindex $tiers 1]
+set tier3 [lindex $tiers 2]
 set regions [list \
-    "west block"  [list $core_x1 $core_y1 $west_x $core_y2] \
-    "north band"  [list [span [lindex $tiers 2] 0 min] [span [lindex $tiers 2] 3 max] \
-                        [span [lindex $tiers 1] 2 max] $core_y2] \
-    "channel 1-2" [list $west_x [span [lindex $tiers 0] 3 max] \
-                        [expr {max([span [lindex $tiers 0] 2 max], [span [lindex $tiers 1] 2 max])}] \
-                        [span [lindex $tiers 1] 1 min]] \
-    "channel 2-3" [list $west_x [span [lindex $tiers 1] 3 max] \
-                        [expr {max([span [lindex $tiers 1] 2 max], [span [lindex $tiers 2] 2 max])}] \
-                        [span [lindex $tiers 2] 1 min]] \
-    "east strip"  [list $east_x $core_y1 $core_x2 $core_y2]]
+    "west strip"   [list $core_x1 $core_y1 [span $tier1 0 min] [span $tier2 3 max]] \
+    "hist channel" [list [span $tier1 0 min] [span $tier1 3 max] [span $tier1 2 max] [span $tier2 1 min]] \
+    "channel 2-3"  [list $core_x1 [span $tier2 3 max] $core_x2 [span $tier3 1 min]] \
+    "west side"    [list $core_x1 [span $tier3 1 min] [span $tier3 0 min] [span $tier3 3 max]] \
+    "east side"    [list [span $tier3 2 max] [span $tier3 1 min] $core_x2 [span $tier3 3 max]] \
+    "north band"   [list $core_x1 [span $tier3 3 max] $core_x2 $core_y2] \
+    "east strip"   [list [span $tier1 2 max] $core_y1 $core_x2 [span $tier2 3 max]]]
 
 # Free area and cell area
 set macro_area 0.0
