@@ -48,12 +48,14 @@ set grid_offset 0.8
 # Each tier is a list of bank and orientation, west to east, and ends at
 # the east limit. A histogram bank uses port 0 only, so it faces the
 # channel that holds its wrapper. A pixel-store bank faces its port 0 face
-# (south in R0) to the builder and its port 1 face to the lanes.
+# (south in R0) to the builder and its port 1 face to the lanes. The
+# histogram readout bus runs from bank to bank in bank order, so the upper
+# histogram tier runs east to west.
 switch $::env(POSADAS_ARRANGEMENT) {
     stacked {
         set tiers [list \
             [list $hist0 MX $hist1 MX $hist2 MX $hist3 MX] \
-            [list $hist4 R0 $hist5 R0 $hist6 R0 $hist7 R0] \
+            [list $hist7 R0 $hist6 R0 $hist5 R0 $hist4 R0] \
             [list $pix0 R0 $pix1 R0 $pix2 R0 $pix3 R0]]
         set tier_east [list $east_limit $east_limit \
             [expr {$east_limit - $::env(POSADAS_PIXEL_EAST_SIDE)}]]
