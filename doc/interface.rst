@@ -65,7 +65,9 @@ bin).
 
 An APB access completes in about seven ``pclk`` cycles. A write takes effect
 in the ``clk`` domain at a cycle boundary, and every unit uses the new value
-from the next cycle. An access to an address that is not in the register
+from the next cycle. TOF_EDGE and OFFSET writes reach the histogram and the
+lanes a cycle later, at the boundaries that the specification gives
+(specification 4). An access to an address that is not in the register
 map, with ``apb_addr[1:0]`` not zero, or writing a read-only register, ends
 with ``apb_slverr`` and changes nothing.
 

@@ -206,7 +206,12 @@ An access takes about 7 pclk cycles.
 ============
 
 All registers are in the clk domain. A write takes effect at the end of the
-clk cycle in which the bridge performs it. Addresses that are not listed,
+clk cycle in which the bridge performs it. Two tables reach their users
+later, through registered narrow paths rather than as wide buses. The
+histogram bins against its own copy of the TOF edges, which takes a
+TOF_EDGE write one cycle after the register (11.2). Each lane reads one
+OFFSET entry through a read port of its own, shortly before it forms the
+event (9.6). Addresses that are not listed,
 unaligned addresses and writes to read-only registers complete with
 ``apb_slverr`` and have no effect. Reads of write-only registers return 0.
 A write ignores the data bits outside the register's fields, and a read
@@ -537,11 +542,28 @@ reference pixel (48 bits signed). Words with ``P >= 0`` add their ToT to
 With ``X = sum q x`` and ``Y = sum q y`` over absolute coordinates, the
 centroid in 1/16 pixel is ``xc = floor((32 X + S0) / (2 S0))`` and
 ``yc = floor((32 Y + S0) / (2 S0))``, which is the centroid rounded half up.
-With ``o`` the signed offset table entry at the asymmetry index, read when
-the lane forms the capture point:
+With ``o`` the signed offset table entry at the asymmetry index:
 
 - ``x16 = clamp(xc + ((o ux + 8192) >>> 14), 0, 4095)``,
 - ``y16 = clamp(yc + ((o uy + 8192) >>> 14), 0, 4095)``.
+
+Each lane reads ``o`` through its own read port of the offset table, which
+carries a 6-bit index to the table and one 8-bit entry back. The steps are
+listed below, with cycle ``d`` the one in which the divider forms the last
+digit of the asymmetry.
+
+=========  ===============================================================
+Cycle      Step
+=========  ===============================================================
+d          the lane registers the asymmetry index, which drives the port
+d + 1      the table registers the entry at that index, beside the table
+d + 2      the lane registers the entry
+d + 3      the lane forms the capture point and registers the event word
+=========  ===============================================================
+
+``o`` is therefore the entry as it stands after the end of cycle ``d``. An
+OFFSET write that the bridge performs in cycle ``d`` or earlier is used, and
+a later one is not.
 
 9.7 Degenerate clusters
 -----------------------
@@ -569,6 +591,8 @@ of ``2N + 48`` and ``2 (4 max_b C_b + 3) + 26``, which section 13 lists as a
 limit. Because the slack of a short pass can hide an overrun elsewhere, a
 second assertion checks that the cycles outside the passes, counted from
 the descriptor to the event less the cycles of both passes, are at most 26.
+
+Two of the cycles outside the passes are the offset table read (9.6).
 
 10. Event output
 ================
@@ -617,16 +641,60 @@ The event is not binned, and UNBINNED counts it, when no latch is valid,
 the used latch is expired, no edge is passed, a tile lies outside 0 to 15,
 or the event has status bit 1. Otherwise BINNED counts it.
 
+The edges are the histogram's own copy of the TOF_EDGE registers. The
+register block registers each TOF_EDGE write with its index on a write bus
+to the histogram, and the copy takes the value at the end of the next
+cycle. An event whose TOF bin is formed (cycle 2 of the table in 11.3) after
+that cycle uses the new edge. APB reads return the register block's value.
+
 11.3 Update pipeline
 --------------------
 
-Bank is ``bin[2:0]`` and row ``bin[11:3]``. The banks use port 0 only. Every
-operation, an event update or a readout word, reads its bin and writes it
-back two cycles later, and a later operation on a bin that is still in the
-pipeline takes the forwarded count. An update adds one, saturating at
-2^32 - 1. A bin is written at most six cycles after its event transfers,
-when no other operation holds the bank. When the pipeline cannot take an
-event, the event port is held.
+Bank is ``bin[2:0]`` and row ``bin[11:3]``. Each bank has a wrapper, placed
+beside its macro, that holds the read-modify-write stage of that bank with
+its own forwarding, and uses port 0 of the macro only. The histogram's issue
+stage chooses at most one operation a cycle (an event update, a readout
+word or a row of the clear sweep) and sends it to all eight wrappers on one
+registered operation bus. Readout words come back on one shared 32-bit
+bus, which passes through the wrappers in bank order, from bank 0 to bank
+7, and ends at the pin stage. The operation bus is listed below.
+
+==========  =====  =============================================================
+Signal      Width  Meaning
+==========  =====  =============================================================
+op_valid    1      an operation is on the bus in this cycle
+op_kind     2      0 update, 1 read, 2 read and clear, 3 clear sweep
+op_bank     3      bank, ignored by the clear sweep
+op_row      9      row
+==========  =====  =============================================================
+
+The cycles of one operation are listed below, counted from the cycle in
+which its event transfers on the event port (cycle 0) and for an event that
+finds the bank free. A readout word enters at cycle 3.
+
+=====  ========  ===============================================================
+Cycle  Stage     Work
+=====  ========  ===============================================================
+1      map       latch, TOF and tiles are registered
+2      bin       TOF bin from the edge copy, bin into the event queue
+3      issue     operation chosen and registered on the operation bus
+4      request   wrapper of the bank decodes the bus, macro takes the read address
+5      read      read data registered beside the macro, forwarding decided
+6      modify    count plus one, saturating at 2^32 - 1, or zero for a clear,
+                 written to the macro at the end of the cycle; readout word
+                 registered
+7      return    readout word on the shared bus, into the pin stage
+=====  ========  ===============================================================
+
+A count is therefore written at the end of cycle 6 after its event
+transfers, when no other operation holds the bank. The issue stage never
+issues an operation whose request cycle meets the write of an earlier
+operation on the same bank, which is the operation issued two cycles
+before it when that one writes, so the macro sees at most one access a
+cycle. An operation issued one cycle after another on the same bin takes
+the earlier one's result instead of the macro data. Every later operation
+reads the bin after it has been written. When the event queue cannot take every
+event that may still transfer, the event port is held.
 
 11.4 Readout
 ------------
@@ -635,13 +703,18 @@ A READOUT write streams all 4096 bins in index order on the histogram
 port. Each readout word is an operation of the update pipeline, which reads
 the bin and, when CLEAR was set, writes zero. An event is therefore counted
 in exactly one readout. When events and readout words are both waiting,
-they take the pipeline in turn.
+they take the pipeline in turn. A readout word is issued only when the pin
+stage (six words) has room for it and for every readout word in flight, so
+an operation never waits after issue. With ``hist_ready`` high and no
+events waiting, the port sends one word a cycle.
 
 11.5 Clear sweep
 ----------------
 
-After a core reset the histogram writes zero to every row of all eight
-banks in 512 cycles.
+After a core reset the issue stage sends a clear sweep operation for rows 0
+to 511, one a cycle, and every wrapper writes zero to that row of its macro
+in the request cycle. SWEEP_BUSY is set until the last row has been issued,
+512 cycles, and no event or readout word is issued before it falls.
 
 12. Throughput and latency
 ==========================
