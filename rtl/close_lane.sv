@@ -27,8 +27,9 @@ module close_lane
   output logic                          release_valid,
   output logic [ENTRIES-1:0]            release_mask,
 
-  // Offset table
-  input  logic [OFFSET_ENTRIES*8-1:0]   cfg_offsets,
+  // Offset table read port
+  output logic [5:0]                    offset_index,
+  input  logic [7:0]                    offset_entry,
 
   // Events
   output logic                          event_valid,
@@ -60,7 +61,8 @@ module close_lane
   // Steps after the last read of pass 2
   localparam logic [3:0] TAIL_DIVIDE      = 4'd6;
   localparam logic [3:0] TAIL_OFFSET      = 4'd7;
-  localparam logic [3:0] TAIL_EVENT       = 4'd8;
+  localparam logic [3:0] TAIL_ENTRY       = 4'd9;
+  localparam logic [3:0] TAIL_EVENT       = 4'd10;
 
   // Close time bounds
   localparam int BOUND_BASE     = 48;
@@ -94,6 +96,7 @@ module close_lane
   logic                 do_centroid_x;
   logic                 do_centroid_y;
   logic                 do_offset;
+  logic                 do_entry;
   logic                 do_event;
 
   assign accept    = start && idle;
@@ -162,6 +165,7 @@ module close_lane
       do_centroid_x <= 1'b0;
       do_centroid_y <= 1'b0;
       do_offset     <= 1'b0;
+      do_entry      <= 1'b0;
       do_event      <= 1'b0;
     end else begin
       do_cross      <= after_first == AFTER_CROSS - 5'd1;
@@ -181,6 +185,7 @@ module close_lane
       do_centroid_x <= after_first == AFTER_Y - 5'd1;
       do_centroid_y <= after_first == AFTER_Y_DONE - 5'd1;
       do_offset     <= after_second == TAIL_OFFSET - 4'd1;
+      do_entry      <= after_second == TAIL_ENTRY - 4'd1;
       do_event      <= after_second == TAIL_EVENT - 4'd1;
     end
   end
@@ -507,19 +512,24 @@ module close_lane
   logic [5:0]           asymmetry_next;
 
   assign asymmetry_next = {quotient[2:0], digit};
+  assign offset_index   = asymmetry;
 
   clock_gate u_event_gate (
     .clk       (clk),
-    .enable    (do_offset || do_event),
+    .enable    (do_offset || do_entry || do_event),
     .scan_en   (scan_en),
     .gated_clk (event_clk)
   );
 
-  // Offset at the asymmetry index, then the event word
+  // The asymmetry index goes to the table, and its entry returns two
+  // cycles later.
   always_ff @(posedge event_clk) begin
     if (do_offset) begin
       asymmetry <= asymmetry_next;
-      offset    <= cfg_offsets[asymmetry_next*8 +: 8];
+    end
+
+    if (do_entry) begin
+      offset <= offset_entry;
     end
 
     if (do_event) begin

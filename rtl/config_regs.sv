@@ -36,10 +36,13 @@ module config_regs
   output logic [7:0]                    cfg_origin_col,
   output logic [7:0]                    cfg_origin_row,
   output logic [2:0]                    cfg_tile_shift,
-  output logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges,
+  output logic                          cfg_tof_write,
+  output logic [3:0]                    cfg_tof_index,
+  output logic [TOA_BITS-1:0]           cfg_tof_value,
 
-  // Close lanes
-  output logic [OFFSET_ENTRIES*8-1:0]   cfg_offsets,
+  // Offset read ports, one a lane
+  input  logic [LANES*6-1:0]            offset_index,
+  output logic [LANES*8-1:0]            offset_entry,
 
   // Status
   input  logic [TOA_BITS-1:0]           time_now,
@@ -89,12 +92,15 @@ module config_regs
   logic [31:0]          binned_count;
   logic [31:0]          unbinned_count;
 
+  logic [TOA_BITS-1:0]  tof_edges [TOF_EDGES];
+  logic [7:0]           offsets [OFFSET_ENTRIES];
+
   assign aligned       = (reg_addr[1:0] == 2'b00);
   assign tof_select    = aligned && (reg_addr[11:6] == REG_TOF_EDGE[11:6]);
   assign offset_select = aligned && (reg_addr[11:8] == REG_OFFSET[11:8]);
 
-  assign tof_read    = cfg_tof_edges[reg_addr[5:2]*TOA_BITS +: TOA_BITS];
-  assign offset_read = cfg_offsets[reg_addr[7:2]*8 +: 8];
+  assign tof_read    = tof_edges[reg_addr[5:2]];
+  assign offset_read = offsets[reg_addr[7:2]];
 
   assign status = {t0_latest_expired,
                    t0_previous_valid,
@@ -352,7 +358,7 @@ module config_regs
       end
     end
 
-    assign cfg_tof_edges[k*TOA_BITS +: TOA_BITS] = edge_value;
+    assign tof_edges[k] = edge_value;
   end
 
   for (genvar i = 0; i < OFFSET_ENTRIES; i++) begin : g_offset
@@ -377,7 +383,56 @@ module config_regs
       end
     end
 
-    assign cfg_offsets[i*8 +: 8] = entry_value;
+    assign offsets[i] = entry_value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // TOF edge copy in the histogram
+  // ---------------------------------------------------------------------------
+
+  logic tof_write;
+  logic tof_clk;
+
+  assign tof_write = write_strobe && tof_select;
+
+  clock_gate u_tof_gate (
+    .clk       (clk),
+    .enable    (tof_write),
+    .scan_en   (scan_en),
+    .gated_clk (tof_clk)
+  );
+
+  always_ff @(posedge tof_clk) begin
+    cfg_tof_index <= reg_addr[5:2];
+    cfg_tof_value <= reg_wdata[TOA_BITS-1:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tof_write <= 1'b0;
+    end else begin
+      cfg_tof_write <= tof_write;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Offset read ports
+  // ---------------------------------------------------------------------------
+
+  // The entry is registered here and again in the lane, so that neither
+  // the index nor the entry crosses the die in the same cycle as the table
+  // select or the capture point arithmetic.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_offset_port
+    logic [5:0] index;
+    logic [7:0] entry;
+
+    assign index = offset_index[lane*6 +: 6];
+
+    always_ff @(posedge clk) begin
+      entry <= offsets[index];
+    end
+
+    assign offset_entry[lane*8 +: 8] = entry;
   end
 
 endmodule

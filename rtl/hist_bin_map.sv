@@ -25,7 +25,9 @@ module hist_bin_map
   input  logic [7:0]                    cfg_origin_col,
   input  logic [7:0]                    cfg_origin_row,
   input  logic [2:0]                    cfg_tile_shift,
-  input  logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges,
+  input  logic                          cfg_tof_write,
+  input  logic [3:0]                    cfg_tof_index,
+  input  logic [TOA_BITS-1:0]           cfg_tof_value,
 
   // Bin
   output logic                          bin_valid,
@@ -107,6 +109,34 @@ module hist_bin_map
   end
 
   // ---------------------------------------------------------------------------
+  // TOF edge copy
+  // ---------------------------------------------------------------------------
+
+  logic [TOA_BITS-1:0] tof_edge [TOF_EDGES];
+
+  for (genvar k = 0; k < TOF_EDGES; k++) begin : g_tof_edge
+    logic                edge_clk;
+    logic [TOA_BITS-1:0] edge_value;
+
+    clock_gate u_edge_gate (
+      .clk       (clk),
+      .enable    (cfg_tof_write && cfg_tof_index == 4'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        edge_value <= TOA_BITS'(4096 * k);
+      end else begin
+        edge_value <= cfg_tof_value;
+      end
+    end
+
+    assign tof_edge[k] = edge_value;
+  end
+
+  // ---------------------------------------------------------------------------
   // TOF bin and result
   // ---------------------------------------------------------------------------
 
@@ -118,7 +148,7 @@ module hist_bin_map
   always_comb begin
     passed_count = '0;
     for (int k = 0; k < TOF_EDGES; k++) begin
-      edge_passed[k] = (stage_tof >= cfg_tof_edges[k*TOA_BITS +: TOA_BITS]);
+      edge_passed[k] = (stage_tof >= tof_edge[k]);
       passed_count   = passed_count + 5'(edge_passed[k]);
     end
   end

@@ -22,7 +22,9 @@ module histogram
   input  logic [7:0]                    cfg_origin_col,
   input  logic [7:0]                    cfg_origin_row,
   input  logic [2:0]                    cfg_tile_shift,
-  input  logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges,
+  input  logic                          cfg_tof_write,
+  input  logic [3:0]                    cfg_tof_index,
+  input  logic [TOA_BITS-1:0]           cfg_tof_value,
   input  logic                          cfg_readout_start,
   input  logic                          cfg_readout_clear,
 
@@ -46,7 +48,7 @@ module histogram
   localparam int QUEUE_DEPTH    = 8;
   localparam int QUEUE_PTR_BITS = 3;
   localparam int PORT_EVENTS    = 4;
-  localparam int PIN_DEPTH      = 4;
+  localparam int PIN_DEPTH      = 6;
   localparam int PIN_LEVEL_BITS = 3;
 
   // ---------------------------------------------------------------------------
@@ -91,7 +93,9 @@ module histogram
     .cfg_origin_col   (cfg_origin_col),
     .cfg_origin_row   (cfg_origin_row),
     .cfg_tile_shift   (cfg_tile_shift),
-    .cfg_tof_edges    (cfg_tof_edges),
+    .cfg_tof_write    (cfg_tof_write),
+    .cfg_tof_index    (cfg_tof_index),
+    .cfg_tof_value    (cfg_tof_value),
     .bin_valid        (bin_valid),
     .bin              (bin),
     .event_binned     (event_binned),
@@ -181,15 +185,29 @@ module histogram
   logic                      issue_readout;
   logic [PIN_LEVEL_BITS-1:0] pin_level;
   logic                      pin_valid;
+  logic [3:0]                readout_flight;
 
+  logic                      op_valid;
+  logic [1:0]                op_kind;
+  logic [2:0]                op_bank;
+  logic [HIST_ROW_BITS-1:0]  op_row;
+  logic                      op_readout;
   logic                      read_valid;
+  logic                      read_store;
   logic                      read_readout;
-  logic                      write_valid;
-  logic                      write_readout;
+  logic [2:0]                read_bank;
+  logic                      modify_readout;
+  logic                      return_valid;
+  logic [31:0]               return_word;
+
+  // Readout words between issue and the pin stage
+  assign readout_flight = 4'(op_valid & op_readout)
+                        + 4'(read_valid & read_readout)
+                        + 4'(modify_readout)
+                        + 4'(return_valid);
 
   assign readout_drained = readout_issued_all
-                         & ~(read_valid & read_readout)
-                         & ~(write_valid & write_readout)
+                         & (readout_flight == '0)
                          & (pin_level == '0)
                          & ~pin_valid;
 
@@ -223,36 +241,38 @@ module histogram
   // Issue
   // ---------------------------------------------------------------------------
 
-  logic        write_store;
-  logic [11:0] write_bin;
-  logic        store_busy;
-  logic        event_ok;
-  logic        readout_ok;
-  logic        readout_room;
-  logic        last_readout;
-  logic        issue;
-  logic [11:0] issue_bin;
+  logic                     bank_held;
+  logic                     event_ok;
+  logic                     readout_ok;
+  logic                     readout_room;
+  logic                     last_readout;
+  logic                     issue;
+  logic [11:0]              issue_bin;
+  logic [1:0]               issue_kind;
+  logic [HIST_ROW_BITS-1:0] sweep_row;
 
-  assign store_busy = write_valid & write_store;
+  // An operation issued now would read its bank in the cycle that the
+  // operation issued two cycles ago writes it back.
+  assign bank_held = read_valid & read_store;
 
   // Room in the pin stage is counted for every readout word already issued,
   // because the pipeline never stalls once an operation has been issued.
-  assign readout_room = (pin_level
-                         + PIN_LEVEL_BITS'(read_valid & read_readout)
-                         + PIN_LEVEL_BITS'(write_valid & write_readout))
-                        < PIN_LEVEL_BITS'(PIN_DEPTH);
+  assign readout_room = (4'(pin_level) + readout_flight) < 4'(PIN_DEPTH);
 
   assign event_ok   = (queue_count != '0)
-                    & ~(store_busy & (write_bin[2:0] == head_bin[2:0]))
+                    & ~(bank_held & (read_bank == head_bin[2:0]))
                     & ~sweep_busy;
   assign readout_ok = readout_busy & ~readout_issued_all & readout_room
-                    & ~(store_busy & (write_bin[2:0] == readout_index[2:0]))
+                    & ~(bank_held & (read_bank == readout_index[2:0]))
                     & ~sweep_busy;
 
   assign issue_event   = event_ok & (~readout_ok | last_readout);
   assign issue_readout = readout_ok & (~event_ok | ~last_readout);
   assign issue         = issue_event | issue_readout;
   assign issue_bin     = issue_readout ? readout_index : head_bin;
+  assign issue_kind    = !issue_readout     ? HIST_OP_UPDATE
+                       : readout_clear_mode ? HIST_OP_CLEAR
+                       :                      HIST_OP_READ;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,120 +281,73 @@ module histogram
       if (issue) begin
         last_readout <= issue_readout;
       end
-      assert (!(issue && store_busy && write_bin[2:0] == issue_bin[2:0]));
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Read stage
+  // Operation bus
   // ---------------------------------------------------------------------------
 
-  logic        read_clk;
-  logic        read_clear;
-  logic [11:0] read_bin;
+  logic op_clk;
+
+  clock_gate u_op_gate (
+    .clk       (clk),
+    .enable    (issue | sweep_busy),
+    .scan_en   (scan_en),
+    .gated_clk (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    op_kind <= sweep_busy ? HIST_OP_SWEEP : issue_kind;
+    op_bank <= issue_bin[2:0];
+    op_row  <= sweep_busy ? sweep_row : issue_bin[11:3];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= issue | sweep_busy;
+    end
+  end
+
+  assign op_readout = (op_kind == HIST_OP_READ) | (op_kind == HIST_OP_CLEAR);
+
+  // ---------------------------------------------------------------------------
+  // Operations in the banks
+  // ---------------------------------------------------------------------------
+
+  logic read_clk;
 
   clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (issue),
+    .enable    (op_valid),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_bin     <= issue_bin;
-    read_readout <= issue_readout;
-    read_clear   <= readout_clear_mode;
+    read_bank    <= op_bank;
+    read_store   <= (op_kind == HIST_OP_UPDATE) | (op_kind == HIST_OP_CLEAR);
+    read_readout <= op_readout;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
+      read_valid     <= 1'b0;
+      modify_readout <= 1'b0;
+      return_valid   <= 1'b0;
     end else begin
-      read_valid <= issue;
+      read_valid     <= op_valid;
+      modify_readout <= read_valid & read_readout;
+      return_valid   <= modify_readout;
+      assert (!(issue && bank_held && read_bank == issue_bin[2:0]));
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Write stage
-  // ---------------------------------------------------------------------------
-
-  logic                write_clk;
-  logic                forward;
-  logic [HIST_BANKS:0] write_pick;
-  logic                last_clk;
-  logic [31:0]         last_value;
-  logic [31:0]         bank_read_data [HIST_BANKS];
-  logic [31:0]         read_value;
-  logic [31:0]         write_result;
-  logic [31:0]         store_data;
-
-  clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (read_valid),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  // The operation one ahead writes its bin after this one has read it, so a
-  // match takes that operation's result in place of the bank data. The pick
-  // is one-hot over the banks and the forwarded value (top bit), decided a
-  // cycle early to keep the select off the read-modify-write path.
-  assign forward = write_valid & (write_bin == read_bin);
-
-  always_ff @(posedge write_clk) begin
-    write_bin     <= read_bin;
-    write_readout <= read_readout;
-    write_store   <= ~read_readout | read_clear;
-
-    write_pick[HIST_BANKS] <= forward;
-    for (int bank = 0; bank < HIST_BANKS; bank++) begin
-      write_pick[bank] <= ~forward & (read_bin[2:0] == 3'(bank));
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= read_valid;
-    end
-  end
-
-  always_comb begin
-    read_value = write_pick[HIST_BANKS] ? last_value : '0;
-    for (int bank = 0; bank < HIST_BANKS; bank++) begin
-      read_value = read_value | (write_pick[bank] ? bank_read_data[bank] : '0);
-    end
-  end
-
-  always_comb begin
-    if (write_readout) begin
-      write_result = write_store ? '0 : read_value;
-    end else if (read_value == '1) begin
-      write_result = read_value;
-    end else begin
-      write_result = read_value + 1'b1;
-    end
-  end
-
-  clock_gate u_last_gate (
-    .clk       (clk),
-    .enable    (write_valid),
-    .scan_en   (scan_en),
-    .gated_clk (last_clk)
-  );
-
-  always_ff @(posedge last_clk) begin
-    last_value <= write_result;
-  end
-
-  assign store_data = sweep_busy ? '0 : write_result;
 
   // ---------------------------------------------------------------------------
   // Clear sweep
   // ---------------------------------------------------------------------------
-
-  logic [HIST_ROW_BITS-1:0] sweep_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,26 +368,27 @@ module histogram
   // Banks
   // ---------------------------------------------------------------------------
 
+  logic [31:0] readout_chain [HIST_BANKS+1];
+
+  assign readout_chain[0] = '0;
+
   for (genvar bank = 0; bank < HIST_BANKS; bank++) begin : g_bank
-    logic                     store_here;
-    logic                     fetch_here;
-    logic [HIST_ROW_BITS-1:0] row;
-
-    assign store_here = store_busy & (write_bin[2:0] == 3'(bank));
-    assign fetch_here = issue & (issue_bin[2:0] == 3'(bank));
-    assign row        = sweep_busy ? sweep_row
-                      : store_here ? write_bin[11:3]
-                      : issue_bin[11:3];
-
-    sram_hist_bank u_bank (
-      .clk     (clk),
-      .enable  (sweep_busy | store_here | fetch_here),
-      .write   (sweep_busy | store_here),
-      .addr    (row),
-      .wr_data (store_data),
-      .rd_data (bank_read_data[bank])
+    sram_hist_bank #(
+      .BANK (bank)
+    ) u_bank (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .op_valid    (op_valid),
+      .op_kind     (op_kind),
+      .op_bank     (op_bank),
+      .op_row      (op_row),
+      .readout_in  (readout_chain[bank]),
+      .readout_out (readout_chain[bank+1])
     );
   end
+
+  assign return_word = readout_chain[HIST_BANKS];
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -424,11 +398,11 @@ module histogram
     .WIDTH (32),
     .DEPTH (PIN_DEPTH)
   ) u_pins (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (write_valid & write_readout),
-    .in_data   (read_value),
-    .level     (pin_level),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (return_valid),
+    .in_data     (return_word),
+    .level       (pin_level),
     .out_valid   (hist_valid),
     .out_ready   (hist_ready),
     .out_data    (hist_data),

@@ -117,8 +117,11 @@ module posadas
   logic [7:0]            cfg_origin_col;
   logic [7:0]            cfg_origin_row;
   logic [2:0]            cfg_tile_shift;
-  logic [TOF_EDGES*TOA_BITS-1:0] cfg_tof_edges;
-  logic [OFFSET_ENTRIES*8-1:0]   cfg_offsets;
+  logic                  cfg_tof_write;
+  logic [3:0]            cfg_tof_index;
+  logic [TOA_BITS-1:0]   cfg_tof_value;
+  logic [LANES*6-1:0]    offset_index;
+  logic [LANES*8-1:0]    offset_entry;
 
   // Status into the register file
   logic [TOA_BITS-1:0]   time_now;
@@ -231,8 +234,11 @@ module posadas
     .cfg_origin_col        (cfg_origin_col),
     .cfg_origin_row        (cfg_origin_row),
     .cfg_tile_shift        (cfg_tile_shift),
-    .cfg_tof_edges         (cfg_tof_edges),
-    .cfg_offsets           (cfg_offsets),
+    .cfg_tof_write         (cfg_tof_write),
+    .cfg_tof_index         (cfg_tof_index),
+    .cfg_tof_value         (cfg_tof_value),
+    .offset_index          (offset_index),
+    .offset_entry          (offset_entry),
     .time_now              (time_now),
     .capture_valid         (capture_valid),
     .capture_toa           (capture_toa),
@@ -362,7 +368,8 @@ module posadas
       .rd_data       (lane_rd_data[lane*32 +: 32]),
       .release_valid (lane_release_valid[lane]),
       .release_mask  (lane_release_mask[lane*ENTRIES +: ENTRIES]),
-      .cfg_offsets   (cfg_offsets),
+      .offset_index  (offset_index[lane*6 +: 6]),
+      .offset_entry  (offset_entry[lane*8 +: 8]),
       .event_valid   (lane_event_valid[lane]),
       .event_ready   (lane_event_ready[lane]),
       .event_word    (lane_event[lane*EVENT_W +: EVENT_W])
@@ -401,7 +408,9 @@ module posadas
     .cfg_origin_col    (cfg_origin_col),
     .cfg_origin_row    (cfg_origin_row),
     .cfg_tile_shift    (cfg_tile_shift),
-    .cfg_tof_edges     (cfg_tof_edges),
+    .cfg_tof_write     (cfg_tof_write),
+    .cfg_tof_index     (cfg_tof_index),
+    .cfg_tof_value     (cfg_tof_value),
     .cfg_readout_start (cfg_readout_start),
     .cfg_readout_clear (cfg_readout_clear),
     .hist_valid        (hist_valid),

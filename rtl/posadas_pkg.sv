@@ -25,6 +25,12 @@ package posadas_pkg;
   localparam int HIST_BINS     = 4096;
   localparam int TOF_EDGES     = 16;
 
+  // Histogram bank operations
+  localparam logic [1:0] HIST_OP_UPDATE = 2'd0;
+  localparam logic [1:0] HIST_OP_READ   = 2'd1;
+  localparam logic [1:0] HIST_OP_CLEAR  = 2'd2;
+  localparam logic [1:0] HIST_OP_SWEEP  = 2'd3;
+
   // Configuration
   localparam int OFFSET_ENTRIES = 64;
   localparam int WINDOW_BITS    = 12;
