@@ -641,11 +641,11 @@ The event is not binned, and UNBINNED counts it, when no latch is valid,
 the used latch is expired, no edge is passed, a tile lies outside 0 to 15,
 or the event has status bit 1. Otherwise BINNED counts it.
 
-The edges are the histogram's own copy of the TOF_EDGE registers. The
-register block registers each TOF_EDGE write with its index on a write bus
-to the histogram, and the copy takes the value at the end of the next
-cycle. An event whose TOF bin is formed (cycle 2 of the table in 11.3) after
-that cycle uses the new edge. APB reads return the register block's value.
+The edges are the histogram's own copy of the TOF_EDGE registers. A
+TOF_EDGE write is registered with its index on a 25-signal write bus from
+the register block, and the copy takes the value at the end of the next
+cycle. An event whose TOF bin is formed (cycle 2 in 11.3) after that cycle
+uses the new edge. APB reads return the register block's value.
 
 11.3 Update pipeline
 --------------------
@@ -687,14 +687,14 @@ Cycle  Stage     Work
 =====  ========  ===============================================================
 
 A count is therefore written at the end of cycle 6 after its event
-transfers, when no other operation holds the bank. The issue stage never
-issues an operation whose request cycle meets the write of an earlier
-operation on the same bank, which is the operation issued two cycles
-before it when that one writes, so the macro sees at most one access a
-cycle. An operation issued one cycle after another on the same bin takes
-the earlier one's result instead of the macro data. Every later operation
-reads the bin after it has been written. When the event queue cannot take every
-event that may still transfer, the event port is held.
+transfers, when no other operation holds the bank. An operation waits in
+the issue stage when the operation issued two cycles before it writes the
+same bank, because its request cycle would meet that write, so the macro
+sees at most one access a cycle. An operation issued in the cycle after
+another on the same bin takes the earlier one's result instead of the
+macro data, and every later one reads the bin after the write. When the
+event queue cannot take every event that may still transfer, the event
+port is held.
 
 11.4 Readout
 ------------
