@@ -112,14 +112,17 @@ module sram_hist_bank
   logic                     modify_readout;
   logic                     modify_clear;
   logic                     forward;
-  logic                     take_forward;
+  logic                     take_last;
+  logic                     take_read;
   logic                     last_clk;
   logic [31:0]              last_value;
   logic [31:0]              value;
 
   // The operation one ahead on this bank writes its row after this one has
   // read it, so a match takes that operation's result in place of the macro
-  // data. The choice is registered to keep it off the increment path.
+  // data. Its result is zero after a clear, because last_value keeps the
+  // word read for the readout bus. The choice is registered to keep it off
+  // the increment path.
   assign forward = modify_valid & (store_row == read_row);
 
   clock_gate u_modify_gate (
@@ -133,7 +136,8 @@ module sram_hist_bank
     store_row      <= read_row;
     modify_readout <= read_kind != HIST_OP_UPDATE;
     modify_clear   <= read_kind == HIST_OP_CLEAR;
-    take_forward   <= forward;
+    take_last      <= forward & ~modify_clear;
+    take_read      <= ~forward;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,7 +148,7 @@ module sram_hist_bank
     end
   end
 
-  assign value = take_forward ? last_value : read_data;
+  assign value = ({32{take_last}} & last_value) | ({32{take_read}} & read_data);
   assign store = modify_valid & (~modify_readout | modify_clear);
 
   always_comb begin
@@ -165,45 +169,24 @@ module sram_hist_bank
   );
 
   always_ff @(posedge last_clk) begin
-    last_value <= store_data;
+    last_value <= modify_readout ? value : store_data;
   end
 
   // ---------------------------------------------------------------------------
   // Readout word
   // ---------------------------------------------------------------------------
 
-  logic        readout_here;
-  logic        readout_shown;
-  logic        readout_clk;
-  logic [31:0] readout_word;
-
-  assign readout_here = modify_valid & modify_readout;
-
-  clock_gate u_readout_gate (
-    .clk       (clk),
-    .enable    (readout_here | readout_shown),
-    .scan_en   (scan_en),
-    .gated_clk (readout_clk)
-  );
-
-  // The word returns to zero in the cycle after it is shown, because the
-  // shared bus is the OR of every bank's word.
-  always_ff @(posedge readout_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      readout_word <= '0;
-    end else begin
-      readout_word <= readout_here ? value : '0;
-    end
-  end
+  logic readout_shown;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_shown <= 1'b0;
     end else begin
-      readout_shown <= readout_here;
+      readout_shown <= modify_valid & modify_readout;
     end
   end
 
-  assign readout_out = readout_in | readout_word;
+  // The shared bus is the OR of every bank's word
+  assign readout_out = readout_in | ({32{readout_shown}} & last_value);
 
 endmodule
