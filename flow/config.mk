@@ -80,12 +80,16 @@ export MIN_CLK_ROUTING_LAYER = met3
 # -----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY           = 0.78
+# Density is held to about the 70% that a region may reach in revision B.
+# The placer's congestion mode otherwise lets cells swell and pack up to
+# 99%, and 100 um windows of the builder and the lanes stood at 93 to 97%
+# (run 037).
+export PLACE_DENSITY           = 0.70
 
 # Global placement is judged on two seeds, since overflow has swung by a
 # factor of two between placements of one netlist (runs 030, 033, 035)
 export POSADAS_PLACE_SEED      ?= 1
-export GLOBAL_PLACEMENT_ARGS   = -random_seed $(POSADAS_PLACE_SEED)
+export GLOBAL_PLACEMENT_ARGS   = -random_seed $(POSADAS_PLACE_SEED) -routability_max_density 0.75
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL    = $(FLOW_DIR)/detail_place_pre.tcl

@@ -78,6 +78,18 @@ resources rose by 9.9% (885,619 to 972,990), and overflow fell from
 131,248 to 112,083. The drop itself is measured by sign-off on the routed
 layout (run 038).
 
+Density
+=======
+
+With the placer's congestion mode, cells may swell until a bin is 99%
+full, whatever the density target (0.78). With ``stacked`` and the new
+grid, 100 um windows of the builder's shared logic and of both lanes stood
+at 93 to 97% cell area after placement. The target is now 0.70, the most
+that a region may reach in revision B, and the swelling stops at 0.75.
+The densest 100 um window then held 77.5%, global routing overflow fell
+from 112,083 to 96,670 edges and its wire from 7.98 to 7.44 m, and setup
+after the tree stayed met (+0.03 ns).
+
 Regions
 =======
 

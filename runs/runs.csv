@@ -60,3 +60,4 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 037c_stacked_seed1,2026-12-26,global route (revision B outline; run 035 netlist),0.05,,,131248,,95945,
 037d_stacked_seed2,2026-12-26,global route (revision B outline; run 035 netlist),0.00,,,133083,,95945,
 037e_stacked_grid_108um,2026-12-26,global route (revision B outline; run 035 netlist),0.03,,,112083,,95945,
+037f_stacked_grid_density_070,2026-12-26,global route (revision B outline; run 035 netlist),0.03,,,96670,,95945,
