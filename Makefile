@@ -19,8 +19,8 @@ EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 
 include tools/flow.mk
 
-.PHONY: synth views gds-tech netlist floorplan place cts grt route final handoff ci-flow ci \
-        signoff equivalence timing regions budget picture power-sources clean-layout FORCE
+.PHONY: synth views gds-tech netlist floorplan place cts grt route final handoff placement-table \
+        ci-flow ci signoff equivalence timing regions budget picture power-sources clean-layout FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -223,6 +223,12 @@ $(HANDOFF)/posadas.v: $(RESULTS)/6_final.v
 $(HANDOFF)/posadas_floorplan.def: $(BUILD)/final.def scripts/floorplan_view.py
 	mkdir -p $(HANDOFF)
 	python3 scripts/floorplan_view.py $< $@ --macro-lef $(wildcard $(BUILD)/views/*.lef)
+
+# Pin and macro placement that the chip floorplan reads. The tables are
+# committed in doc/ and made again from every new final layout.
+placement-table: $(BUILD)/final.def scripts/placement_table.py
+	python3 scripts/placement_table.py $< doc/placement_$(REV).rst --revision $(REV) \
+	    --macro-lef $(wildcard $(BUILD)/views/*.lef)
 
 $(HANDOFF)/posadas.lef: $(HANDOFF_ODB) flow/handoff_views.tcl
 	mkdir -p $(HANDOFF) $(BUILD)/logs
