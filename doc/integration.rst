@@ -185,26 +185,9 @@ equal in run 013.
 
 The twelve SRAM macros stand in three tiers against the south edge, east of
 a 420 um block of logic, with 40 um gaps inside a tier and channels of at
-least 70 um (tiers 1 and 2) and 60 um (tiers 2 and 3) between tiers. Their
-origins in revision A, which revision B keeps, are listed below with the
-orientation as in DEF.
-
-====  ====================  ==================================  ======  =================
-Tier  Instance              Macro                               Orient  Origin (um)
-====  ====================  ==================================  ======  =================
-1     pixel store bank 0    sky130_sram_1kbyte_1rw1r_32x256_8   FS      425.52, 44.90
-1     histogram bank 0      sky130_sram_2kbyte_1rw1r_32x512_8   FS      945.30, 5.44
-1     histogram bank 1      sky130_sram_2kbyte_1rw1r_32x512_8   FS      1668.40, 5.44
-1     histogram bank 2      sky130_sram_2kbyte_1rw1r_32x512_8   FS      2391.50, 5.44
-2     pixel store bank 1    sky130_sram_1kbyte_1rw1r_32x256_8   N       425.52, 514.10
-2     histogram bank 3      sky130_sram_2kbyte_1rw1r_32x512_8   N       945.30, 515.76
-2     histogram bank 4      sky130_sram_2kbyte_1rw1r_32x512_8   N       1668.40, 515.76
-2     histogram bank 5      sky130_sram_2kbyte_1rw1r_32x512_8   N       2391.50, 515.76
-3     pixel store bank 2    sky130_sram_1kbyte_1rw1r_32x256_8   N       425.52, 997.10
-3     pixel store bank 3    sky130_sram_1kbyte_1rw1r_32x256_8   N       945.30, 997.10
-3     histogram bank 6      sky130_sram_2kbyte_1rw1r_32x512_8   N       1465.08, 998.76
-3     histogram bank 7      sky130_sram_2kbyte_1rw1r_32x512_8   N       2188.18, 998.76
-====  ====================  ==================================  ======  =================
+least 70 um (tiers 1 and 2) and 60 um (tiers 2 and 3) between tiers. The
+origin and orientation of every macro in each revision are given in
+sections 6.1 and 6.2, with every signal pin.
 
 The instances are ``u_pixel_store.g_bank[i].u_bank.u_macro`` and
 ``u_histogram.g_bank[i].u_bank.u_macro``. Every macro has a 5 um placement
@@ -216,6 +199,22 @@ Met5 carries grid straps only. Each SRAM array is closed to routing on met3
 and met4 by an obstruction 7 um inside the macro edge, which leaves the
 macro's pins and supply ring open. The block uses every metal layer of the
 kit, so no chip wiring may cross it.
+
+6.1 Revision A placement
+------------------------
+
+The pins and macros of revision A are listed below as
+``make REV=a placement-table`` writes them from its final layout.
+
+.. include:: placement_a.rst
+
+6.2 Revision B placement
+------------------------
+
+The pins and macros of revision B are listed below as
+``make REV=b placement-table`` writes them from its final layout.
+
+.. include:: placement_b.rst
 
 7. Power
 ========
