@@ -220,7 +220,7 @@ $(HANDOFF)/posadas.v: $(RESULTS)/6_final.v
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/posadas_floorplan.def: $(BUILD)/final.def scripts/floorplan_view.py
+$(HANDOFF)/posadas_floorplan.def: $(BUILD)/final.def scripts/floorplan_view.py scripts/placement_table.py
 	mkdir -p $(HANDOFF)
 	python3 scripts/floorplan_view.py $< $@ --macro-lef $(wildcard $(BUILD)/views/*.lef)
 

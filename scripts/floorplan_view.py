@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from placement_table import LayoutError, read_layout
+
 HEADER = {"VERSION", "NAMESCASESENSITIVE", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN",
           "TECHNOLOGY", "UNITS", "HISTORY", "DIEAREA"}
 SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS",
@@ -88,6 +90,30 @@ def write_view(source, target, masters):
     return found, len(components)
 
 
+def lost_placement(source, view):
+    problems = []
+    if (view["units"], view["die"]) != (source["units"], source["die"]):
+        problems.append("units or die area differ")
+
+    pins = {pin["name"]: pin for pin in view["pins"]}
+    for pin in source["pins"]:
+        copy = pins.pop(pin["name"], None)
+        if copy is None:
+            problems.append(f"pin {pin['name']} is missing")
+        elif copy != pin:
+            problems.append(f"pin {pin['name']} differs from the layout")
+        elif not pin["ports"] or not all(port["shapes"] and port["place"] for port in pin["ports"]):
+            problems.append(f"pin {pin['name']} has no layer shape or no location")
+    problems += [f"pin {name} is not in the layout" for name in pins]
+
+    macros = {macro["name"]: macro for macro in view["macros"]}
+    for macro in source["macros"]:
+        if macros.pop(macro["name"], None) != macro:
+            problems.append(f"macro {macro['name']} is missing or differs from the layout")
+    problems += [f"macro {name} is not in the layout" for name in macros]
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the floorplan DEF of a layout: die area, every pin and the placed SRAM macros.")
@@ -116,8 +142,20 @@ def main():
             reason = f"no component of {', '.join(sorted(masters))}"
         raise SystemExit(f"floorplan_view: {arguments.final_def}: {reason}")
 
+    # Read back, so that every pin keeps its layer shapes and location and
+    # every macro its origin and orientation
+    try:
+        problems = lost_placement(read_layout(arguments.final_def, masters), read_layout(partial, masters))
+    except (LayoutError, IndexError, ValueError) as error:
+        problems = [str(error)]
+    if problems:
+        os.remove(partial)
+        for problem in problems:
+            print(f"floorplan_view: FAIL {problem}")
+        raise SystemExit(f"floorplan_view: {arguments.final_def}: {len(problems)} placement faults, no view written")
+
     os.replace(partial, arguments.output)
-    print(f"floorplan_view: {arguments.output}: {macros} macros")
+    print(f"floorplan_view: {arguments.output}: {macros} macros, every pin and macro as in the layout")
     return 0
 
 
