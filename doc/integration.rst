@@ -180,6 +180,41 @@ exact coordinate. The pin comparison script (``scripts/compare_pins.py``)
 checks this on the two DEFs, and found all 150 north and 120 west pins
 equal in run 013.
 
+5.1 Pin comparison
+------------------
+
+``make signoff`` runs the pin comparison on the two final DEFs, and CI runs
+it on the two placed DEFs. It takes every signal pin of revision A that
+lies nearest the north or west die edge, and fails with exit code 1 when
+revision B lacks the pin or gives it another location, orientation, layer
+or shape. The comparison was run on the final DEFs of the previous layout
+(the outline of runs 009 to 035) as they are, and once more with
+``event_data[63]`` of revision B moved east by one database unit
+(0.001 um) in a copy of its DEF. The commands were these::
+
+    cp build/posadas_b/final.def moved_b.def
+    sed -i 's/+ FIXED ( 2930890 1488075 ) N ;/+ FIXED ( 2930891 1488075 ) N ;/' moved_b.def
+    python3 scripts/compare_pins.py build/posadas_a/final.def moved_b.def
+    python3 scripts/compare_pins.py build/posadas_a/final.def build/posadas_b/final.def
+
+The two results are listed below.
+
+==========================  ================  =========
+Revision B DEF              Pins that differ  Exit code
+==========================  ================  =========
+``moved_b.def``             1 of 270          1
+``final.def``               0 of 270          0
+==========================  ================  =========
+
+The first comparison printed these lines::
+
+    FAIL  event_data[63]: placed at (2930890, 1488075, 'N') in A and (2930891, 1488075, 'N') in B
+    PIN COMPARISON FAILED: 1 of 270 north and west pins differ
+
+The second comparison printed this line::
+
+    PIN COMPARISON PASSED: 150 north and 120 west pins equal in place, orientation, layer and shape
+
 6. Macros and routing layers
 ============================
 
