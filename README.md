@@ -126,6 +126,7 @@ and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 | `make REV=a final` | revision A to GDS, with the routing ECO stage |
 | `make REV=b final` | revision B to GDS, from revision A's final netlist |
 | `make REV=a handoff` | the hand-off views of a revision in `build/posadas_a/handoff` (GDS, netlist, LEF, floorplan DEF, SPEF and Liberty at three corners, SDC of both modes) |
+| `make REV=a placement-table` | the pin and macro placement of a revision's final layout as tables in `doc/placement_a.rst` (`REV=b` for `doc/placement_b.rst`), which the integration notes include |
 | `make REV=a regions` | placed cell area and density of each logic region, as in the specification's region tables |
 | `make REV=a equivalence` | equivalence of a revision's final netlist with the RTL (`REV=b` for revision B) |
 | `make signoff` | both revisions to GDS and hand-off views, then the sign-off command on each and the project's own checks |
