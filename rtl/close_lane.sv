@@ -548,45 +548,22 @@ module close_lane
   // Close time check
   // ---------------------------------------------------------------------------
 
-  // An evenly spread cluster must close within 2N + 48 cycles. A cluster
-  // whose pass 1 words differ by more than one between banks may take
-  // 4 max C + 3 cycles a pass on top of the work outside the passes.
-  logic [11:0]                 close_cycles;
-  logic [11:0]                 pass_cycles;
-  logic                        walking;
-  logic [PIX_BANKS-1:0][8:0]   bank_words;
-  logic [8:0]                  most_words;
-  logic [8:0]                  fewest_words;
-  int                          close_bound;
+  // Counted from the cycle that takes the descriptor to the cycle that offers
+  // the event. The lane never waits for the event output inside that span,
+  // since it keeps its finished event and takes no descriptor until the
+  // event is taken, so no cycles are subtracted.
+  logic [11:0]          close_cycles;
+  logic [11:0]          pass_cycles;
+  logic                 walking;
+  int                   close_bound;
 
-  // Bank spread of pass 1
-  always_comb begin
-    most_words   = bank_words[0];
-    fewest_words = bank_words[0];
-    for (int b = 1; b < PIX_BANKS; b++) begin
-      if (bank_words[b] > most_words) begin
-        most_words = bank_words[b];
-      end
-      if (bank_words[b] < fewest_words) begin
-        fewest_words = bank_words[b];
-      end
-    end
-    close_bound = 2 * int'(hits) + BOUND_BASE;
-    if (most_words - fewest_words > 9'd1 && 2 * (4 * int'(most_words) + 3) + OUTSIDE_CYCLES > close_bound) begin
-      close_bound = 2 * (4 * int'(most_words) + 3) + OUTSIDE_CYCLES;
-    end
-  end
+  assign close_bound = 2 * int'(hits) + BOUND_BASE;
 
-  // Cycles since start, and cycles inside the passes
   always_ff @(posedge clk) begin
     if (accept) begin
       close_cycles <= 12'd1;
-      bank_words   <= '0;
     end else if (busy) begin
       close_cycles <= close_cycles + 12'd1;
-      if (rd_en && !second_pass) begin
-        bank_words[walk_bank] <= bank_words[walk_bank] + 9'd1;
-      end
     end
 
     if (walk_load) begin
@@ -601,11 +578,15 @@ module close_lane
       pass_cycles <= pass_cycles + 12'd1;
     end
 
-    // The close bound hides an overrun outside the passes behind the slack
-    // of short passes, so the work outside them is checked on its own.
+    // The slack of a short pass can hide an overrun outside the passes, so
+    // the work outside them is checked on its own.
     if (do_event) begin
-      assert (int'(close_cycles) + 1 <= close_bound);
-      assert (int'(close_cycles) + 1 - int'(pass_cycles) <= OUTSIDE_CYCLES);
+      assert (int'(close_cycles) + 1 <= close_bound)
+        else $error("lane %0d: %0d hits closed in %0d cycles, bound %0d",
+                    LANE_INDEX, hits, int'(close_cycles) + 1, close_bound);
+      assert (int'(close_cycles) + 1 - int'(pass_cycles) <= OUTSIDE_CYCLES)
+        else $error("lane %0d: %0d cycles outside the passes", LANE_INDEX,
+                    int'(close_cycles) + 1 - int'(pass_cycles));
     end
   end
 
