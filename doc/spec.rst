@@ -449,11 +449,49 @@ Entry ``e`` holds ``c(e, b) = floor(fill / 4) + 1`` words in bank ``b`` when
 8.2 Lane reads
 --------------
 
-Lanes read through port 1 in a rotation. A two-bit phase advances every
-cycle, and lane ``L`` owns bank ``(phase + L) mod 4`` in the cycle with that
-phase. The macro takes the address at the end of the request cycle and
-the bank wrapper registers its output one cycle later, so read data reaches
-the lane two cycles after the request.
+A lane asks for one word a cycle, from any bank. Port 1 of each bank serves
+one lane, and port 0 serves a second lane that asks for the same bank in
+the same cycle. The builder's write uses port 0 as well, and it gives way
+to the second lane's read: it is kept in a holding register of the pixel
+store and written in the next cycle. A write that waits is written ahead of
+any read in that next cycle, so that no write lags by more than one cycle.
+The lanes read only closed entries, which no hit has written for several
+cycles, so a waiting write never meets a read of its own word.
+
+The use of port 0 of a bank in one cycle is decided in the order below.
+
+========  ======================================================
+Priority  Use of port 0
+========  ======================================================
+1         write that waited from the previous cycle
+2         read of the second lane that asks for the bank
+3         builder write of this cycle
+========  ======================================================
+
+Of two lanes that ask for one bank, port 1 goes to the lane that started
+its current entry first (the lower-numbered lane when both started in the
+same cycle). A lane whose bank has port 1 taken by another lane and port 0
+taken by a waiting write is held: it asks for the same word again in the
+next cycle. A repeated request does not count as an entry start.
+
+Both ports are registered in the bank wrapper, each in flip-flops beside
+the macro with no logic in front, because the data is valid only after the
+falling edge. The macro takes the address at the end of the request cycle
+and the wrapper registers its output one cycle later, so read data reaches
+the lane two cycles after the request that was served.
+
+8.3 Write pause
+---------------
+
+Each lane counts the cycles in which it is held, from the cycle that takes
+its descriptor. At the 18th it asks the builder to pause, and it releases
+the pause after the last read of its second pass. The builder registers
+the request, and while it is set no hit moves from the prepare stage to the
+match stage, so ``hit_ready`` can fall. The builder's writes then stop
+after the hit already in the match stage, and no event changes, because a
+pause acts as a gap in the input (7.5 and 6.1 use the held hit's ToA).
+Section 9.9 derives the bound that this gives. The builder does not steer
+a write to another bank, because the pause already bounds the holds.
 
 9. Close queue and lanes
 ========================
@@ -468,11 +506,37 @@ read its cluster twice, it releases the cluster's entries.
 9.2 Read walk
 -------------
 
-A lane walks its cluster with one cursor per bank. The cursor for bank
-``b`` visits the cluster's entries in increasing order and, in each, rows
-``8e`` to ``8e + c(e, b) - 1``, one word in each cycle in which the lane
-owns bank ``b``. A pass ends when every cursor is done. Pass 2 repeats the
-same walk. The order of words within a pass does not change any result.
+A lane reads its cluster's entries in increasing order. In entry ``e`` it
+reads words ``k = 0`` to ``fill - 1``, word ``k`` from bank
+``(start + k) mod 4`` and row ``8e + floor(k / 4)`` (8.1), one word in each
+cycle in which it is not held. Pass 2 repeats the same walk. The order of
+words within a pass does not change any result.
+
+The lane learns the fill and start bank of each entry through its own read
+port into the builder. The lane sends an entry index from a flip-flop, the
+builder returns that entry's fill and start from a flip-flop one cycle
+later, and the lane forms a read request from them in the cycle they
+arrive. Fill and start of a closing entry do not change until its release.
+Indices are sent one a cycle, up to four entries ahead of the walk, so a
+cluster of one-word entries is still read one word a cycle. The signals
+between a lane, the builder and the pixel store are listed below.
+
+===========  ====  =====  ===================================================
+Signal       Dir   Width  Function
+===========  ====  =====  ===================================================
+fill_index   out   5      entry whose fill and start the lane asks for
+fill_data    in    8      fill ``[5:0]`` and start ``[7:6]`` of that entry,
+                          one cycle after the index
+rd_en        out   1      read request
+rd_bank      out   2      bank of the request
+rd_row       out   8      row of the request
+rd_first     out   1      the request is word 0 of an entry
+rd_held      in    1      the request was not served and repeats
+write_pause  out   1      pause of the builder's writes (8.3)
+===========  ====  =====  ===================================================
+
+Every output of the lane leaves a flip-flop. The request of each cycle is
+formed a cycle ahead, and a held request stays in its flip-flops.
 
 9.3 Pass 1: moments
 -------------------
@@ -560,15 +624,54 @@ The event carries ``x16``, ``y16``, the cluster's earliest seed ToA,
 9.9 Close time
 --------------
 
-A lane's work outside its two passes is at most 26 cycles, and a pass over
-a cluster whose words are spread evenly takes at most ``N + 3`` cycles. A
-lane therefore closes such a cluster within ``2N + 48`` cycles of taking its
-descriptor, and an assertion in the lane checks the bound. For a cluster
-whose bank counts differ by more than one, the assertion checks the larger
-of ``2N + 48`` and ``2 (4 max_b C_b + 3) + 26``, which section 13 lists as a
-limit. Because the slack of a short pass can hide an overrun elsewhere, a
-second assertion checks that the cycles outside the passes, counted from
-the descriptor to the event less the cycles of both passes, are at most 26.
+The close time of a cluster is counted from the cycle in which a lane takes
+its descriptor to the cycle in which the lane offers its event, less the
+cycles in which the event output holds the lane back (``event_ready`` low,
+the histogram busy, or another lane's event taken first). A lane keeps its
+finished event and takes no descriptor until the event is taken, so the
+event output never holds it back within that span, and nothing is
+subtracted. The close time of an ``N``-hit cluster is at most ``2N + 48``
+cycles, for every cluster, and an assertion in the lane checks exactly this
+bound on every close.
+
+With the descriptor taken in cycle 0, the schedule of a close is listed
+below, where ``h1`` and ``h2`` are the cycles in which the lane is held in
+pass 1 and pass 2.
+
+=============================  ===================  ================================
+Step                           Cycle                Work
+=============================  ===================  ================================
+first entry index sent         0                    descriptor taken
+first pass 1 request           3                    fill and start returned (9.2)
+last pass 1 request            ``N + 2 + h1``       one word a cycle when not held
+first pass 2 request           ``N + 18 + h1``      sums, covariance, axis (9.3, 9.4)
+last pass 2 request            ``2N + 17 + h``      ``h = h1 + h2``
+event offered                  ``2N + 26 + h``      split, asymmetry, capture point
+=============================  ===================  ================================
+
+A pass therefore takes ``N + h1`` (or ``N + h2``) cycles, and the lane's
+cycles outside its passes are exactly 26. A second assertion checks that
+the cycles without a read request are at most 26, because the slack of the
+bound can hide an overrun there.
+
+A lane is held only when the other lane reads the same bank on port 1 and
+port 0 writes a word that waited from the previous cycle (8.2). Each hold
+ends the coincidence of the two lanes' banks, since the held lane repeats
+its word while the other moves on, and only a new entry start can bring
+them back into one bank. The lane that started its entry later is the one
+held, so every hold of a lane falls on a distinct entry start of its own
+in that close. A cluster of ``E`` entries is therefore held at most ``2E``
+times, which keeps every cluster of up to 11 entries within the bound.
+
+The write pause of section 8.3 bounds ``h`` for larger clusters. The pause
+request leaves the lane in the cycle after the 18th hold and the builder
+registers it, so no hit enters the match stage after the end of that
+cycle. The last such hit is written, or waits one cycle, by the fourth
+cycle after the 18th hold, and a hold needs a write that waited, so at most
+four more holds follow. Hence ``h <= 22`` and a close takes at most
+``2N + 26 + 22 = 2N + 48`` cycles. This derivation is for two lanes, the
+built value of ``LANES``. With three or more lanes a bank can have a third
+reader, whose holds do not need a write.
 
 10. Event output
 ================
@@ -647,10 +750,15 @@ banks in 512 cycles.
 ==========================
 
 A cluster of ``N`` hits takes one builder cycle per hit, and a lane closes
-it within ``2N + 48`` cycles. Four lanes therefore sustain one hit per
-cycle on 24-hit clusters, and two lanes half of that. The sustained
-workload of the testbench measures ``hits_per_kcycle``, 1000 times the hits
-accepted over the cycles of its measured window.
+it within ``2N + 48`` cycles (9.9). Four lanes therefore sustain one hit per
+cycle on 24-hit clusters, and two lanes half of that. When the lane is not
+held, a close takes ``2N + 26`` cycles. The event is taken in the cycle in
+which it is offered when the output is free, and the lane takes its next
+descriptor in the following cycle, so on the sustained workload a lane
+spends ``2N + 27`` cycles on each cluster, dispatch included (75 cycles for
+24 hits, 0.64 hits a cycle for two lanes). The sustained workload of the
+testbench measures ``hits_per_kcycle``, 1000 times the hits accepted over
+the cycles of its measured window.
 
 13. Limits
 ==========
@@ -661,8 +769,6 @@ The limits of the design that verification must know are listed below.
 Case                                        Outcome
 ==========================================  ====================================================
 More than 32 entries needed                 overflow close (7.4), counted in OVERFLOWS
-Merged cluster with uneven bank spread      each pass takes ``4 max_b C_b + 3`` cycles, where
-                                            ``C_b`` is the cluster's word count in bank ``b``
 Cluster of more than 1023 hits              count saturates
 Ties in entry order                         seeds, origins and overflow choice follow entry
                                             numbers, so events match a model that numbers
