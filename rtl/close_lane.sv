@@ -15,13 +15,19 @@ module close_lane
   output logic                          idle,
   input  logic                          start,
   input  logic [DESC_W-1:0]             desc,
-  input  logic [ENTRIES*8-1:0]          entry_fill,
+
+  // Fill read port into the builder
+  output logic [ENTRY_BITS-1:0]         fill_index,
+  input  logic [FILL_FIELD_W-1:0]       fill_data,
 
   // Pixel store reads
-  input  logic [1:0]                    read_phase,
   output logic                          rd_en,
+  output logic [1:0]                    rd_bank,
   output logic [PIX_ROW_BITS-1:0]       rd_row,
+  output logic                          rd_first,
+  input  logic                          rd_held,
   input  logic [31:0]                   rd_data,
+  output logic                          write_pause,
 
   // Entry release
   output logic                          release_valid,
@@ -53,9 +59,9 @@ module close_lane
   localparam logic [4:0] AFTER_Y          = 5'd9;
   localparam logic [4:0] AFTER_Y_DONE     = 5'd13;
 
-  // Pass 2 reads start so that its first projection meets the axis, which
-  // is written at the end of AFTER_LAST.
-  localparam logic [4:0] AFTER_RELOAD     = 5'd15;
+  // Pass 2 loads the walk so that its first read, three cycles later,
+  // gives a projection that meets the axis written at the end of AFTER_LAST.
+  localparam logic [4:0] AFTER_RELOAD     = 5'd13;
 
   // Steps after the last read of pass 2
   localparam logic [3:0] TAIL_DIVIDE      = 4'd6;
@@ -65,6 +71,10 @@ module close_lane
   // Close time bounds
   localparam int BOUND_BASE     = 48;
   localparam int OUTSIDE_CYCLES = 26;
+
+  // Holds after which the builder's writes are paused. Up to four more can
+  // follow before the pause takes effect, so a close is held 22 cycles at most.
+  localparam logic [4:0] PAUSE_HOLDS = 5'd18;
 
   logic                 busy;
   logic                 second_pass;
@@ -76,7 +86,6 @@ module close_lane
   logic                 walk_load;
   logic [ENTRIES-1:0]   walk_mask;
   logic                 walk_last;
-  logic [1:0]           walk_bank;
 
   logic                 accept;
 
@@ -249,21 +258,43 @@ module close_lane
 
   assign walk_mask = accept ? desc[DESC_MASK_LO +: ENTRIES] : cluster_mask;
 
-  lane_walk #(
-    .LANE_INDEX (LANE_INDEX)
-  ) u_walk (
+  lane_walk u_walk (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .load       (walk_load),
     .load_mask  (walk_mask),
-    .entry_fill (entry_fill),
     .last       (walk_last),
-    .read_phase (read_phase),
-    .rd_bank    (walk_bank),
+    .fill_index (fill_index),
+    .fill_data  (fill_data),
     .rd_en      (rd_en),
-    .rd_row     (rd_row)
+    .rd_bank    (rd_bank),
+    .rd_row     (rd_row),
+    .rd_first   (rd_first),
+    .rd_held    (rd_held)
   );
+
+  // Holds in this close
+  logic [4:0]           holds;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holds       <= '0;
+      write_pause <= 1'b0;
+    end else begin
+      if (accept) begin
+        holds <= '0;
+      end else if (rd_en && rd_held && holds != PAUSE_HOLDS) begin
+        holds <= holds + 5'd1;
+      end
+
+      if (accept || second_done) begin
+        write_pause <= 1'b0;
+      end else if (rd_en && rd_held && holds == PAUSE_HOLDS - 5'd1) begin
+        write_pause <= 1'b1;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Read data
@@ -289,7 +320,7 @@ module close_lane
       split_valid    <= 1'b0;
       sign_valid     <= '0;
     end else begin
-      request_valid  <= rd_en;
+      request_valid  <= rd_en && !rd_held;
       request_second <= second_pass;
       fetch_valid    <= request_valid;
       fetch_second   <= request_second;
@@ -553,8 +584,7 @@ module close_lane
   // since it keeps its finished event and takes no descriptor until the
   // event is taken, so no cycles are subtracted.
   logic [11:0]          close_cycles;
-  logic [11:0]          pass_cycles;
-  logic                 walking;
+  logic [11:0]          read_cycles;
   int                   close_bound;
 
   assign close_bound = 2 * int'(hits) + BOUND_BASE;
@@ -562,31 +592,21 @@ module close_lane
   always_ff @(posedge clk) begin
     if (accept) begin
       close_cycles <= 12'd1;
+      read_cycles  <= '0;
     end else if (busy) begin
       close_cycles <= close_cycles + 12'd1;
+      read_cycles  <= read_cycles + 12'(rd_en);
     end
 
-    if (walk_load) begin
-      walking <= 1'b1;
-    end else if (walk_last) begin
-      walking <= 1'b0;
-    end
-
-    if (accept) begin
-      pass_cycles <= '0;
-    end else if (walking) begin
-      pass_cycles <= pass_cycles + 12'd1;
-    end
-
-    // The slack of a short pass can hide an overrun outside the passes, so
-    // the work outside them is checked on its own.
+    // The slack of a short pass can hide an overrun elsewhere, so the cycles
+    // without a read request are checked on their own.
     if (do_event) begin
       assert (int'(close_cycles) + 1 <= close_bound)
         else $error("lane %0d: %0d hits closed in %0d cycles, bound %0d",
                     LANE_INDEX, hits, int'(close_cycles) + 1, close_bound);
-      assert (int'(close_cycles) + 1 - int'(pass_cycles) <= OUTSIDE_CYCLES)
-        else $error("lane %0d: %0d cycles outside the passes", LANE_INDEX,
-                    int'(close_cycles) + 1 - int'(pass_cycles));
+      assert (int'(close_cycles) + 1 - int'(read_cycles) <= OUTSIDE_CYCLES)
+        else $error("lane %0d: %0d cycles without a read request", LANE_INDEX,
+                    int'(close_cycles) + 1 - int'(read_cycles));
     end
   end
 

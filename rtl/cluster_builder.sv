@@ -31,10 +31,14 @@ module cluster_builder
   // Close queue and lanes
   output logic                     desc_valid,
   output logic [DESC_W-1:0]        desc,
-  output logic [ENTRIES*8-1:0]     entry_fill,
   input  logic                     release_valid,
   input  logic [ENTRIES-1:0]       release_mask,
-  output logic                     overflow_close
+  output logic                     overflow_close,
+
+  // Lane fill reads and write pause
+  input  logic [LANES*ENTRY_BITS-1:0]   fill_index,
+  output logic [LANES*FILL_FIELD_W-1:0] fill_data,
+  input  logic [LANES-1:0]              write_pause
 );
 
   function automatic logic [ENTRIES-1:0] lowest_one(logic [ENTRIES-1:0] bits);
@@ -163,10 +167,22 @@ module cluster_builder
   logic                free_any;
   logic                waiting;
 
+  // A lane that has been held too often in one close pauses the pixel
+  // writes, so no hit enters the match stage until it releases the pause.
+  logic paused;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paused <= 1'b0;
+    end else begin
+      paused <= |write_pause;
+    end
+  end
+
   // A hit moves on when the match stage is empty or is sure to be consumed,
   // which it is whenever an entry is free.
-  assign match_load = prepare_valid && (!match_valid || free_any);
-  assign in_ready   = !prepare_valid || !match_valid || free_any;
+  assign match_load = prepare_valid && !paused && (!match_valid || free_any);
+  assign in_ready   = !prepare_valid || (!paused && (!match_valid || free_any));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -764,9 +780,21 @@ module cluster_builder
       .seed            (entry_seed[entry])
     );
 
-    assign entry_fill[entry*FILL_FIELD_W +: FILL_FIELD_W] = {entry_start[entry], entry_count[entry]};
     assign root_bus[entry*ENTRY_BITS +: ENTRY_BITS]       = entry_root[entry];
     assign seed_bus[entry*TOA_BITS +: TOA_BITS]           = entry_seed[entry];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill read ports of the lanes
+  // ---------------------------------------------------------------------------
+
+  // Fill and start of a closing entry do not change until its release
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_data[lane*FILL_FIELD_W +: FILL_FIELD_W] <=
+        {entry_start[fill_index[lane*ENTRY_BITS +: ENTRY_BITS]],
+         entry_count[fill_index[lane*ENTRY_BITS +: ENTRY_BITS]]};
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -1,12 +1,10 @@
 // =============================================================================
-// lane_walk.sv               Per-bank read cursors of a close lane
+// lane_walk.sv               Entry-order read walk of a close lane
 // =============================================================================
 
 module lane_walk
   import posadas_pkg::*;
-#(
-  parameter int LANE_INDEX = 0
-) (
+(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
@@ -14,15 +12,36 @@ module lane_walk
   // Pass control
   input  logic                       load,
   input  logic [ENTRIES-1:0]         load_mask,
-  input  logic [ENTRIES*8-1:0]       entry_fill,
   output logic                       last,
 
+  // Fill read port into the builder
+  output logic [ENTRY_BITS-1:0]      fill_index,
+  input  logic [FILL_FIELD_W-1:0]    fill_data,
+
   // Reads
-  input  logic [1:0]                 read_phase,
-  output logic [1:0]                 rd_bank,
   output logic                       rd_en,
-  output logic [PIX_ROW_BITS-1:0]    rd_row
+  output logic [1:0]                 rd_bank,
+  output logic [PIX_ROW_BITS-1:0]    rd_row,
+  output logic                       rd_first,
+  input  logic                       rd_held
 );
+
+  localparam int QUEUE_DEPTH = 4;
+
+  function automatic logic [ENTRIES-1:0] lowest_one(logic [ENTRIES-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode(logic [ENTRIES-1:0] one_hot);
+    logic [ENTRY_BITS-1:0] index;
+    index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (one_hot[entry]) begin
+        index = index | ENTRY_BITS'(entry);
+      end
+    end
+    return index;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -39,142 +58,188 @@ module lane_walk
   );
 
   // ---------------------------------------------------------------------------
-  // Words of each entry by bank
+  // Fill fetch
   // ---------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0][FILL_BITS-1:0] fill;
-  logic [ENTRIES-1:0][1:0]           start_bank;
-  logic [ENTRIES-1:0][1:0]           offset;
-  logic [1:0]                        bank_offset;
-  logic [PIX_BANKS-1:0][ENTRIES-1:0] present;
-  logic [ENTRIES-1:0][2:0]           final_row;
-  logic [1:0]                        next_bank;
+  // An index leaves a flip-flop here, the builder registers the entry's fill
+  // and start, and they are taken from its flip-flop one cycle later.
+  logic [ENTRIES-1:0]    fetch_mask;
+  logic [ENTRIES-1:0]    fetch_source;
+  logic [ENTRIES-1:0]    fetch_pick;
+  logic                  fetch_valid;
+  logic                  arrive_valid;
+  logic [ENTRY_BITS-1:0] arrive_index;
+  logic                  fetch_issue;
+  logic                  fetch_room;
 
-  // The request of each cycle is formed a cycle ahead, for the bank that the
-  // lane owns next, so that rd_en and rd_row leave flip-flops. The cursor of
-  // that bank is not moved in the cycle that looks at it, because the lane
-  // owns another bank then.
-  assign next_bank = read_phase + 2'(LANE_INDEX + 1);
+  logic [2:0]            queue_count;
+  logic                  queue_push;
+  logic                  queue_pop;
+
+  assign fetch_source = load ? load_mask : fetch_mask;
+  assign fetch_pick   = lowest_one(fetch_source);
+
+  // Entries queued, in flight or taken by the cursor this cycle
+  assign fetch_room  = 3'(queue_count) + 3'(fetch_valid) + 3'(arrive_valid) - 3'(queue_pop) < 3'(QUEUE_DEPTH);
+  assign fetch_issue = (load || active) && fetch_source != '0 && (load || fetch_room);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_bank <= 2'(LANE_INDEX);
+      fetch_valid  <= 1'b0;
+      arrive_valid <= 1'b0;
     end else begin
-      rd_bank <= next_bank;
+      fetch_valid  <= fetch_issue;
+      arrive_valid <= fetch_valid && !load;
     end
   end
 
-  // Word k of an entry lies in bank (start + k) mod 4, so bank b holds the
-  // words k = j, j + 4, ... below fill, with j = (b - start) mod 4.
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      fill[e]       = entry_fill[e*FILL_FIELD_W +: FILL_BITS];
-      start_bank[e] = entry_fill[e*FILL_FIELD_W + FILL_START_LO +: 2];
-      for (int b = 0; b < PIX_BANKS; b++) begin
-        bank_offset   = 2'(b) - start_bank[e];
-        present[b][e] = fill[e] > FILL_BITS'(bank_offset);
-      end
-      offset[e]    = next_bank - start_bank[e];
-      final_row[e] = 3'((fill[e] - 6'd1 - FILL_BITS'(offset[e])) >> 2);
+  always_ff @(posedge walk_clk) begin
+    if (load || fetch_issue) begin
+      fetch_mask <= fetch_source & ~(fetch_issue ? fetch_pick : '0);
     end
+    if (fetch_issue) begin
+      fill_index <= encode(fetch_pick);
+    end
+    arrive_index <= fill_index;
   end
 
   // ---------------------------------------------------------------------------
-  // Cursor of the next owned bank
+  // Entry queue
   // ---------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0] remaining [PIX_BANKS];
-  logic [2:0]         row       [PIX_BANKS];
+  logic [ENTRY_BITS-1:0] queue_index [QUEUE_DEPTH];
+  logic [FILL_BITS-1:0]  queue_fill  [QUEUE_DEPTH];
+  logic [1:0]            queue_start [QUEUE_DEPTH];
+  logic [FILL_BITS-1:0]  arrive_fill;
+  logic [1:0]            arrive_start;
 
-  logic [ENTRIES-1:0] next_current;
-  logic [2:0]         next_row;
-  logic [ENTRIES-1:0] next_lowest;
-  logic [4:0]         next_entry;
-  logic [2:0]         next_final_row;
-  logic               next_entry_done;
-  logic               next_bank_done;
-  logic               next_active;
+  assign arrive_fill  = fill_data[FILL_BITS-1:0];
+  assign arrive_start = fill_data[FILL_START_LO +: 2];
+
+  // ---------------------------------------------------------------------------
+  // Cursor
+  // ---------------------------------------------------------------------------
+
+  // The next word comes from the entry under the cursor, else from the head
+  // of the queue, else from the fill arriving in this cycle.
+  logic                  cursor_valid;
+  logic [ENTRY_BITS-1:0] cursor_index;
+  logic [FILL_BITS-1:0]  cursor_fill;
+  logic [1:0]            cursor_start;
+  logic [4:0]            cursor_word;
+
+  logic                  from_queue;
+  logic                  from_arrival;
+  logic                  source_valid;
+  logic [ENTRY_BITS-1:0] source_index;
+  logic [FILL_BITS-1:0]  source_fill;
+  logic [1:0]            source_start;
+  logic [4:0]            source_word;
+  logic                  advance;
+  logic                  take;
+  logic                  entry_end;
+  logic                  more_entries;
+  logic [1:0]            push_slot;
+
+  assign from_queue   = !cursor_valid && queue_count != '0;
+  assign from_arrival = !cursor_valid && queue_count == '0 && arrive_valid;
+  assign source_valid = cursor_valid || from_queue || from_arrival;
 
   always_comb begin
-    if (load) begin
-      next_current = load_mask & present[next_bank];
-      next_row     = '0;
+    if (cursor_valid) begin
+      source_index = cursor_index;
+      source_fill  = cursor_fill;
+      source_start = cursor_start;
+      source_word  = cursor_word;
+    end else if (from_queue) begin
+      source_index = queue_index[0];
+      source_fill  = queue_fill[0];
+      source_start = queue_start[0];
+      source_word  = '0;
     end else begin
-      next_current = remaining[next_bank];
-      next_row     = row[next_bank];
+      source_index = arrive_index;
+      source_fill  = arrive_fill;
+      source_start = arrive_start;
+      source_word  = '0;
     end
-    next_lowest    = next_current & (~next_current + 1'b1);
-    next_entry     = '0;
-    next_final_row = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (next_lowest[e]) begin
-        next_entry     = 5'(e);
-        next_final_row = final_row[e];
-      end
-    end
-    next_entry_done = next_row == next_final_row;
-
-    // Cursor empty after that cycle's read
-    next_bank_done = next_current == '0
-                  || (next_entry_done && (next_current & (next_current - 1'b1)) == '0);
   end
 
-  assign next_active = load || (active && !last);
+  // The request of each cycle is formed a cycle ahead, so that rd_en and
+  // rd_row leave flip-flops. A held request stays in them.
+  assign advance      = !rd_en || !rd_held;
+  assign take         = advance && source_valid;
+  assign entry_end    = FILL_BITS'(source_word) + FILL_BITS'(1) == source_fill;
+  assign more_entries = (queue_count != '0 && !from_queue) || queue_count > 3'd1
+                     || (arrive_valid && !from_arrival) || fetch_valid || fetch_mask != '0;
+
+  assign queue_pop  = take && from_queue;
+  assign queue_push = arrive_valid && !(take && from_arrival);
+  assign push_slot  = 2'(queue_count - 3'(queue_pop));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count  <= '0;
+      cursor_valid <= 1'b0;
+    end else if (load) begin
+      queue_count  <= '0;
+      cursor_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      if (take) begin
+        cursor_valid <= !entry_end;
+      end
+    end
+  end
+
+  always_ff @(posedge walk_clk) begin
+    if (queue_pop) begin
+      for (int slot = 0; slot < QUEUE_DEPTH - 1; slot++) begin
+        queue_index[slot] <= queue_index[slot+1];
+        queue_fill[slot]  <= queue_fill[slot+1];
+        queue_start[slot] <= queue_start[slot+1];
+      end
+    end
+    if (queue_push) begin
+      queue_index[push_slot] <= arrive_index;
+      queue_fill[push_slot]  <= arrive_fill;
+      queue_start[push_slot] <= arrive_start;
+    end
+
+    if (take) begin
+      cursor_index <= source_index;
+      cursor_fill  <= source_fill;
+      cursor_start <= source_start;
+      cursor_word  <= source_word + 5'd1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
-  // Request of the owned bank
+  // Request
   // ---------------------------------------------------------------------------
 
-  logic               entry_done;
-  logic               bank_done;
-  logic [ENTRIES-1:0] after_read;
-  logic               others_done;
+  logic final_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
-    end else begin
-      rd_en <= next_active && next_current != '0;
+    end else if (load) begin
+      rd_en <= 1'b0;
+    end else if (advance) begin
+      rd_en <= source_valid;
     end
   end
 
+  // Word k of an entry lies in bank (start + k) mod 4, row 8e + k / 4
   always_ff @(posedge walk_clk) begin
-    rd_row     <= {next_entry, next_row};
-    entry_done <= next_entry_done;
-    bank_done  <= next_bank_done;
-    after_read <= next_current & ~next_lowest;
-  end
-
-  always_comb begin
-    others_done = 1'b1;
-    for (int b = 0; b < PIX_BANKS; b++) begin
-      if (2'(b) != rd_bank && remaining[b] != '0) begin
-        others_done = 1'b0;
-      end
+    if (take) begin
+      rd_bank    <= source_start + source_word[1:0];
+      rd_row     <= {source_index, source_word[4:2]};
+      rd_first   <= source_word == '0;
+      final_word <= entry_end && !more_entries;
     end
   end
 
-  assign last = active && bank_done && others_done;
-
-  // ---------------------------------------------------------------------------
-  // Cursor update
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge walk_clk) begin
-    if (load) begin
-      for (int b = 0; b < PIX_BANKS; b++) begin
-        remaining[b] <= load_mask & present[b];
-        row[b]       <= '0;
-      end
-    end else if (rd_en) begin
-      if (entry_done) begin
-        remaining[rd_bank] <= after_read;
-        row[rd_bank]       <= '0;
-      end else begin
-        row[rd_bank]       <= row[rd_bank] + 3'd1;
-      end
-    end
-  end
+  assign last = rd_en && !rd_held && final_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

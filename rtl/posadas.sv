@@ -155,7 +155,6 @@ module posadas
   // Builder, close queue and lanes
   logic                  desc_valid;
   logic [DESC_W-1:0]     desc;
-  logic [ENTRIES*8-1:0]  entry_fill;
   logic                  release_valid;
   logic [ENTRIES-1:0]    release_mask;
 
@@ -165,10 +164,15 @@ module posadas
   logic [LANES-1:0]      lane_release_valid;
   logic [LANES*ENTRIES-1:0] lane_release_mask;
 
-  // Lane reads of the pixel store
-  logic [1:0]            read_phase;
+  // Lane reads of the builder's fills and of the pixel store
+  logic [LANES*ENTRY_BITS-1:0]   lane_fill_index;
+  logic [LANES*FILL_FIELD_W-1:0] lane_fill_data;
   logic [LANES-1:0]      lane_rd_en;
+  logic [LANES*2-1:0]    lane_rd_bank;
   logic [LANES*PIX_ROW_BITS-1:0] lane_rd_row;
+  logic [LANES-1:0]      lane_rd_first;
+  logic [LANES-1:0]      lane_rd_held;
+  logic [LANES-1:0]      lane_write_pause;
   logic [LANES*32-1:0]   lane_rd_data;
 
   // Lanes to event output
@@ -303,7 +307,9 @@ module posadas
     .store_wr_data   (store_wr_data),
     .desc_valid      (desc_valid),
     .desc            (desc),
-    .entry_fill      (entry_fill),
+    .fill_index      (lane_fill_index),
+    .fill_data       (lane_fill_data),
+    .write_pause     (lane_write_pause),
     .release_valid   (release_valid),
     .release_mask    (release_mask),
     .overflow_close  (overflow_close)
@@ -316,9 +322,11 @@ module posadas
     .wr_bank      (store_wr_bank),
     .wr_row       (store_wr_row),
     .wr_data      (store_wr_data),
-    .read_phase   (read_phase),
     .rd_en        (lane_rd_en),
+    .rd_bank      (lane_rd_bank),
     .rd_row       (lane_rd_row),
+    .rd_first     (lane_rd_first),
+    .rd_held      (lane_rd_held),
     .rd_data      (lane_rd_data)
   );
 
@@ -355,10 +363,14 @@ module posadas
       .idle          (lane_idle[lane]),
       .start         (lane_start[lane]),
       .desc          (lane_desc),
-      .entry_fill    (entry_fill),
-      .read_phase    (read_phase),
+      .fill_index    (lane_fill_index[lane*ENTRY_BITS +: ENTRY_BITS]),
+      .fill_data     (lane_fill_data[lane*FILL_FIELD_W +: FILL_FIELD_W]),
       .rd_en         (lane_rd_en[lane]),
+      .rd_bank       (lane_rd_bank[lane*2 +: 2]),
       .rd_row        (lane_rd_row[lane*PIX_ROW_BITS +: PIX_ROW_BITS]),
+      .rd_first      (lane_rd_first[lane]),
+      .rd_held       (lane_rd_held[lane]),
+      .write_pause   (lane_write_pause[lane]),
       .rd_data       (lane_rd_data[lane*32 +: 32]),
       .release_valid (lane_release_valid[lane]),
       .release_mask  (lane_release_mask[lane*ENTRIES +: ENTRIES]),

@@ -80,7 +80,7 @@ package posadas_pkg;
   localparam int DESC_TOA_LO   = ENTRIES;
   localparam int DESC_OVERFLOW = ENTRIES + TOA_BITS;
 
-  // Entry fill bus, 8 bits an entry: fill [5:0], start bank [7:6]
+  // Fill read port word: fill [5:0], start bank [7:6]
   localparam int FILL_FIELD_W  = 8;
   localparam int FILL_START_LO = 6;
 
