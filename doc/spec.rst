@@ -484,14 +484,15 @@ the lane two cycles after the request that was served.
 ---------------
 
 Each lane counts the cycles in which it is held, from the cycle that takes
-its descriptor. At the 18th it asks the builder to pause, and it releases
+its descriptor. At the 17th it asks the builder to pause, and it releases
 the pause after the last read of its second pass. The builder registers
-the request, and while it is set no hit moves from the prepare stage to the
-match stage, so ``hit_ready`` can fall. The builder's writes then stop
-after the hit already in the match stage, and no event changes, because a
-pause acts as a gap in the input (7.5 and 6.1 use the held hit's ToA).
-Section 9.9 derives the bound that this gives. The builder does not steer
-a write to another bank, because the pause already bounds the holds.
+the request, and while it is set no hit enters the prepare stage, so
+``hit_ready`` can fall. The hits already in the prepare and match stages
+are recorded as usual. No event changes, because a pause acts as a gap in
+the input, and the close rule takes the waiting hit's ToA as the current
+time (6.1). Section 9.9 derives the bound that this gives. The builder
+does not steer a write to another bank, because the pause already bounds
+the holds.
 
 9. Close queue and lanes
 ========================
@@ -664,11 +665,12 @@ in that close. A cluster of ``E`` entries is therefore held at most ``2E``
 times, which keeps every cluster of up to 11 entries within the bound.
 
 The write pause of section 8.3 bounds ``h`` for larger clusters. The pause
-request leaves the lane in the cycle after the 18th hold and the builder
-registers it, so no hit enters the match stage after the end of that
-cycle. The last such hit is written, or waits one cycle, by the fourth
-cycle after the 18th hold, and a hold needs a write that waited, so at most
-four more holds follow. Hence ``h <= 22`` and a close takes at most
+request leaves the lane in the cycle after the 17th hold and the builder
+registers it, so no hit enters the prepare stage after the end of that
+cycle. The last such hit is recorded two cycles later and written, or
+made to wait one cycle, by the fifth cycle after the 17th hold. A hold
+needs a write that waited, so at most five more holds follow. Hence
+``h <= 22`` and a close takes at most
 ``2N + 26 + 22 = 2N + 48`` cycles. This derivation is for two lanes, the
 built value of ``LANES``. With three or more lanes a bank can have a third
 reader, whose holds do not need a write.

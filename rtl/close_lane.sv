@@ -72,9 +72,9 @@ module close_lane
   localparam int BOUND_BASE     = 48;
   localparam int OUTSIDE_CYCLES = 26;
 
-  // Holds after which the builder's writes are paused. Up to four more can
+  // Holds after which the builder's writes are paused. Up to five more can
   // follow before the pause takes effect, so a close is held 22 cycles at most.
-  localparam logic [4:0] PAUSE_HOLDS = 5'd18;
+  localparam logic [4:0] PAUSE_HOLDS = 5'd17;
 
   logic                 busy;
   logic                 second_pass;

@@ -168,7 +168,8 @@ module cluster_builder
   logic                waiting;
 
   // A lane that has been held too often in one close pauses the pixel
-  // writes, so no hit enters the match stage until it releases the pause.
+  // writes, so no hit enters the prepare stage until it releases the pause.
+  // The pause stays out of the match stage's load, which the loop feeds.
   logic paused;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,8 +182,8 @@ module cluster_builder
 
   // A hit moves on when the match stage is empty or is sure to be consumed,
   // which it is whenever an entry is free.
-  assign match_load = prepare_valid && !paused && (!match_valid || free_any);
-  assign in_ready   = !prepare_valid || (!paused && (!match_valid || free_any));
+  assign match_load = prepare_valid && (!match_valid || free_any);
+  assign in_ready   = !paused && (!prepare_valid || !match_valid || free_any);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
