@@ -87,12 +87,34 @@ S3    high      After a stall, hits every second cycle let    The idle time is t
                 the current time jump to the time base in     lag of the latest taken hit (specification
                 the idle cycle, so clusters of the backlog    6.1).
                 close early and split.
-S4    high      Four single-hit clusters all wrote bank 0,    Each entry's words rotate over the banks      run ``tracks`` with the lane assertion.
-                and a fifth hit merged them, so each pass     from a start bank that advances at every      Merges whose extra words still fall in one
-                took 17 to 20 cycles and the close exceeded   opened entry (specification 8.1).             bank stay a listed limit (specification
-                ``2N + 48``.                                                                                13).
+S4    high      Four single-hit clusters all wrote bank 0,    Each entry's words rotate over the banks      run ``tracks`` with the lane assertion,
+                and a fifth hit merged them, so each pass     from a start bank that advances at every      which holds every close to ``2N + 48``
+                took 17 to 20 cycles and the close exceeded   opened entry (specification 8.1). Finding     (specification 9.9)
+                ``2N + 48``.                                  R13 removes the remaining limit.
 S5    high      After an extension entry is opened, the       The bypass compares with the seed that the    run ``tracks``: the case with and without
                 bypass compared the next hit with the         new entry receives (specification 7.2).       an idle cycle
                 previous hit's ToA, so an idle cycle changed
                 the events.
+====  ========  ============================================  ============================================  ===========================================
+
+4. Findings on the revised plan
+===============================
+
+The plan's pixel store and close bound were revised after the first full
+layout pass and read once more for budget faults. The findings on the
+lanes' read path are listed below.
+
+====  ========  ============================================  ============================================  ===========================================
+ID    Severity  Failing case                                  Fix                                           Covered by
+====  ========  ============================================  ============================================  ===========================================
+R13   high      Single hits at (10,10), (12,10), (10,12) and  Lanes read any bank, port 0 serves a second   lane assertion at exactly ``2N + 48`` on
+                (12,12) at one ToA put four words in bank 0,  reader, and a write that meets it waits one   every close; the case closes in 36 cycles
+                and (11,11) merges them. With fixed bank      cycle (specification 8.2, 9.2). The close     (53 with the fixed rotation), bound 58
+                turns the plan listed the close as a limit.   bound has no exception (9.9).
+R18   high      Eight single hits on one row, at x = 0, 2     Same read schedule. The bound runs from the   lane assertion; the case closes in 56
+                up to 14, land in bank 0, and seven hits      descriptor to the offered event, less the     cycles (85 with the fixed rotation, which
+                bridge them (N = 15). Fixed turns take 85     cycles the event output holds the lane. A     fired the assertion), bound 78; run
+                cycles against 78, and any dispatch cycle     lane held 18 times pauses the builder's       ``workload`` gives 631 hits per kcycle
+                puts two lanes at exactly ``2N + 48``,        writes, so holds stay at 22 or fewer
+                under 500 hits per kcycle.                    (specification 8.3, 9.9).
 ====  ========  ============================================  ============================================  ===========================================

@@ -109,6 +109,9 @@ readout with CLEAR against events              every event counted before the re
                                                is in that readout, every later one in the next
 event waiting while the update pipeline is     the event port is held; no event is lost
 busy
+two lanes and a hit write on one pixel bank    the write waits one cycle; a lane held 17 times in one close
+                                               pauses hit intake until its second pass ends, so
+                                               ``hit_ready`` can fall; no event changes
 ``t0`` against events in flight                an event whose ToA precedes the latest ``t0`` uses the
                                                previous one, so it bins the same whether it leaves
                                                before or after the new ``t0``
