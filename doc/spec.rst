@@ -485,10 +485,10 @@ the lane two cycles after the request that was served.
 
 Each lane counts the cycles in which it is held, from the cycle that takes
 its descriptor. At the 17th it asks the builder to pause, and it releases
-the pause after the last read of its second pass. The builder registers
-the request, and while it is set no hit enters the prepare stage, so
-``hit_ready`` can fall. The hits already in the prepare and match stages
-are recorded as usual. No event changes, because a pause acts as a gap in
+the pause after the last read of its second pass. The hit ingress
+registers the request, and while it is set it offers no hit to the
+builder, so the skid buffer fills and ``hit_ready`` can fall. The hits
+already in the builder's prepare and match stages are recorded as usual. No event changes, because a pause acts as a gap in
 the input, and the close rule takes the waiting hit's ToA as the current
 time (6.1). Section 9.9 derives the bound that this gives. The builder
 does not steer a write to another bank, because the pause already bounds
@@ -665,9 +665,9 @@ in that close. A cluster of ``E`` entries is therefore held at most ``2E``
 times, which keeps every cluster of up to 11 entries within the bound.
 
 The write pause of section 8.3 bounds ``h`` for larger clusters. The pause
-request leaves the lane in the cycle after the 17th hold and the builder
-registers it, so no hit enters the prepare stage after the end of that
-cycle. The last such hit is recorded two cycles later and written, or
+request leaves the lane in the cycle after the 17th hold and the hit
+ingress registers it, so no hit enters the builder's prepare stage after
+the end of that cycle. The last such hit is recorded two cycles later and written, or
 made to wait one cycle, by the fifth cycle after the 17th hold. A hold
 needs a write that waited, so at most five more holds follow. Hence
 ``h <= 22`` and a close takes at most

@@ -35,10 +35,9 @@ module cluster_builder
   input  logic [ENTRIES-1:0]       release_mask,
   output logic                     overflow_close,
 
-  // Lane fill reads and write pause
+  // Lane fill reads
   input  logic [LANES*ENTRY_BITS-1:0]   fill_index,
-  output logic [LANES*FILL_FIELD_W-1:0] fill_data,
-  input  logic [LANES-1:0]              write_pause
+  output logic [LANES*FILL_FIELD_W-1:0] fill_data
 );
 
   function automatic logic [ENTRIES-1:0] lowest_one(logic [ENTRIES-1:0] bits);
@@ -167,23 +166,10 @@ module cluster_builder
   logic                free_any;
   logic                waiting;
 
-  // A lane that has been held too often in one close pauses the pixel
-  // writes, so no hit enters the prepare stage until it releases the pause.
-  // The pause stays out of the match stage's load, which the loop feeds.
-  logic paused;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      paused <= 1'b0;
-    end else begin
-      paused <= |write_pause;
-    end
-  end
-
   // A hit moves on when the match stage is empty or is sure to be consumed,
   // which it is whenever an entry is free.
   assign match_load = prepare_valid && (!match_valid || free_any);
-  assign in_ready   = !paused && (!prepare_valid || !match_valid || free_any);
+  assign in_ready   = !prepare_valid || !match_valid || free_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

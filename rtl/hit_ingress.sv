@@ -27,6 +27,7 @@ module hit_ingress
   output logic                hit_accepted,
 
   // Hits to the builder
+  input  logic                pause,
   output logic                out_valid,
   input  logic                out_ready,
   output logic [HIT_W-1:0]    out_hit,
@@ -80,7 +81,20 @@ module hit_ingress
   logic [2:0]       skid_committed;
   logic             ready_next;
 
-  assign out_valid = (skid_count != 3'd0);
+  // A lane's write pause holds the skid head back from the builder
+  logic paused;
+  logic skid_any;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paused <= 1'b0;
+    end else begin
+      paused <= pause;
+    end
+  end
+
+  assign skid_any  = (skid_count != 3'd0);
+  assign out_valid = skid_any && !paused;
   assign out_hit   = skid_data[skid_read_ptr];
   assign skid_pop  = out_valid & out_ready;
 
@@ -196,7 +210,7 @@ module hit_ingress
 
   // The oldest hit held here is the skid head, else the hit in the pin
   // register, which was either taken or is still waiting on the pins
-  assign queue_toa_valid = out_valid | pin_valid;
-  assign queue_toa       = out_valid ? out_hit[HIT_TOA_HI:HIT_TOA_LO] : pin_toa;
+  assign queue_toa_valid = skid_any | pin_valid;
+  assign queue_toa       = skid_any ? out_hit[HIT_TOA_HI:HIT_TOA_LO] : pin_toa;
 
 endmodule

@@ -276,6 +276,7 @@ module posadas
     .capture_time          (capture_time),
     .time_now              (time_now),
     .hit_accepted          (hit_accepted),
+    .pause                 (|lane_write_pause),
     .out_valid             (ing_valid),
     .out_ready             (ing_ready),
     .out_hit               (ing_hit),
@@ -309,7 +310,6 @@ module posadas
     .desc            (desc),
     .fill_index      (lane_fill_index),
     .fill_data       (lane_fill_data),
-    .write_pause     (lane_write_pause),
     .release_valid   (release_valid),
     .release_mask    (release_mask),
     .overflow_close  (overflow_close)
