@@ -34,7 +34,7 @@ R3    high      The second hit of a cluster is prepared       The relation to th
                 against the entry its seed is opening in      formed from the two hits and selected         hit per cycle, second hit in the next
                 the same cycle, and starts a second cluster.  inside the loop (specification 7.2).          cycle
 R4    high      A 24-pixel line took 5 or 6 entries and put   Extension entries grow away from the          lane assertion on ``2N + 48``; run
-                9 of 24 words in one bank, so a close took    matched entry, and words are spread over      ``workload`` prints hits_per_kcycle (645
+                9 of 24 words in one bank, so a close took    matched entry, and words are spread over      ``workload`` prints hits_per_kcycle (631
                 about 100 cycles against 96.                  the banks (specification 7.3, 8.1). Lane      with two lanes, against 1000 for four)
                                                               work outside the passes is at most 26
                                                               cycles.

@@ -322,7 +322,7 @@ Slew and load      Slew is over the limit on 101 pins in A and 38 in B, and
                    capacitance on 22 and 2, on nets that the router detoured.
 Clocks             Clock-pin slew at tt is 572 ps on 91 of 11,421 pins in A,
                    against 150 ps. B stays within the limit.
-Throughput         645 hits per 1000 cycles on 24-hit clusters with two lanes,
+Throughput         631 hits per 1000 cycles on 24-hit clusters with two lanes,
                    against the 1000 that the limit sets for four lanes.
 Utilization        Revision A starts at 46.2% against 50% +/- 2.
 =================  =================================================================

@@ -54,3 +54,4 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 034b_revision_b_input_buffers,2026-12-25,sign-off OPEN (23 passed; 7 open),-1.927,-514.8,0.066,161503,137117,102586,1051410
 035a_unit_resets_revision_a,2026-12-26,sign-off OPEN (21 passed; 8 open),-3.356,-1018,0.085,74416,32383,95933,953312
 035b_unit_resets_revision_b,2026-12-26,sign-off OPEN (23 passed; 7 open),-2.094,-2143,0.094,194413,335921,101506,1027798
+036_lane_reads,2026-12-26,synthesis,,,,,,91537,

@@ -85,8 +85,8 @@ that commit.
 | Reset recovery, ss_100C_1v60 | >= 0 | passes in A and B | 035 |
 | Hold, ff_n40C_1v95 | >= 0 | A +0.085 ns, B +0.094 ns | 035 |
 | Output budget, north buses | 4.2 ns | met in A and B | 035 |
-| Cells | about 88,000 (limit 176,000) | 95,945 synthesized, LANES = 2 | 035 |
-| Throughput, 24-hit clusters | 1000 hits per kcycle | 645 (two lanes) | bench run `workload` |
+| Cells | about 88,000 (limit 176,000) | 91,537 synthesized, LANES = 2 | 036 |
+| Throughput, 24-hit clusters | 1000 hits per kcycle | 631 (two lanes) | bench run `workload` |
 | Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 46.2% | 035 |
 | Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 60.0% placed | 035 |
 | Global routing overflow | 0 | A 74,416 edges, B 194,413 edges | 035 |
