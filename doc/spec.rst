@@ -667,11 +667,13 @@ times, which keeps every cluster of up to 11 entries within the bound.
 The write pause of section 8.3 bounds ``h`` for larger clusters. The pause
 request leaves the lane in the cycle after the 17th hold and the hit
 ingress registers it, so no hit enters the builder's prepare stage after
-the end of that cycle. The last such hit is recorded two cycles later and written, or
-made to wait one cycle, by the fifth cycle after the 17th hold. A hold
-needs a write that waited, so at most five more holds follow. Hence
-``h <= 22`` and a close takes at most
-``2N + 26 + 22 = 2N + 48`` cycles. This derivation is for two lanes, the
+the end of that cycle. A hold needs a write that waited, and a write that
+leads to a later hold than the 17th comes from a hit recorded in the cycle
+before the 17th hold or later. Only five hits qualify: the two in the
+builder's match and prepare stages in that cycle and the three that the
+ingress passes on at its end and at the end of the next two cycles. Each write waits at most once, so at most five more holds follow,
+even when one of these hits waits for a free entry. Hence ``h <= 22`` and
+a close takes at most ``2N + 26 + 22 = 2N + 48`` cycles. This derivation is for two lanes, the
 built value of ``LANES``. With three or more lanes a bank can have a third
 reader, whose holds do not need a write.
 

@@ -27,6 +27,8 @@ module close_lane
   output logic                          rd_first,
   input  logic                          rd_held,
   input  logic [31:0]                   rd_data,
+
+  // Hit intake pause
   output logic                          write_pause,
 
   // Entry release
@@ -72,8 +74,9 @@ module close_lane
   localparam int BOUND_BASE     = 48;
   localparam int OUTSIDE_CYCLES = 26;
 
-  // Holds after which the builder's writes are paused. Up to five more can
-  // follow before the pause takes effect, so a close is held 22 cycles at most.
+  // Holds after which hit intake is paused. Five hits can still be written
+  // after that, each good for one more hold, so a close is held 22 cycles
+  // at most.
   localparam logic [4:0] PAUSE_HOLDS = 5'd17;
 
   logic                 busy;
