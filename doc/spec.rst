@@ -673,7 +673,9 @@ before the 17th hold or later. Only five hits qualify: the two in the
 builder's match and prepare stages in that cycle and the three that the
 ingress passes on at its end and at the end of the next two cycles. Each write waits at most once, so at most five more holds follow,
 even when one of these hits waits for a free entry. Hence ``h <= 22`` and
-a close takes at most ``2N + 26 + 22 = 2N + 48`` cycles. This derivation is for two lanes, the
+a close takes at most ``2N + 26 + 22 = 2N + 48`` cycles. The pause count
+is set as 48 less the 26 cycles without a read request less these five,
+so a longer schedule outside the passes lowers it by as much. This derivation is for two lanes, the
 built value of ``LANES``. With three or more lanes a bank can have a third
 reader, whose holds do not need a write.
 

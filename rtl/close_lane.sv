@@ -75,9 +75,10 @@ module close_lane
   localparam int OUTSIDE_CYCLES = 26;
 
   // Holds after which hit intake is paused. Five hits can still be written
-  // after that, each good for one more hold, so a close is held 22 cycles
-  // at most.
-  localparam logic [4:0] PAUSE_HOLDS = 5'd17;
+  // after that, each good for one more hold, so the holds fill exactly the
+  // slack that the bound leaves beside the cycles without a read request.
+  localparam int         LATE_HOLDS  = 5;
+  localparam logic [4:0] PAUSE_HOLDS = 5'(BOUND_BASE - OUTSIDE_CYCLES - LATE_HOLDS);
 
   logic                 busy;
   logic                 second_pass;
