@@ -484,13 +484,13 @@ the lane two cycles after the request that was served.
 ---------------
 
 Each lane counts the cycles in which it is held, from the cycle that takes
-its descriptor. At the 17th it asks the builder to pause, and it releases
-the pause after the last read of its second pass. The hit ingress
+its descriptor. At the 17th it asks for a pause of hit intake, and it
+releases the pause after the last read of its second pass. The hit ingress
 registers the request, and while it is set it offers no hit to the
 builder, so the skid buffer fills and ``hit_ready`` can fall. The hits
-already in the builder's prepare and match stages are recorded as usual. No event changes, because a pause acts as a gap in
-the input, and the close rule takes the waiting hit's ToA as the current
-time (6.1). Section 9.9 derives the bound that this gives. The builder
+already in the builder's prepare and match stages are recorded as usual.
+No event changes, because a pause acts as a gap in the input, and the
+close rule takes the waiting hit's ToA as the current time (6.1). Section 9.9 derives the bound that this gives. The builder
 does not steer a write to another bank, because the pause already bounds
 the holds.
 
@@ -533,7 +533,7 @@ rd_bank      out   2      bank of the request
 rd_row       out   8      row of the request
 rd_first     out   1      the request is word 0 of an entry
 rd_held      in    1      the request was not served and repeats
-write_pause  out   1      pause of the builder's writes (8.3)
+write_pause  out   1      pause of hit intake (8.3)
 ===========  ====  =====  ===================================================
 
 Every output of the lane leaves a flip-flop. The request of each cycle is
