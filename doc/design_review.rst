@@ -114,7 +114,7 @@ R13   high      Single hits at (10,10), (12,10), (10,12) and  Lanes read any ban
 R18   high      Eight single hits on one row, at x = 0, 2     Same read schedule. The bound runs from the   lane assertion; the case closes in 56
                 up to 14, land in bank 0, and seven hits      descriptor to the offered event, less the     cycles (85 with the fixed rotation, which
                 bridge them (N = 15). Fixed turns take 85     cycles the event output holds the lane. A     fired the assertion), bound 78; run
-                cycles against 78, and any dispatch cycle     lane held 18 times pauses the builder's       ``workload`` gives 631 hits per kcycle
-                puts two lanes at exactly ``2N + 48``,        writes, so holds stay at 22 or fewer
+                cycles against 78, and any dispatch cycle     lane held 17 times pauses hit intake, so      ``workload`` gives 631 hits per kcycle
+                puts two lanes at exactly ``2N + 48``,        holds stay at 22 or fewer
                 under 500 hits per kcycle.                    (specification 8.3, 9.9).
 ====  ========  ============================================  ============================================  ===========================================
