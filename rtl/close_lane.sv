@@ -15,13 +15,21 @@ module close_lane
   output logic                          idle,
   input  logic                          start,
   input  logic [DESC_W-1:0]             desc,
-  input  logic [ENTRIES*8-1:0]          entry_fill,
+
+  // Fill read port into the builder
+  output logic [ENTRY_BITS-1:0]         fill_index,
+  input  logic [FILL_FIELD_W-1:0]       fill_data,
 
   // Pixel store reads
-  input  logic [1:0]                    read_phase,
   output logic                          rd_en,
+  output logic [1:0]                    rd_bank,
   output logic [PIX_ROW_BITS-1:0]       rd_row,
+  output logic                          rd_first,
+  input  logic                          rd_held,
   input  logic [31:0]                   rd_data,
+
+  // Hit intake pause
+  output logic                          write_pause,
 
   // Entry release
   output logic                          release_valid,
@@ -54,9 +62,9 @@ module close_lane
   localparam logic [4:0] AFTER_Y          = 5'd9;
   localparam logic [4:0] AFTER_Y_DONE     = 5'd13;
 
-  // Pass 2 reads start so that its first projection meets the axis, which
-  // is written at the end of AFTER_LAST.
-  localparam logic [4:0] AFTER_RELOAD     = 5'd15;
+  // Pass 2 loads the walk so that its first read, three cycles later,
+  // gives a projection that meets the axis written at the end of AFTER_LAST.
+  localparam logic [4:0] AFTER_RELOAD     = 5'd13;
 
   // Steps after the last read of pass 2
   localparam logic [3:0] TAIL_DIVIDE      = 4'd6;
@@ -68,6 +76,12 @@ module close_lane
   localparam int BOUND_BASE     = 48;
   localparam int OUTSIDE_CYCLES = 26;
 
+  // Holds after which hit intake is paused. Five hits can still be written
+  // after that, each good for one more hold, so the holds fill exactly the
+  // slack that the bound leaves beside the cycles without a read request.
+  localparam int         LATE_HOLDS  = 5;
+  localparam logic [4:0] PAUSE_HOLDS = 5'(BOUND_BASE - OUTSIDE_CYCLES - LATE_HOLDS);
+
   logic                 busy;
   logic                 second_pass;
   logic                 first_done;
@@ -78,7 +92,6 @@ module close_lane
   logic                 walk_load;
   logic [ENTRIES-1:0]   walk_mask;
   logic                 walk_last;
-  logic [1:0]           walk_bank;
 
   logic                 accept;
 
@@ -254,21 +267,43 @@ module close_lane
 
   assign walk_mask = accept ? desc[DESC_MASK_LO +: ENTRIES] : cluster_mask;
 
-  lane_walk #(
-    .LANE_INDEX (LANE_INDEX)
-  ) u_walk (
+  lane_walk u_walk (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .load       (walk_load),
     .load_mask  (walk_mask),
-    .entry_fill (entry_fill),
     .last       (walk_last),
-    .read_phase (read_phase),
-    .rd_bank    (walk_bank),
+    .fill_index (fill_index),
+    .fill_data  (fill_data),
     .rd_en      (rd_en),
-    .rd_row     (rd_row)
+    .rd_bank    (rd_bank),
+    .rd_row     (rd_row),
+    .rd_first   (rd_first),
+    .rd_held    (rd_held)
   );
+
+  // Holds in this close
+  logic [4:0]           holds;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holds       <= '0;
+      write_pause <= 1'b0;
+    end else begin
+      if (accept) begin
+        holds <= '0;
+      end else if (rd_en && rd_held && holds != PAUSE_HOLDS) begin
+        holds <= holds + 5'd1;
+      end
+
+      if (accept || second_done) begin
+        write_pause <= 1'b0;
+      end else if (rd_en && rd_held && holds == PAUSE_HOLDS - 5'd1) begin
+        write_pause <= 1'b1;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Read data
@@ -294,7 +329,7 @@ module close_lane
       split_valid    <= 1'b0;
       sign_valid     <= '0;
     end else begin
-      request_valid  <= rd_en;
+      request_valid  <= rd_en && !rd_held;
       request_second <= second_pass;
       fetch_valid    <= request_valid;
       fetch_second   <= request_second;
@@ -558,64 +593,34 @@ module close_lane
   // Close time check
   // ---------------------------------------------------------------------------
 
-  // An evenly spread cluster must close within 2N + 48 cycles. A cluster
-  // whose pass 1 words differ by more than one between banks may take
-  // 4 max C + 3 cycles a pass on top of the work outside the passes.
-  logic [11:0]                 close_cycles;
-  logic [11:0]                 pass_cycles;
-  logic                        walking;
-  logic [PIX_BANKS-1:0][8:0]   bank_words;
-  logic [8:0]                  most_words;
-  logic [8:0]                  fewest_words;
-  int                          close_bound;
+  // Counted from the cycle that takes the descriptor to the cycle that offers
+  // the event. The lane never waits for the event output inside that span,
+  // since it keeps its finished event and takes no descriptor until the
+  // event is taken, so no cycles are subtracted.
+  logic [11:0]          close_cycles;
+  logic [11:0]          read_cycles;
+  int                   close_bound;
 
-  // Bank spread of pass 1
-  always_comb begin
-    most_words   = bank_words[0];
-    fewest_words = bank_words[0];
-    for (int b = 1; b < PIX_BANKS; b++) begin
-      if (bank_words[b] > most_words) begin
-        most_words = bank_words[b];
-      end
-      if (bank_words[b] < fewest_words) begin
-        fewest_words = bank_words[b];
-      end
-    end
-    close_bound = 2 * int'(hits) + BOUND_BASE;
-    if (most_words - fewest_words > 9'd1 && 2 * (4 * int'(most_words) + 3) + OUTSIDE_CYCLES > close_bound) begin
-      close_bound = 2 * (4 * int'(most_words) + 3) + OUTSIDE_CYCLES;
-    end
-  end
+  assign close_bound = 2 * int'(hits) + BOUND_BASE;
 
-  // Cycles since start, and cycles inside the passes
   always_ff @(posedge clk) begin
     if (accept) begin
       close_cycles <= 12'd1;
-      bank_words   <= '0;
+      read_cycles  <= '0;
     end else if (busy) begin
       close_cycles <= close_cycles + 12'd1;
-      if (rd_en && !second_pass) begin
-        bank_words[walk_bank] <= bank_words[walk_bank] + 9'd1;
-      end
+      read_cycles  <= read_cycles + 12'(rd_en);
     end
 
-    if (walk_load) begin
-      walking <= 1'b1;
-    end else if (walk_last) begin
-      walking <= 1'b0;
-    end
-
-    if (accept) begin
-      pass_cycles <= '0;
-    end else if (walking) begin
-      pass_cycles <= pass_cycles + 12'd1;
-    end
-
-    // The close bound hides an overrun outside the passes behind the slack
-    // of short passes, so the work outside them is checked on its own.
+    // The slack of a short pass can hide an overrun elsewhere, so the cycles
+    // without a read request are checked on their own.
     if (do_event) begin
-      assert (int'(close_cycles) + 1 <= close_bound);
-      assert (int'(close_cycles) + 1 - int'(pass_cycles) <= OUTSIDE_CYCLES);
+      assert (int'(close_cycles) + 1 <= close_bound)
+        else $error("lane %0d: %0d hits closed in %0d cycles, bound %0d",
+                    LANE_INDEX, hits, int'(close_cycles) + 1, close_bound);
+      assert (int'(close_cycles) + 1 - int'(read_cycles) <= OUTSIDE_CYCLES)
+        else $error("lane %0d: %0d cycles without a read request", LANE_INDEX,
+                    int'(close_cycles) + 1 - int'(read_cycles));
     end
   end
 

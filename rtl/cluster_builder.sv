@@ -31,10 +31,13 @@ module cluster_builder
   // Close queue and lanes
   output logic                     desc_valid,
   output logic [DESC_W-1:0]        desc,
-  output logic [ENTRIES*8-1:0]     entry_fill,
   input  logic                     release_valid,
   input  logic [ENTRIES-1:0]       release_mask,
-  output logic                     overflow_close
+  output logic                     overflow_close,
+
+  // Lane fill reads
+  input  logic [LANES*ENTRY_BITS-1:0]   fill_index,
+  output logic [LANES*FILL_FIELD_W-1:0] fill_data
 );
 
   function automatic logic [ENTRIES-1:0] lowest_one(logic [ENTRIES-1:0] bits);
@@ -764,9 +767,21 @@ module cluster_builder
       .seed            (entry_seed[entry])
     );
 
-    assign entry_fill[entry*FILL_FIELD_W +: FILL_FIELD_W] = {entry_start[entry], entry_count[entry]};
     assign root_bus[entry*ENTRY_BITS +: ENTRY_BITS]       = entry_root[entry];
     assign seed_bus[entry*TOA_BITS +: TOA_BITS]           = entry_seed[entry];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill read ports of the lanes
+  // ---------------------------------------------------------------------------
+
+  // Fill and start of a closing entry do not change until its release
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      fill_data[lane*FILL_FIELD_W +: FILL_FIELD_W] <=
+        {entry_start[fill_index[lane*ENTRY_BITS +: ENTRY_BITS]],
+         entry_count[fill_index[lane*ENTRY_BITS +: ENTRY_BITS]]};
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 =================================================
-Run 036: histogram bank stages and narrow tables
+Run 036a: histogram bank stages and narrow tables
 =================================================
 
 Revision A's first layouts showed that wire, not cells, keeps the block
