@@ -489,7 +489,7 @@ the lane two cycles after the request that was served.
 ---------------
 
 Each lane counts the cycles in which it is held, from the cycle that takes
-its descriptor. At the 17th it asks for a pause of hit intake, and it
+its descriptor. At the 15th it asks for a pause of hit intake, and it
 releases the pause after the last read of its second pass. The hit ingress
 registers the request, and while it is set it offers no hit to the
 builder, so the skid buffer fills and ``hit_ready`` can fall. The hits
@@ -669,12 +669,12 @@ first pass 1 request           3                    fill and start returned (9.2
 last pass 1 request            ``N + 2 + h1``       one word a cycle when not held
 first pass 2 request           ``N + 18 + h1``      sums, covariance, axis (9.3, 9.4)
 last pass 2 request            ``2N + 17 + h``      ``h = h1 + h2``
-event offered                  ``2N + 26 + h``      split, asymmetry, capture point
+event offered                  ``2N + 28 + h``      split, asymmetry, capture point
 =============================  ===================  ================================
 
 A pass therefore takes ``N + h1`` (or ``N + h2``) cycles, and the lane's
-cycles outside its passes are exactly 26. A second assertion checks that
-the cycles without a read request are at most 26, because the slack of the
+cycles outside its passes are exactly 28. A second assertion checks that
+the cycles without a read request are at most 28, because the slack of the
 bound can hide an overrun there.
 
 A lane is held only when the other lane reads the same bank on port 1 and
@@ -687,16 +687,16 @@ in that close. A cluster of ``E`` entries is therefore held at most ``2E``
 times, which keeps every cluster of up to 11 entries within the bound.
 
 The write pause of section 8.3 bounds ``h`` for larger clusters. The pause
-request leaves the lane in the cycle after the 17th hold and the hit
+request leaves the lane in the cycle after the 15th hold and the hit
 ingress registers it, so no hit enters the builder's prepare stage after
 the end of that cycle. A hold needs a write that waited, and a write that
-leads to a later hold than the 17th comes from a hit recorded in the cycle
-before the 17th hold or later. Only five hits qualify: the two in the
+leads to a later hold than the 15th comes from a hit recorded in the cycle
+before the 15th hold or later. Only five hits qualify: the two in the
 builder's match and prepare stages in that cycle and the three that the
 ingress passes on at its end and at the end of the next two cycles. Each write waits at most once, so at most five more holds follow,
-even when one of these hits waits for a free entry. Hence ``h <= 22`` and
-a close takes at most ``2N + 26 + 22 = 2N + 48`` cycles. The pause count
-is set as 48 less the 26 cycles without a read request less these five,
+even when one of these hits waits for a free entry. Hence ``h <= 20`` and
+a close takes at most ``2N + 28 + 20 = 2N + 48`` cycles. The pause count
+is set as 48 less the 28 cycles without a read request less these five,
 so a longer schedule outside the passes lowers it by as much. This derivation is for two lanes, the
 built value of ``LANES``. With three or more lanes a bank can have a third
 reader, whose holds do not need a write.
@@ -831,11 +831,11 @@ in the request cycle. SWEEP_BUSY is set until the last row has been issued,
 A cluster of ``N`` hits takes one builder cycle per hit, and a lane closes
 it within ``2N + 48`` cycles (9.9). Four lanes therefore sustain one hit per
 cycle on 24-hit clusters, and two lanes half of that. When the lane is not
-held, a close takes ``2N + 26`` cycles. The event is taken in the cycle in
+held, a close takes ``2N + 28`` cycles. The event is taken in the cycle in
 which it is offered when the output is free, and the lane takes its next
 descriptor in the following cycle, so on the sustained workload a lane
-spends ``2N + 27`` cycles on each cluster, dispatch included (75 cycles for
-24 hits, 0.64 hits a cycle for two lanes). The sustained workload of the
+spends ``2N + 29`` cycles on each cluster, dispatch included (77 cycles for
+24 hits, 0.62 hits a cycle for two lanes). The sustained workload of the
 testbench measures ``hits_per_kcycle``, 1000 times the hits accepted over
 the cycles of its measured window.
 

@@ -74,7 +74,7 @@ module close_lane
 
   // Close time bounds
   localparam int BOUND_BASE     = 48;
-  localparam int OUTSIDE_CYCLES = 26;
+  localparam int OUTSIDE_CYCLES = 28;
 
   // Holds after which hit intake is paused. Five hits can still be written
   // after that, each good for one more hold, so the holds fill exactly the

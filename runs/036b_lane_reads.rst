@@ -20,6 +20,13 @@ registered index port into the builder (specification, sections 8.2, 8.3,
 9.2). A close then takes 2N + 26 cycles plus holds, and holds stay at 22
 or fewer.
 
+Merged with run 036a, whose offset table read adds two cycles after the
+second pass, the lane has 28 cycles without a read request. The first
+bench run of the merge stopped on the lane's second assertion ("28 cycles
+without a read request"), which checked 26. The count is now 28, the
+pause comes at the 15th hold, holds stay at 20 or fewer, and the bound of
+2N + 48 is unchanged.
+
 Checks
 ======
 
