@@ -34,8 +34,8 @@ R3    high      The second hit of a cluster is prepared       The relation to th
                 against the entry its seed is opening in      formed from the two hits and selected         hit per cycle, second hit in the next
                 the same cycle, and starts a second cluster.  inside the loop (specification 7.2).          cycle
 R4    high      A 24-pixel line took 5 or 6 entries and put   Extension entries grow away from the          lane assertion on ``2N + 48``; run
-                9 of 24 words in one bank, so a close took    matched entry, and words are spread over      ``workload`` prints hits_per_kcycle (631
-                about 100 cycles against 96.                  the banks (specification 7.3, 8.1). Lane      with two lanes, against 1000 for four)
+                9 of 24 words in one bank, so a close took    matched entry, and words are spread over      ``workload`` prints hits_per_kcycle (625
+                about 100 cycles against 96.                  the banks (specification 7.3, 8.1). Lane      with two lanes, against a goal of 500)
                                                               work outside the passes is at most 26
                                                               cycles.
 R5    high      A readout clears a bin between the read and   Each readout word is an operation of the      run ``readout``: events to one bin every
@@ -114,7 +114,51 @@ R13   high      Single hits at (10,10), (12,10), (10,12) and  Lanes read any ban
 R18   high      Eight single hits on one row, at x = 0, 2     Same read schedule. The bound runs from the   lane assertion; the case closes in 56
                 up to 14, land in bank 0, and seven hits      descriptor to the offered event, less the     cycles (85 with the fixed rotation, which
                 bridge them (N = 15). Fixed turns take 85     cycles the event output holds the lane. A     fired the assertion), bound 78; run
-                cycles against 78, and any dispatch cycle     lane held 17 times pauses hit intake, so      ``workload`` gives 631 hits per kcycle
-                puts two lanes at exactly ``2N + 48``,        holds stay at 22 or fewer
+                cycles against 78, and any dispatch cycle     lane held 15 times pauses hit intake, so      ``workload`` gives 625 hits per kcycle
+                puts two lanes at exactly ``2N + 48``,        holds stay at 20 or fewer
                 under 500 hits per kcycle.                    (specification 8.3, 9.9).
+====  ========  ============================================  ============================================  ===========================================
+
+The findings on wire and floorplan are listed below.
+
+====  ========  ============================================  ============================================  ===========================================
+ID    Severity  Failing case                                  Fix                                           Covered by
+====  ========  ============================================  ============================================  ===========================================
+R14   high      Eight histogram banks in two full-width       The read-modify-write stage stands in each    run 036a (47 nets between the pipeline and
+                tiers leave the builder and lanes about       bank wrapper, behind one narrow operation     its banks, 376 before); run 037 (two
+                0.81 mm2 near the pixel banks in revision B,  bus and one readout bus (specification        arrangements compared); region tables in
+                where they need 1.0 mm2 at 70%, and the       11.3); the arrangement comes from revision    the specification (14.3)
+                histogram channel carries 315 bank signals.   B's region table (14.2).
+R15   medium    At a 65% cap the cells need 1.272 of          4 um keep-outs, 20 um tier gaps with no       region tables of both revisions in the
+                revision B's 1.418 mm2, leaving a 5.9 um      rows, density held to 0.70 in placement       specification (14.3), from ``make
+                band around the macros for keep-outs, gaps    (specification 14.2, 14.3).                   regions``; not met: revision B's blocks
+                and growth.                                                                                 beside the pixel tier exceed 70%
+R16   high      A whole-block wire total cannot show that     Capacity and wire by region and by unit       ``make budget`` on two placement seeds
+                the design routes: run 022 used 56% of all    (specification 14.5), with a budget of 65%    (runs 037, 038); not met: regions stand
+                tracks and overflowed by 74,416 edges.        of capacity.                                  at 74 to 99% of capacity
+R17   medium    A 20 um gap between two banks can hold        Tier gaps keep no rows (keep-outs and the     sign-off grid check (runs 038, 039); the
+                rows whose rails the macros cut off from the  14 um row minimum); the met4 pitch over the   early sign-off on the placed layout in CI
+                grid.                                         cells comes from the drop budget (14.4).
+====  ========  ============================================  ============================================  ===========================================
+
+5. Findings of the first layout pass
+====================================
+
+The first full layout pass (runs 002 to 035) showed the faults below,
+which the plan's review had not.
+
+====  ========  ============================================  ============================================  ===========================================
+ID    Severity  Failing case                                  Fix                                           Covered by
+====  ========  ============================================  ============================================  ===========================================
+L1    high      Each lane took the 512-signal offset table    Registered narrow read ports for the offset   runs 036a and 036b; the lane assertion on
+                and the builder's 256-signal fill table, and  table and the fill table, and a copy of the   ``2N + 48`` counts the extra cycles
+                the histogram the 320 TOF edges, about 1,850  TOF edges beside the histogram written by a
+                signals across the die.                       narrow bus (specification 4, 9.2, 9.6).
+L2    medium    The placer's congestion mode packed 100 um    Density target 0.70 with swelling capped at   run 037 (densest window 77.5%); router
+                windows of the builder's shared logic and of  0.75 (specification 14.3).                    count in the builder's window in run 038
+                the lanes to 93 to 97%, where the router
+                left 25,017 of 32,383 violations (run 035).
+L3    medium    The mutant that inverts the frame expiry      The expiry case runs in the ``t0frame``       run ``t0frame``; the sign-off mutant check
+                flag survived, because the expiry case ran    run.
+                outside the twelve sign-off runs.
 ====  ========  ============================================  ============================================  ===========================================
