@@ -12,6 +12,7 @@ package posadas_model_pkg;
   localparam int MODEL_WORDS     = 32;
   localparam int MODEL_EDGES     = 16;
   localparam int MODEL_OFFSETS   = 64;
+  localparam int MODEL_BANKS     = 4;
   localparam int TOA_MODULUS     = 1 << 20;
 
   // ---------------------------------------------------------------------------
@@ -26,6 +27,8 @@ package posadas_model_pkg;
     int          flags;
     longint      cycle;
   } model_hit_t;
+
+  typedef int bank_counts_t[MODEL_BANKS];
 
   class model_cluster;
     model_hit_t  hits[$];
@@ -125,6 +128,8 @@ package posadas_model_pkg;
     bit [63:0]    bitmap[MODEL_ENTRIES];
     logic [19:0]  seed[MODEL_ENTRIES];
     int           root[MODEL_ENTRIES];
+    int           start_bank[MODEL_ENTRIES];
+    int           opened;
     model_hit_t   words[MODEL_ENTRIES][$];
 
     model_cluster closed[$];
@@ -137,6 +142,7 @@ package posadas_model_pkg;
       window         = 8;
       margin         = 16;
       overflow_count = 0;
+      opened         = 0;
       closed.delete();
       for (int e = 0; e < MODEL_ENTRIES; e++) begin
         is_open[e]    = 0;
@@ -145,6 +151,7 @@ package posadas_model_pkg;
         bitmap[e]     = '0;
         seed[e]       = '0;
         root[e]       = e;
+        start_bank[e] = 0;
         words[e].delete();
       end
     endfunction
@@ -182,6 +189,19 @@ package posadas_model_pkg;
     function void record(int e, model_hit_t h);
       bitmap[e][8 * (h.row - origin_row[e]) + (h.col - origin_col[e])] = 1'b1;
       words[e].push_back(h);
+    endfunction
+
+    // Pixel-store words of an open cluster in each bank
+    function bank_counts_t bank_words_of(int cluster_root);
+      bank_counts_t counts = '{default: 0};
+      for (int e = 0; e < MODEL_ENTRIES; e++) begin
+        if (is_open[e] && root[e] == cluster_root) begin
+          for (int k = 0; k < words[e].size(); k++) begin
+            counts[(start_bank[e] + k) % MODEL_BANKS]++;
+          end
+        end
+      end
+      return counts;
     endfunction
 
     function int lowest_free();
@@ -342,8 +362,10 @@ package posadas_model_pkg;
         end
 
         // Extension entry or new root
-        is_open[free_entry] = 1;
-        bitmap[free_entry]  = '0;
+        is_open[free_entry]    = 1;
+        bitmap[free_entry]     = '0;
+        start_bank[free_entry] = opened % MODEL_BANKS;
+        opened++;
         words[free_entry].delete();
         if (matched != '0) begin
           root[free_entry] = merged_root;
