@@ -1920,6 +1920,79 @@ module posadas_tb;
     wait_quiet(100);
   endtask
 
+  // Single hits that a later bridge joins, all at one ToA. Three fillers far
+  // away open entries between two seeds, so that every seed takes the same
+  // start bank and the merged cluster's words crowd one bank of the pixel
+  // store. The arrangement is checked in the model once the bridges are in.
+  task automatic bank_aligned_merge(int seed_col[$], int seed_row[$], int bridge_col[$],
+                                    int bridge_row[$]);
+    int           group;
+    int           fillers;
+    int           cluster_root;
+    int           first_bank;
+    int           seed_entry[$];
+    int           total;
+    bank_counts_t counts;
+
+    wait_quiet(100);
+    group   = stimulus.new_group();
+    fillers = 0;
+    foreach (seed_col[i]) begin
+      if (i > 0) begin
+        repeat (3) begin
+          stimulus.pixel(group, 150 + 5 * (fillers % 20), 150 + 5 * (fillers / 20), 0);
+          fillers++;
+        end
+      end
+      stimulus.pixel(group, seed_col[i], seed_row[i], 0);
+    end
+    foreach (bridge_col[i]) begin
+      stimulus.pixel(group, bridge_col[i], bridge_row[i], 0);
+    end
+    stimulus.commit(0);
+    wait_stimulus_done();
+
+    // Seeds' entries in the model
+    foreach (seed_col[i]) begin
+      for (int e = 0; e < MODEL_ENTRIES; e++) begin
+        if (board.builder.is_open[e] && board.builder.words[e].size() > 0 &&
+            board.builder.words[e][0].col == seed_col[i] &&
+            board.builder.words[e][0].row == seed_row[i]) begin
+          seed_entry.push_back(e);
+        end
+      end
+    end
+    if (seed_entry.size() != seed_col.size()) begin
+      fail($sformatf("bank-aligned merge: %0d of %0d seeds hold an entry of their own in the model",
+                     seed_entry.size(), seed_col.size()));
+      return;
+    end
+    cluster_root = board.builder.root[seed_entry[0]];
+    first_bank   = board.builder.start_bank[seed_entry[0]];
+    foreach (seed_entry[i]) begin
+      if (board.builder.root[seed_entry[i]] != cluster_root ||
+          board.builder.start_bank[seed_entry[i]] != first_bank) begin
+        fail($sformatf("bank-aligned merge: seed (%0d, %0d) has root %0d and bank %0d, not %0d and %0d",
+                       seed_col[i], seed_row[i], board.builder.root[seed_entry[i]],
+                       board.builder.start_bank[seed_entry[i]], cluster_root, first_bank));
+      end
+    end
+
+    // Bank spread of the merged cluster
+    counts = board.builder.bank_words_of(cluster_root);
+    total  = 0;
+    foreach (counts[b]) begin
+      total += counts[b];
+    end
+    if (total != seed_col.size() + bridge_col.size() || counts[first_bank] != seed_col.size()) begin
+      fail($sformatf("bank-aligned merge: %0d words, %0d of them in bank %0d",
+                     total, counts[first_bank], first_bank));
+    end
+    $display("bank-aligned merge: N %0d, bank words %0d %0d %0d %0d", total, counts[0], counts[1],
+             counts[2], counts[3]);
+    wait_quiet(100);
+  endtask
+
   task automatic test_tracks();
     int step_col[8] = '{1, -1, 0, 0, 1, -1, 1, -1};
     int step_row[8] = '{0, 0, 1, -1, 1, -1, -1, 1};
@@ -1988,6 +2061,13 @@ module posadas_tb;
       stimulus.commit(random_below(3));
     end
     wait_stimulus_done();
+
+    // Four seeds at the corners of a square, merged by its centre, and eight
+    // seeds on a row bridged by seven hits, each with every seed's first
+    // word in one bank
+    bank_aligned_merge('{10, 12, 10, 12}, '{10, 10, 12, 12}, '{11}, '{11});
+    bank_aligned_merge('{0, 2, 4, 6, 8, 10, 12, 14}, '{40, 40, 40, 40, 40, 40, 40, 40},
+                       '{1, 3, 5, 7, 9, 11, 13}, '{40, 40, 40, 40, 40, 40, 40});
 
     // Zero charge, single hits and blobs in random order
     stimulus.zero_tot_percent = 100;
