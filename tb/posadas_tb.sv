@@ -2223,6 +2223,9 @@ module posadas_tb;
 
   task automatic test_t0frame();
     logic [19:0] periphery_tick;
+    longint      jump_cycle;
+    longint      frame_start;
+    logic [31:0] status;
 
     configure(0, 4, 8);
     setup_histogram(0, 0, 4, 1024);
@@ -2246,7 +2249,8 @@ module posadas_tb;
     wait_stimulus_done();
     wait_cycles(200);
     t0_pulse();
-    event_hold = 1;
+    frame_start = t0_cycle;
+    event_hold  = 1;
     send_clusters(12);
     wait_stimulus_done();
     event_hold = 0;
@@ -2256,6 +2260,7 @@ module posadas_tb;
     // periphery count jumps ahead for these clusters and then returns.
     flush_clusters();
     periphery_tick  = bench_tick;
+    jump_cycle      = cycle;
     tick_jump_value = bench_tick + 20'd600000;
     tick_jump_asked++;
     wait_cycles(4);
@@ -2266,29 +2271,18 @@ module posadas_tb;
     tick_jump_asked++;
     wait_cycles(4);
     send_clusters(12);
-    finish_run();
-  endtask
-
-  // A frame of 2^20 ticks takes 2^20 cycles at P = 0, too long for the
-  // sign-off runs, so this run stands apart.
-  task automatic test_expiry();
-    logic [31:0] status;
-    longint      second_t0;
-
-    configure(0, 4, 8);
-    setup_histogram(0, 0, 4, 1024);
-    align_time();
-    t0_pulse();
-    send_clusters(10);
-    wait_stimulus_done();
-    wait_cycles(300);
-    t0_pulse();
-    second_t0 = t0_cycle;
-    send_clusters(10);
     wait_stimulus_done();
 
-    // Latest latch expired 2^20 ticks after its t0
-    expiry_point(second_t0 + (longint'(1) << 20) + 4);
+    // The periphery count returns to the time base, so that the clusters
+    // after the expiry take the latest latch
+    flush_clusters();
+    tick_jump_value = periphery_tick + 20'(cycle - jump_cycle);
+    tick_jump_asked++;
+    wait_cycles(4);
+
+    // Latest latch expired 2^20 ticks after its t0. At P = 0 every cycle
+    // is an advance, and this frame has no TICK or TIME_ADJUST write.
+    expiry_point(frame_start + (longint'(1) << 20) + 4);
     send_clusters(10);
     wait_stimulus_done();
     wait_cycles(300);
@@ -2963,8 +2957,8 @@ module posadas_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       bench_random::state = bench_random::state ^ (32'(seed) * 32'h9E37_79B9);
     end
-    if (test_name == "expiry") begin
-      watchdog_cycles = 1400000;
+    if (test_name == "t0frame") begin
+      watchdog_cycles = 1200000;
     end
     $timeformat(-9, 1, " ns", 0);
     $display("posadas_tb: test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period_ns);
@@ -2978,7 +2972,6 @@ module posadas_tb;
       "readout":   test_readout();
       "toggle":    test_toggle();
       "t0frame":   test_t0frame();
-      "expiry":    test_expiry();
       "resets":    test_resets();
       "config":    test_config();
       "registers": test_registers();
