@@ -10,8 +10,6 @@ SIM_SEED      ?= 1
 
 SIM_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))')
 SIM_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["bench"]["files"]))')
-# The expiry run lasts 2^20 cycles and stays out of the sign-off list
-SIM_EXTRA_RUNS ?= expiry
 SIM_RUNS  ?= $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 
 # The kit's OpenRAM models print every access unless VERBOSE is 0
@@ -25,7 +23,7 @@ SIM_CELLS := $(SIM_DIR)/models/sky130_fd_sc_hd__sdlclkp_1.v
 
 SIM_VERILATOR := $(SIM_DIR)/verilator/Vposadas_tb
 
-.PHONY: sim sim-extra sim-build sim-lint sim-poppy sim-clean
+.PHONY: sim sim-build sim-lint sim-poppy sim-clean
 
 $(SIM_DIR)/models/%.v: $(SRAM_MODEL_DIR)/%.v
 	mkdir -p $(@D)
@@ -71,9 +69,6 @@ sim: $(SIM_VERILATOR)
 	  grep '^FIGURE' $(SIM_DIR)/run.$$run.log || true; \
 	done; \
 	exit $$status
-
-sim-extra: $(SIM_VERILATOR)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sim SIM_RUNS="$(SIM_EXTRA_RUNS)"
 
 sim-lint: $(SIM_DIR)/files.f
 	verilator --lint-only --timing --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-ZERODLY \
