@@ -925,6 +925,9 @@ module posadas_tb;
   bit event_hold       = 0;
   int core_resets      = 0;
 
+  // Ready levels of the coming cycles, one a cycle, ahead of every mode
+  bit event_pattern[$];
+
   always @(negedge rst_n) begin
     core_resets <= core_resets + 1;
   end
@@ -960,7 +963,9 @@ module posadas_tb;
       end
 
       @(negedge clk);
-      if (event_hold) begin
+      if (event_pattern.size() > 0) begin
+        event_ready = event_pattern.pop_front();
+      end else if (event_hold) begin
         event_ready = 1'b0;
       end else if (event_ready_mode == READY_RANDOM) begin
         event_ready = bench_random::next() % 2 == 1;
@@ -2131,6 +2136,94 @@ module posadas_tb;
   // word. The histogram port then lets the events go and slows the readout
   // to one word in a few cycles, so that the read of the bin lands among the
   // updates. The place and pace change by round.
+  // Single-hit clusters of one tile, held at the event port until released
+  task automatic hold_tile_events(int count, int round);
+    int group;
+    event_hold = 1;
+    group = stimulus.new_group();
+    for (int i = 0; i < count; i++) begin
+      stimulus.pixel(group, 16 + 2 * (i % 7), 18 + 2 * (i / 7) + 4 * (round % 3), 0);
+    end
+    stimulus.commit(0);
+    wait_stimulus_done();
+    wait_cycles(250);
+  endtask
+
+  // Transfers of events to one bin that lie 1 to 4 cycles apart, and those
+  // that lie within 12 cycles of the readout word of their bin, as the
+  // difference of the event's cycle less the word's
+  int bin_gaps[int];
+  int word_offsets[int];
+
+  function automatic void note_bin_timing(int first_event, int first_readout);
+    int     bin;
+    int     previous_bin;
+    longint offset;
+    readout_record record;
+
+    previous_bin = -1;
+    for (int r = first_event; r < board.received_word.size(); r++) begin
+      bin = bin_of(board.received_word[r], board.frames[board.received_frame[r]]);
+      if (bin >= 0 && bin == previous_bin &&
+          board.received_cycle[r] - board.received_cycle[r - 1] <= 4) begin
+        bin_gaps[int'(board.received_cycle[r] - board.received_cycle[r - 1])]++;
+      end
+      previous_bin = bin;
+      for (int n = first_readout; n < board.readouts.size(); n++) begin
+        record = board.readouts[n];
+        if (bin >= 0 && record.word_cycle.size() > bin) begin
+          offset = board.received_cycle[r] - record.word_cycle[bin];
+          if (offset >= -12 && offset <= 12) begin
+            word_offsets[int'(offset)]++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Bursts of transfers 1, 2, 3 and 4 cycles apart, with no readout running
+  task automatic one_bin_bursts();
+    int first_event;
+    for (int gap = 1; gap <= 4; gap++) begin
+      hold_tile_events(6, gap);
+      first_event = board.received_word.size();
+      for (int i = 0; i < 6 * gap; i++) begin
+        event_pattern.push_back(i % gap == 0);
+      end
+      wait_cycles(6 * gap + 4);
+      note_bin_timing(first_event, board.readouts.size());
+      event_hold = 0;
+      wait_quiet(100);
+    end
+  endtask
+
+  // A burst of four events to one bin released when the readout at full
+  // rate has sent the given number of words before that bin, so that the
+  // readout reaches the bin before, among and after the updates. The tile
+  // lies in tile row 1, far enough into the readout to place the burst.
+  task automatic readout_meets_burst(int lead);
+    int first_event;
+    int first_readout;
+    int bin;
+    hold_tile_events(4, lead);
+    first_event   = board.received_word.size();
+    first_readout = board.readouts.size();
+    bin = event_valid === 1'b1 ? bin_of(event_data, board.frames[board.frames.size() - 1]) : -1;
+    if (bin < lead) begin
+      fail($sformatf("no held event of a bin beyond word %0d before the readout", lead));
+    end
+    start_readout(1);
+    while (board.active_readout != null && board.active_readout.value.size() < bin - lead) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    event_pattern = '{1, 1, 1, 1};
+    wait_readout();
+    note_bin_timing(first_event, first_readout);
+    event_hold = 0;
+    wait_quiet(100);
+  endtask
+
   task automatic test_readout();
     int stop_word[8]   = '{6, 8, 9, 10, 11, 12, 13, 14};
     int slow_period[8] = '{12, 16, 24, 8, 16, 20, 12, 24};
@@ -2158,6 +2251,38 @@ module posadas_tb;
       meet_word  = 0;
       event_hold = 0;
     end
+
+    // Back-to-back updates, and a full-rate readout that reaches the bin
+    // around a burst
+    wait_quiet(100);
+    t0_pulse();
+    one_bin_bursts();
+    for (int lead = 0; lead <= 20; lead += 2) begin
+      readout_meets_burst(lead);
+    end
+
+    // Both cases must have taken place
+    for (int gap = 1; gap <= 3; gap++) begin
+      if (!bin_gaps.exists(gap) || bin_gaps[gap] < 3) begin
+        fail($sformatf("fewer than 3 updates of one bin came %0d cycles apart", gap));
+      end
+    end
+    for (int offset = -10; offset <= 2; offset++) begin
+      if (!word_offsets.exists(offset)) begin
+        fail($sformatf("no event came %0d cycles from the readout word of its bin", offset));
+      end
+    end
+    $write("updates of one bin by cycles apart:");
+    for (int gap = 1; gap <= 4; gap++) begin
+      $write(" %0d:%0d", gap, bin_gaps.exists(gap) ? bin_gaps[gap] : 0);
+    end
+    $write("\nevents by cycles from the readout word of their bin:");
+    for (int offset = -12; offset <= 12; offset++) begin
+      if (word_offsets.exists(offset)) begin
+        $write(" %0d:%0d", offset, word_offsets[offset]);
+      end
+    end
+    $display("");
     finish_run();
   endtask
 
