@@ -1993,8 +1993,8 @@ module posadas_tb;
       fail($sformatf("bank-aligned merge: %0d words, %0d of them in bank %0d",
                      total, counts[first_bank], first_bank));
     end
-    $display("bank-aligned merge: N %0d, bank words %0d %0d %0d %0d", total, counts[0], counts[1],
-             counts[2], counts[3]);
+    $display("bank-aligned merge: N %0d, bank words %0d %0d %0d %0d, last hit at cycle %0d", total,
+             counts[0], counts[1], counts[2], counts[3], last_accept_cycle);
     wait_quiet(100);
   endtask
 
