@@ -104,14 +104,15 @@ that commit.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 035 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (coverage check alone, bench of commit 96909b5); 98.7% and 97.9% in the full runs of run 035, before the bench's oldest-cluster case | 035 |
 
-The mutant check passes with three survivors. Two cannot be told apart
-from the design by any test: `opened_last` without its reset is loaded in
-every cycle and read only for open entries, and there are none in the
-first cycle after reset, and `sign_change[11]` held at 0 changes only
-widths of 13 bits or less, for which the CORDIC's normalising shift is 0
-either way. The third, an inverted expiry flag, is caught only by the
-bench's expiry run, which needs 2^20 time base advances (39 s) and stays
-outside the sign-off list, whose twelve runs are its limit.
+The mutant check passes with two survivors, which no test can tell apart
+from the design: `opened_last` without its reset is loaded in every cycle
+and read only for open entries, and there are none in the first cycle
+after reset, and `sign_change[11]` held at 0 changes only widths of 13
+bits or less, for which the CORDIC's normalising shift is 0 either way.
+The inverted expiry flag that survived run 035 is now caught by the
+t0frame run, which waits out a frame of 2^20 time base advances at P = 0
+(about 31 s of the bench's 69 s in Verilator). With that bench the design,
+bench and mutant checks alone give 29 of 30 and 19 of 20.
 
 ## Use
 
