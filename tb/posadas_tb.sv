@@ -925,6 +925,9 @@ module posadas_tb;
   bit event_hold       = 0;
   int core_resets      = 0;
 
+  // Ready levels of the coming cycles, one a cycle, ahead of every mode
+  bit event_pattern[$];
+
   always @(negedge rst_n) begin
     core_resets <= core_resets + 1;
   end
@@ -960,7 +963,9 @@ module posadas_tb;
       end
 
       @(negedge clk);
-      if (event_hold) begin
+      if (event_pattern.size() > 0) begin
+        event_ready = event_pattern.pop_front();
+      end else if (event_hold) begin
         event_ready = 1'b0;
       end else if (event_ready_mode == READY_RANDOM) begin
         event_ready = bench_random::next() % 2 == 1;
@@ -1920,6 +1925,79 @@ module posadas_tb;
     wait_quiet(100);
   endtask
 
+  // Single hits that a later bridge joins, all at one ToA. Three fillers far
+  // away open entries between two seeds, so that every seed takes the same
+  // start bank and the merged cluster's words crowd one bank of the pixel
+  // store. The arrangement is checked in the model once the bridges are in.
+  task automatic bank_aligned_merge(int seed_col[$], int seed_row[$], int bridge_col[$],
+                                    int bridge_row[$]);
+    int           group;
+    int           fillers;
+    int           cluster_root;
+    int           first_bank;
+    int           seed_entry[$];
+    int           total;
+    bank_counts_t counts;
+
+    wait_quiet(100);
+    group   = stimulus.new_group();
+    fillers = 0;
+    foreach (seed_col[i]) begin
+      if (i > 0) begin
+        repeat (3) begin
+          stimulus.pixel(group, 150 + 5 * (fillers % 20), 150 + 5 * (fillers / 20), 0);
+          fillers++;
+        end
+      end
+      stimulus.pixel(group, seed_col[i], seed_row[i], 0);
+    end
+    foreach (bridge_col[i]) begin
+      stimulus.pixel(group, bridge_col[i], bridge_row[i], 0);
+    end
+    stimulus.commit(0);
+    wait_stimulus_done();
+
+    // Seeds' entries in the model
+    foreach (seed_col[i]) begin
+      for (int e = 0; e < MODEL_ENTRIES; e++) begin
+        if (board.builder.is_open[e] && board.builder.words[e].size() > 0 &&
+            board.builder.words[e][0].col == seed_col[i] &&
+            board.builder.words[e][0].row == seed_row[i]) begin
+          seed_entry.push_back(e);
+        end
+      end
+    end
+    if (seed_entry.size() != seed_col.size()) begin
+      fail($sformatf("bank-aligned merge: %0d of %0d seeds hold an entry of their own in the model",
+                     seed_entry.size(), seed_col.size()));
+      return;
+    end
+    cluster_root = board.builder.root[seed_entry[0]];
+    first_bank   = board.builder.start_bank[seed_entry[0]];
+    foreach (seed_entry[i]) begin
+      if (board.builder.root[seed_entry[i]] != cluster_root ||
+          board.builder.start_bank[seed_entry[i]] != first_bank) begin
+        fail($sformatf("bank-aligned merge: seed (%0d, %0d) has root %0d and bank %0d, not %0d and %0d",
+                       seed_col[i], seed_row[i], board.builder.root[seed_entry[i]],
+                       board.builder.start_bank[seed_entry[i]], cluster_root, first_bank));
+      end
+    end
+
+    // Bank spread of the merged cluster
+    counts = board.builder.bank_words_of(cluster_root);
+    total  = 0;
+    foreach (counts[b]) begin
+      total += counts[b];
+    end
+    if (total != seed_col.size() + bridge_col.size() || counts[first_bank] != seed_col.size()) begin
+      fail($sformatf("bank-aligned merge: %0d words, %0d of them in bank %0d",
+                     total, counts[first_bank], first_bank));
+    end
+    $display("bank-aligned merge: N %0d, bank words %0d %0d %0d %0d, last hit at cycle %0d", total,
+             counts[0], counts[1], counts[2], counts[3], last_accept_cycle);
+    wait_quiet(100);
+  endtask
+
   task automatic test_tracks();
     int step_col[8] = '{1, -1, 0, 0, 1, -1, 1, -1};
     int step_row[8] = '{0, 0, 1, -1, 1, -1, -1, 1};
@@ -1989,6 +2067,13 @@ module posadas_tb;
     end
     wait_stimulus_done();
 
+    // Four seeds at the corners of a square, merged by its centre, and eight
+    // seeds on a row bridged by seven hits, each with every seed's first
+    // word in one bank
+    bank_aligned_merge('{10, 12, 10, 12}, '{10, 10, 12, 12}, '{11}, '{11});
+    bank_aligned_merge('{0, 2, 4, 6, 8, 10, 12, 14}, '{40, 40, 40, 40, 40, 40, 40, 40},
+                       '{1, 3, 5, 7, 9, 11, 13}, '{40, 40, 40, 40, 40, 40, 40});
+
     // Zero charge, single hits and blobs in random order
     stimulus.zero_tot_percent = 100;
     stimulus.pixel(stimulus.new_group(), 40, 40, 0);
@@ -2051,6 +2136,94 @@ module posadas_tb;
   // word. The histogram port then lets the events go and slows the readout
   // to one word in a few cycles, so that the read of the bin lands among the
   // updates. The place and pace change by round.
+  // Single-hit clusters of one tile, held at the event port until released
+  task automatic hold_tile_events(int count, int round);
+    int group;
+    event_hold = 1;
+    group = stimulus.new_group();
+    for (int i = 0; i < count; i++) begin
+      stimulus.pixel(group, 16 + 2 * (i % 7), 18 + 2 * (i / 7) + 4 * (round % 3), 0);
+    end
+    stimulus.commit(0);
+    wait_stimulus_done();
+    wait_cycles(250);
+  endtask
+
+  // Transfers of events to one bin that lie 1 to 4 cycles apart, and those
+  // that lie within 12 cycles of the readout word of their bin, as the
+  // difference of the event's cycle less the word's
+  int bin_gaps[int];
+  int word_offsets[int];
+
+  function automatic void note_bin_timing(int first_event, int first_readout);
+    int     bin;
+    int     previous_bin;
+    longint offset;
+    readout_record record;
+
+    previous_bin = -1;
+    for (int r = first_event; r < board.received_word.size(); r++) begin
+      bin = bin_of(board.received_word[r], board.frames[board.received_frame[r]]);
+      if (bin >= 0 && bin == previous_bin &&
+          board.received_cycle[r] - board.received_cycle[r - 1] <= 4) begin
+        bin_gaps[int'(board.received_cycle[r] - board.received_cycle[r - 1])]++;
+      end
+      previous_bin = bin;
+      for (int n = first_readout; n < board.readouts.size(); n++) begin
+        record = board.readouts[n];
+        if (bin >= 0 && record.word_cycle.size() > bin) begin
+          offset = board.received_cycle[r] - record.word_cycle[bin];
+          if (offset >= -12 && offset <= 12) begin
+            word_offsets[int'(offset)]++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Bursts of transfers 1, 2, 3 and 4 cycles apart, with no readout running
+  task automatic one_bin_bursts();
+    int first_event;
+    for (int gap = 1; gap <= 4; gap++) begin
+      hold_tile_events(6, gap);
+      first_event = board.received_word.size();
+      for (int i = 0; i < 6 * gap; i++) begin
+        event_pattern.push_back(i % gap == 0);
+      end
+      wait_cycles(6 * gap + 4);
+      note_bin_timing(first_event, board.readouts.size());
+      event_hold = 0;
+      wait_quiet(100);
+    end
+  endtask
+
+  // A burst of four events to one bin released when the readout at full
+  // rate has sent the given number of words before that bin, so that the
+  // readout reaches the bin before, among and after the updates. The tile
+  // lies in tile row 1, far enough into the readout to place the burst.
+  task automatic readout_meets_burst(int lead);
+    int first_event;
+    int first_readout;
+    int bin;
+    hold_tile_events(4, lead);
+    first_event   = board.received_word.size();
+    first_readout = board.readouts.size();
+    bin = event_valid === 1'b1 ? bin_of(event_data, board.frames[board.frames.size() - 1]) : -1;
+    if (bin < lead) begin
+      fail($sformatf("no held event of a bin beyond word %0d before the readout", lead));
+    end
+    start_readout(1);
+    while (board.active_readout != null && board.active_readout.value.size() < bin - lead) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    event_pattern = '{1, 1, 1, 1};
+    wait_readout();
+    note_bin_timing(first_event, first_readout);
+    event_hold = 0;
+    wait_quiet(100);
+  endtask
+
   task automatic test_readout();
     int stop_word[8]   = '{6, 8, 9, 10, 11, 12, 13, 14};
     int slow_period[8] = '{12, 16, 24, 8, 16, 20, 12, 24};
@@ -2078,6 +2251,38 @@ module posadas_tb;
       meet_word  = 0;
       event_hold = 0;
     end
+
+    // Back-to-back updates, and a full-rate readout that reaches the bin
+    // around a burst
+    wait_quiet(100);
+    t0_pulse();
+    one_bin_bursts();
+    for (int lead = 0; lead <= 20; lead += 2) begin
+      readout_meets_burst(lead);
+    end
+
+    // Both cases must have taken place
+    for (int gap = 1; gap <= 3; gap++) begin
+      if (!bin_gaps.exists(gap) || bin_gaps[gap] < 3) begin
+        fail($sformatf("fewer than 3 updates of one bin came %0d cycles apart", gap));
+      end
+    end
+    for (int offset = -10; offset <= 2; offset++) begin
+      if (!word_offsets.exists(offset)) begin
+        fail($sformatf("no event came %0d cycles from the readout word of its bin", offset));
+      end
+    end
+    $write("updates of one bin by cycles apart:");
+    for (int gap = 1; gap <= 4; gap++) begin
+      $write(" %0d:%0d", gap, bin_gaps.exists(gap) ? bin_gaps[gap] : 0);
+    end
+    $write("\nevents by cycles from the readout word of their bin:");
+    for (int offset = -12; offset <= 12; offset++) begin
+      if (word_offsets.exists(offset)) begin
+        $write(" %0d:%0d", offset, word_offsets[offset]);
+      end
+    end
+    $display("");
     finish_run();
   endtask
 
@@ -2143,6 +2348,9 @@ module posadas_tb;
 
   task automatic test_t0frame();
     logic [19:0] periphery_tick;
+    longint      jump_cycle;
+    longint      frame_start;
+    logic [31:0] status;
 
     configure(0, 4, 8);
     setup_histogram(0, 0, 4, 1024);
@@ -2166,7 +2374,8 @@ module posadas_tb;
     wait_stimulus_done();
     wait_cycles(200);
     t0_pulse();
-    event_hold = 1;
+    frame_start = t0_cycle;
+    event_hold  = 1;
     send_clusters(12);
     wait_stimulus_done();
     event_hold = 0;
@@ -2176,6 +2385,7 @@ module posadas_tb;
     // periphery count jumps ahead for these clusters and then returns.
     flush_clusters();
     periphery_tick  = bench_tick;
+    jump_cycle      = cycle;
     tick_jump_value = bench_tick + 20'd600000;
     tick_jump_asked++;
     wait_cycles(4);
@@ -2186,29 +2396,18 @@ module posadas_tb;
     tick_jump_asked++;
     wait_cycles(4);
     send_clusters(12);
-    finish_run();
-  endtask
-
-  // A frame of 2^20 ticks takes 2^20 cycles at P = 0, too long for the
-  // sign-off runs, so this run stands apart.
-  task automatic test_expiry();
-    logic [31:0] status;
-    longint      second_t0;
-
-    configure(0, 4, 8);
-    setup_histogram(0, 0, 4, 1024);
-    align_time();
-    t0_pulse();
-    send_clusters(10);
-    wait_stimulus_done();
-    wait_cycles(300);
-    t0_pulse();
-    second_t0 = t0_cycle;
-    send_clusters(10);
     wait_stimulus_done();
 
-    // Latest latch expired 2^20 ticks after its t0
-    expiry_point(second_t0 + (longint'(1) << 20) + 4);
+    // The periphery count returns to the time base, so that the clusters
+    // after the expiry take the latest latch
+    flush_clusters();
+    tick_jump_value = periphery_tick + 20'(cycle - jump_cycle);
+    tick_jump_asked++;
+    wait_cycles(4);
+
+    // Latest latch expired 2^20 ticks after its t0. At P = 0 every cycle
+    // is an advance, and this frame has no TICK or TIME_ADJUST write.
+    expiry_point(frame_start + (longint'(1) << 20) + 4);
     send_clusters(10);
     wait_stimulus_done();
     wait_cycles(300);
@@ -2883,8 +3082,8 @@ module posadas_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       bench_random::state = bench_random::state ^ (32'(seed) * 32'h9E37_79B9);
     end
-    if (test_name == "expiry") begin
-      watchdog_cycles = 1400000;
+    if (test_name == "t0frame") begin
+      watchdog_cycles = 1200000;
     end
     $timeformat(-9, 1, " ns", 0);
     $display("posadas_tb: test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period_ns);
@@ -2898,7 +3097,6 @@ module posadas_tb;
       "readout":   test_readout();
       "toggle":    test_toggle();
       "t0frame":   test_t0frame();
-      "expiry":    test_expiry();
       "resets":    test_resets();
       "config":    test_config();
       "registers": test_registers();
