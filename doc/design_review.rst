@@ -46,7 +46,7 @@ R6    high      ``event_ready`` falls while a word is on the  The ready inputs d
                 output on, so a word is lost and the next     two-entry skid buffer (specification 2.4).
                 one is sent twice.
 R7    high      The west block and north band were to hold    Channels and the revision A east strip are    region tables of both revisions in the
-                0.89 mm2 of cells, over 84% dense.            placement regions, lanes go where there is    specification (14.3, 14.5); runs 005 to
+                0.89 mm2 of cells, over 84% dense.            placement regions, lanes go where there is    specification (14.3, 14.6); runs 005 to
                                                               room, and no region exceeds 70% in            013. Not met: revision B's west block is
                                                               revision B.                                   at 89% and global routing overflows
 R8    medium    Tiers with 60 um gaps ended past the 95%      40 um gaps inside a tier, 60 um or more       the CI floorplan check holds every macro

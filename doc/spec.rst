@@ -867,102 +867,128 @@ Straight track along (+1, -1) or (-1, +1)   about two entries per 7 pixels, agai
 14.1 Outline
 ------------
 
-The outline is 3274.3 um by 1488.32 um in revision A, a width of 2.2 times
-the height, with the core 5.52 um inside the west and east edges and
-5.44 um and 3.2 um inside the south and north edges. It was sized so that
-the cells of the first full synthesis, with scan flip-flops and taps,
-filled half of the core less the macros. The starting utilization as
-defined here, synthesized cells over the core less the macros, is 46.2%
-(826,712 um2 over 1,789,393 um2, run 035). Revision B takes away the east
-5% of revision A's width, full height, and is 3110.585 um wide.
+The outline is a rectangle 2.2 times as wide as it is high, sized so that
+the synthesized cells fill half of the core less the macros. Revision A is
+3202.52 um by 1455.68 um (4,661,844 um2), with the core 5.52 um inside the
+west and east edges and 5.44 um and 3.2 um inside the south and north
+edges, 532 rows of 6,938 sites. The twelve macros take 3,039,158 um2 of
+the core's 4,618,199 um2, which leaves 1,579,041 um2 for the cells.
+Revision B takes away the east 5% of revision A's width, full height, and
+is 3041.98 um wide (4,428,149 um2, 6,589 sites, 1,346,733 um2 less the
+macros). Both outlines lie within the limits of the sign-off
+configuration (at most 4,740,000 and 4,503,000 um2, aspect 2.19 to 2.21 and
+2.08 to 2.10).
 
 14.2 Macro tiers
 ----------------
 
-The twelve SRAM macros stand in three tiers against the south edge,
-west to east, with 40 um gaps inside a tier and 5 um keep-outs. Every
-macro and its keep-out ends west of the 95% line (3110.59 um), so that
-revision B moves standard cells only. Each macro's top edge is placed
-0.8 um above a multiple of 6.9 um, so that the router reaches the pins of
-its top face. The tiers are listed below. Orientations are given as in
-DEF. A histogram bank uses port 0 only, and a pixel-store bank both ports.
+The twelve SRAM macros stand in three tiers against the south edge, each
+ending 4 um (the keep-out) west of revision B's core edge, so that
+revision B moves standard cells only. The macros of a tier are 20 um
+apart. The gaps hold no rows, since rows under 14 um between two keep-outs
+are removed, and carry only the banks' edge pins. Each upper tier's top
+edge is placed 0.8 um above a multiple of 6.9 um, so that the router
+reaches the pins of its top face. The tiers are listed below, orientations
+as in DEF.
 
-====  ============================  ===========  =========================================
-Tier  Macros, west to east          Orientation  Port 0 faces
-====  ============================  ===========  =========================================
-1     pix0, hist0, hist1, hist2     FS           channel 1-2 (pix0 port 1: band under pix0)
-2     pix1, hist3, hist4, hist5     N            channel 1-2 (pix1 port 1: channel 2-3)
-3     pix2, pix3, hist6, hist7      N            channel 2-3 (pix2, pix3 port 1: north band)
-====  ============================  ===========  =========================================
+====  ===========================  ===========  ===============================================
+Tier  Macros, west to east         Orientation  Faces
+====  ===========================  ===========  ===============================================
+1     hist0, hist1, hist2, hist3   FS           port 0 north, onto the histogram channel
+2     hist7, hist6, hist5, hist4   N            port 0 south, onto the histogram channel
+3     pix0, pix1, pix2, pix3       N            port 0 south onto channel 2-3, port 1 north
+                                                onto the north band
+====  ===========================  ===========  ===============================================
+
+The histogram tiers face one channel of 45.5 um, which holds the eight
+bank wrappers with their read-modify-write stages, the operation bus and
+the readout bus. The upper tier runs east to west, so that the readout
+bus, which passes from bank to bank in bank order, turns once at the east
+end. Channel 2-3 (71.7 um) carries the builder's writes and the lanes'
+second reads on port 0, and the north band (99.3 um) the lanes' reads on
+port 1 and the pin registers. The pixel-store tier ends 525 um west of
+the histogram tiers' east end, so that a block of logic stands on each
+side of it: the builder's on the west, above a 234.5 um strip beside the
+histogram tiers, and the lanes' on the east. Revision A's east strip, the
+160.5 um beyond revision B's core edge, also holds logic.
+
+This arrangement was chosen over the first pass's three mixed tiers by
+global routing in revision B's outline on two placement seeds, where it
+overflowed by a third less and met setup after the tree (run 037).
 
 14.3 Logic regions
 ------------------
 
-Standard cells stand in the west block (420 um wide, full height), the two
-channels between the tiers (at least 70 um and 60 um high), the band under pix0,
-the north band above tier 3 (70 um), and in revision A the east strip
-beyond the tiers. During global placement the channels and both bands are
-held to 35% density in revision A (75% in revision B, section 14.6), and
-the gaps inside a tier take no cells, because a
-strip 60 to 70 um high routes its own nets only along itself, beside the
-routes that pass through it. The placed density of each region in
-revision A is listed below (placement of run 035, taps and placement
-buffers included, from ``make regions``).
+The regions are the logic blocks and channels named above. Global
+placement aims at a density of 0.70, the most that a region may reach in
+revision B, and cells swell for routing up to 0.75 at most. The units are
+not fenced: the placer closes a region that holds cells to every other
+cell, clock and port buffers included (run 037). The pins and the macro
+faces hold them instead, and each run records their centres. The placed
+density of each region in revision A is listed below (run 038, taps and
+placement buffers included, from ``make regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west block      0.621     0.465     74.8%
-north band      0.185     0.045     24.5%
-channel 1-2     0.190     0.048     25.2%
-channel 2-3     0.172     0.040     23.1%
-east strip      0.287     0.209     72.7%
-other           0.334     0.107     32.2%
-total           1.789     0.914     51.1%
+west strip       0.206      0.132    64.2%
+hist channel     0.127      0.060    47.2%
+channel 2-3      0.229      0.128    55.8%
+west side        0.208      0.137    66.2%
+east side        0.274      0.175    63.7%
+north band       0.317      0.195    61.4%
+east strip       0.145      0.092    63.4%
+other            0.074      0.000     0.0%
+total            1.579      0.918    58.1%
 ============  ========  =========  =======
-
-The west block and the east strip exceed the 70% that the plan allows for
-a region (review finding R7), and revision B loses the east strip.
-Section 14.5 gives revision B's table.
 
 14.4 Power grid and pins
 ------------------------
 
-The grid has met1 rails on the rows, met4 straps of 1.6 um at a 27.14 um
-pitch, and met5 straps of 1.6 um at a 27.2 um pitch that run to the west
-and east die edges. A macro grid of met5 joins each SRAM's met4 supply pins.
-The chip grid feeds the block at the west and east ends of every met5
-strap. The hit, event and histogram buses leave on the north edge in the
-periphery's order, west of the 95% line, and APB, t0, clocks, resets and
-scan on the west edge.
+The grid has met1 rails on the rows, met4 straps of 1.6 um at a 108.56 um
+pitch over the cells, and met5 straps of 1.6 um at a 27.2 um pitch that
+run to the west and east die edges. A macro grid of met5 joins each SRAM's
+met4 supply pins. The chip grid feeds the block at the west and east ends
+of every met5 strap. The static drop is almost all on the met5 straps
+between the edges and the middle of the die. A met1 rail between two met4
+straps 108.56 um apart carries about 14 uA at the block's 170 mW and
+drops under 0.1 mV, so the met4 pitch is set by the signal tracks that the
+straps and their via stacks take rather than by the drop: at 27.14 um they
+took 9.9% of global routing's resources (run 037).
 
-14.5 Revision B regions
+The hit, histogram and event buses leave on the north edge in the
+periphery's order, each spread over the unit that drives or takes it: the
+hit bus from 20 to 500 um over the builder, the histogram stream from 540
+to 900 um, and the event bus from 1,500 to 2,700 um over the lanes, all
+west of the 95% line. APB, t0, clocks, resets and scan leave on the west
+edge.
+
+14.5 Wire budget
+----------------
+
+The macros obstruct met1 to met4, so every signal runs in the free area
+between them. A gcell of 6.9 um offers 20.3 met1, 15.0 met2, 10.1 met3
+and 7.5 met4 tracks, of which global routing keeps back 45, 35, 20 and 15%
+for pin access and rails. A met4 strap with its via stacks takes 1.6 um
+of met4 and of met2 where it crosses. That gives about 5.0 m of wire per
+mm2 of free area with the present grid (4.5 m with straps at 27.14 um),
+and the budget is 65% of it, region by region.
+``make budget`` counts each region's capacity from the layout's tracks and
+straps, and the global route's wire in it from the route guides, and the
+global route's wire by unit. In run 037, with run 035's netlist in
+revision B's outline, every region but the tier gaps used 74 to 99% of its
+capacity, against the budget of 65%, and the builder (1.57 m), the lanes
+(0.78 and 0.67 m) and the histogram (0.56 m) held most of the wire. Run
+038 gives the figures of the present netlist.
+
+14.6 Revision B regions
 -----------------------
 
 Revision B keeps the macros, the pins and the grid of revision A and loses
-the east strip, so the cells of the east strip move into the other
-regions. The placed density of each region in revision B is listed below
-(placement of run 035, taps and placement buffers included, from
-``make REV=b regions``).
+the east strip, so its cells move into the other regions. The placed
+density of each region in revision B is given in run 039.
 
-============  ========  =========  =======
-Region        Free mm2  Cells mm2  Density
-============  ========  =========  =======
-west block      0.621     0.522     84.0%
-north band      0.185     0.111     59.8%
-channel 1-2     0.190     0.069     36.6%
-channel 2-3     0.172     0.077     44.8%
-east strip      0.045     0.026     57.1%
-other           0.334     0.124     37.1%
-total           1.547     0.929     60.0%
-============  ========  =========  =======
-
-The total is near the specification's 58% for revision B, but the west
-block stands at 84.0%, above the 70% that review finding R7 allows. The
-east strip of revision B is the 30 um between the tiers and the new east
-edge.
-
-14.6 Revision B netlist
+14.7 Revision B netlist
 -----------------------
 
 Revision B starts from revision A's final netlist. The taps, fill cells,
@@ -977,10 +1003,7 @@ A stays. Revision B's layout then keeps the logic through every repair,
 with no pin swaps, rebuilt cones or copied gates, so it differs from
 revision A only by sizes, buffers, inverter pairs and hold repair.
 
-Revision B holds the channels and bands to 75% during global placement,
-against 35% in revision A. Without the east strip, the 35% caps left the
-placer so little room that it packed the west block uniformly at 95%
-(run 027), and at 60% it still stood at 88.5% (run 028). After global
+After global
 placement each unit's reset net of 256 loads or more is given a buffer
 tree by place, three levels of quarters with leaves of about 40 registers,
 so that no reset pin sits behind a long chain of repair buffers. Every loaded input but the
