@@ -175,7 +175,10 @@ power-sources: $(BUILD)/placed.def
 $(BUILD_A)/final.def:
 	$(MAKE) REV=a final
 
-$(BUILD_A)/placed.def:
+# Revision B takes its pins from revision A's placement, so the DEF is
+# written again whenever revision B is built; make place redoes no stage
+# that is current.
+$(BUILD_A)/placed.def: FORCE
 	$(MAKE) REV=a place
 
 clean-layout:

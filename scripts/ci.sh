@@ -45,10 +45,11 @@ signoff_step() {
   step "$key" signoff run "$@"
 }
 
-# Lock, design, bench and mutants, beside the layout steps. The sign-off
-# run's own verdict line is kept and judged once the layout steps are done.
+# Lock, design, bench, mutants and, since the RTL freeze, coverage, beside
+# the layout steps. The sign-off run's own verdict line is kept and judged
+# once the layout steps are done.
 (
-  signoff run signoff/posadas_a.toml --only lock,design,bench,mutants --out "$OUT/so_a_function" \
+  signoff run signoff/posadas_a.toml --only lock,design,bench,mutants,coverage --out "$OUT/so_a_function" \
     > "$OUT/so_a_function.log" 2>&1
   echo $? > "$OUT/so_a_function.status"
 ) &
