@@ -18,12 +18,15 @@ block east of it. Every pin and every macro keeps its revision A
 coordinate in revision B.
 
 ========  ===================  =========================  =======  ==========================================
-Revision  Die (um)             Core (um)                  Placed   Difference
+Revision  Die (um)             Core (um)                  Start    Difference
 ========  ===================  =========================  =======  ==========================================
-A         3274.3 x 1488.32     5.52 5.44 3268.76 1485.12  50.3%    first closure, 4.87 mm2
-B         3110.585 x 1488.32   5.52 5.44 3105.0 1485.12   58.2%    4.63 mm2, revision A's netlist with
+A         3202.52 x 1455.68    5.52 5.44 3197.00 1452.48  50.8%    first closure, 4.66 mm2
+B         3041.98 x 1455.68    5.52 5.44 3036.46 1452.48  59.6%    4.43 mm2, revision A's netlist with
                                                                    resizing, buffering and hold repair only
 ========  ===================  =========================  =======  ==========================================
+
+The starting utilization is the synthesized cells, after the scan swap,
+over the core less the macros.
 
 2. Hand-off views
 =================
@@ -141,44 +144,30 @@ APB budget. Every net is held to a 1.5 ns transition.
 
 Every signal pin is on the north or west edge, and no pin is on the east or
 south edge. The north edge carries the three buses in the periphery's
-order, listed below with the pin centres of run 013.
+order, each spread over the unit that drives or takes it. Their spans are
+listed below, and every pin's exact place is given in sections 6.1 and 6.2.
 
-================================  =====  ==================
-Pins, west to east                Count  x (um)
-================================  =====  ==================
-``hit_data[0]`` to ``[47]``       48     100.05 to 992.91
-``hit_valid``, ``hit_ready``      2      1011.77, 1031.09
-``hist_ready``, ``hist_valid``    2      1049.95, 1068.81
-``hist_data[0]`` to ``[31]``      32     1088.13 to 1676.93
-``event_ready``, ``event_valid``  2      1695.79, 1715.11
-``event_data[0]`` to ``[63]``     64     1733.97 to 2930.89
-================================  =====  ==================
+================================================  =====  ==================
+Pins, west to east                                Count  x (um)
+================================================  =====  ==================
+``hit_data[0]`` to ``[47]``, ``hit_valid``,       50     20 to 500
+``hit_ready``
+``hist_ready``, ``hist_valid``, ``hist_data``     34     540 to 900
+``event_ready``, ``event_valid``, ``event_data``  66     1,500 to 2,700
+================================================  =====  ==================
 
-The north pins are 0.14 um by 0.49 um on met2, at a nominal pitch of 19 um
-from x = 100 um, each moved to its nearest met2 track (18.86 um to 19.32 um
-apart). The last one lies about 180 um west of the 95% line at 3110.59 um.
+The north pins are 0.14 um by 0.49 um on met2, each on its nearest met2
+track, and the last lies about 365 um west of the 95% line at 3042.39 um.
 The west edge carries 120 pins of 0.8 um by 0.3 um on met3, spread evenly
-from 40 um above the south edge to 40 um below the north edge (nominal pitch
-11.83 um, on met3 tracks). Their groups are listed below from south to
-north.
-
-==================================================================  ==================
-Pins, south to north                                                y (um)
-==================================================================  ==================
-chains 0 to 7, ``scan_in[i]`` then ``scan_out[i]``                  39.78 to 217.26
-``apb_addr[11:0]``, ``apb_wdata[31:0]``                             229.50 to 738.14
-``apb_sel``, ``apb_enable``, ``apb_write``, ``presetn``, ``pclk``   750.38 to 797.30
-``rst_n``, ``clk``, ``t0``                                          809.54 to 832.66
-``scan_en``, ``scan_mode``                                          844.90, 856.46
-``apb_ready``, ``apb_slverr``, ``apb_rdata[31:0]``                  868.70 to 1259.02
-``scan_in[15]``, ``scan_out[15]``                                   1270.58, 1282.82
-chains 8 to 14, ``scan_in[i]`` then ``scan_out[i]``                 1294.38 to 1448.06
-==================================================================  ==================
+from 40 um above the south edge to 40 um below the north edge (11.56 um
+apart, on met3 tracks), from south to north: scan chains 0 to 7
+(``scan_in[i]`` then ``scan_out[i]``), ``apb_addr``, ``apb_wdata``,
+``apb_sel``, ``apb_enable``, ``apb_write``, ``presetn``, ``pclk``,
+``rst_n``, ``clk``, ``t0``, ``scan_en``, ``scan_mode``, ``apb_ready``,
+``apb_slverr``, ``apb_rdata``, chain 15, and chains 8 to 14.
 
 Revision B takes every north and west pin from revision A's layout at its
-exact coordinate. The pin comparison script (``scripts/compare_pins.py``)
-checks this on the two DEFs, and found all 150 north and 120 west pins
-equal in run 013.
+exact coordinate, and the pin comparison checks it.
 
 5.1 Pin comparison
 ------------------
@@ -218,16 +207,17 @@ The second comparison printed this line::
 6. Macros and routing layers
 ============================
 
-The twelve SRAM macros stand in three tiers against the south edge, east of
-a 420 um block of logic, with 40 um gaps inside a tier and channels of at
-least 70 um (tiers 1 and 2) and 60 um (tiers 2 and 3) between tiers. The
+The twelve SRAM macros stand in three tiers against the south edge: the
+eight histogram banks in two tiers of four that face one channel, and the
+four pixel-store banks above them, with 20 um gaps inside a tier. The
 origin and orientation of every macro in each revision are given in
 sections 6.1 and 6.2, with every signal pin.
 
 The instances are ``u_pixel_store.g_bank[i].u_bank.u_macro`` and
-``u_histogram.g_bank[i].u_bank.u_macro``. Every macro has a 5 um placement
-keep-out, and the core grid keeps a 2 um halo around it. Histogram bank 2
-ends with its keep-out at 3079.6 um, inside revision B's east edge.
+``u_histogram.g_bank[i].u_bank.u_macro``. Every macro has a 4 um placement
+keep-out, and the core grid keeps a 2 um halo around it. The eastern
+histogram banks end with their keep-out at revision B's core edge
+(3036.46 um), so every macro keeps its place in revision B.
 
 Signals are routed on met1 to met4, with the clock tree on met3 and met4.
 Met5 carries grid straps only. Each SRAM array is closed to routing on met3
@@ -262,7 +252,7 @@ each SRAM the met5 straps drop onto the macro's met4 supply columns.
 Layer  Width (um)  Pitch     Offset    Use
 =====  ==========  ========  ========  ==========================================
 met1   0.48        row       row       rails along the standard-cell rows
-met4   1.60        27.14 um  13.57 um  vertical straps
+met4   1.60        108.56 um 13.57 um  vertical straps over the cells
 met5   1.60        27.20 um  13.60 um  horizontal straps to the west and east edges
 =====  ==========  ========  ========  ==========================================
 
@@ -272,11 +262,11 @@ continue. Each feed point is a 1.6 um square pin on met5, listed below.
 =====  =====  =========================  ==================================
 Net    Count  y (um), every 27.2 um      x (um)
 =====  =====  =========================  ==================================
-VDD    54     32.64 to 1474.24           0.80 and 3273.50 (A), 3109.78 (B)
-VSS    54     19.04 to 1460.64           0.80 and 3273.50 (A), 3109.78 (B)
+VDD    53     32.64 to 1447.04           0.80 and 3201.72 (A), 3041.18 (B)
+VSS    53     19.04 to 1433.44           0.80 and 3201.72 (A), 3041.18 (B)
 =====  =====  =========================  ==================================
 
-The static IR analysis takes these 216 points of each revision as ideal
+The static IR analysis takes these 212 points of each revision as ideal
 sources. Its limit is a drop of 2% on each supply net, power and ground
 alike, measured from the feed points. In a hierarchy the drops of the
 levels add, so the chip must share its own drop limit between its grid and
@@ -323,7 +313,7 @@ revision A's final netlist. Revision B keeps revision A's scan order.
 ========  =================================  =====  ===============
 Chains    Ports                              Clock  Flip-flops each
 ========  =================================  =====  ===============
-0 to 14   ``scan_in[i]``, ``scan_out[i]``    clk    756 to 757
+0 to 14   ``scan_in[i]``, ``scan_out[i]``    clk    819 to 820
 15        ``scan_in[15]``, ``scan_out[15]``  pclk   76
 ========  =================================  =====  ===============
 
