@@ -44,9 +44,9 @@ The block takes every hit that transfers, and a fall of ``hit_ready`` never
 loses one. The ingress holds up to four hits that the cluster builder has
 not taken. ``hit_ready`` is set for the next cycle only when the four places
 can take the hits already held, the hit taken at the previous edge, a hit
-that may transfer at the present edge and one more. Once the builder stops taking hits, at most four more
-hits transfer before ``hit_ready`` falls, and fewer when the ingress already
-holds some. While the ingress holds three hits and no hit is offered,
+that may transfer at the present edge and one more. Once the builder stops
+taking hits, at most four more hits transfer before ``hit_ready`` falls, and
+fewer when the ingress already holds some. While the ingress holds three hits and no hit is offered,
 ``hit_ready`` can rise and fall in alternate cycles.
 
 ``hit_ready`` falls in the cases listed below, and rises again once the
@@ -96,13 +96,13 @@ An event that transfers at edge ``t`` is mapped to its bin in cycles
 ``t + 1`` and ``t + 2`` and enters an event queue. From there the update
 pipeline issues one operation a cycle, an event update or a readout word,
 and the operation writes its bin back at the end of the third cycle after
-issue. An event that finds its bank free is issued in
-cycle ``t + 3``, and its count is written at the end of cycle ``t + 6``.
+issue. An event that finds its bank free is issued in cycle ``t + 3``, and
+its count is written at the end of cycle ``t + 6``.
 Operations on one bin take effect in the order of issue, and forwarding
 makes back-to-back updates of one bin count correctly. An operation waits
 while the operation issued two cycles before it writes the same bank, so an
-event can wait in the queue, and the event port is held while the queue cannot take every
-event that may still transfer.
+event can wait in the queue, and the event port is held while the queue
+cannot take every event that may still transfer.
 
 2.5 Readout
 -----------
