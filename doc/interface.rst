@@ -46,8 +46,9 @@ not taken. ``hit_ready`` is set for the next cycle only when the four places
 can take the hits already held, the hit taken at the previous edge, a hit
 that may transfer at the present edge and one more. Once the builder stops
 taking hits, at most four more hits transfer before ``hit_ready`` falls, and
-fewer when the ingress already holds some. While the ingress holds three hits and no hit is offered,
-``hit_ready`` can rise and fall in alternate cycles.
+fewer when the ingress already holds some. While the ingress holds three
+hits and no hit is offered, ``hit_ready`` can rise and fall in alternate
+cycles.
 
 ``hit_ready`` falls in the cases listed below, and rises again once the
 builder takes hits.
@@ -149,11 +150,12 @@ readout runs to its end.
 ----------
 
 The bridge takes an access at the first ``pclk`` edge that samples
-``apb_sel`` high, and the access completes with ``apb_ready`` high for one ``pclk`` cycle, always in the
-access phase. It takes about seven ``pclk`` cycles. The bridge takes
-the next access only after the previous one's acknowledge has fallen, about
-three ``pclk`` cycles after the previous ``apb_ready``. ``apb_rdata`` is valid when ``apb_ready`` is high
-and ``apb_slverr`` is low. A read returns the value in the ``clk`` cycle in
+``apb_sel`` high, and the access completes with ``apb_ready`` high for one
+``pclk`` cycle, always in the access phase. It takes about seven ``pclk``
+cycles. The bridge takes the next access only after the previous one's
+acknowledge has fallen, about three ``pclk`` cycles after the previous
+``apb_ready``. ``apb_rdata`` is valid when ``apb_ready`` is high and
+``apb_slverr`` is low. A read returns the value in the ``clk`` cycle in
 which the bridge performs it. Reads of write-only registers return 0. A
 write ignores the data bits outside the register's fields, and a read
 returns 0 in them.
