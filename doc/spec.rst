@@ -206,7 +206,9 @@ An access takes about 7 pclk cycles.
 ============
 
 All registers are in the clk domain. A write takes effect at the end of the
-clk cycle in which the bridge performs it. Two tables reach their users
+clk cycle in which the bridge performs it. The commands that a write
+starts (TIME_ADJUST, READOUT, CAPTURE_ARM and FLUSH) act one cycle later,
+from a registered strobe. Two tables reach their users
 later, through registered narrow paths rather than as wide buses. The
 histogram bins against its own copy of the TOF edges, which takes a
 TOF_EDGE write one cycle after the register (11.2). Each lane reads one
@@ -274,8 +276,10 @@ Bit   Name                Meaning
 
 The time base is a 20-bit counter in the clk domain. A prescaler counts
 cycles from 0 to 2^P - 1, and the time base advances by one in the cycle in
-which the prescaler reaches 2^P - 1. A write of TICK sets P and restarts the
-prescaler at 0. A write of TIME_ADJUST adds its value to the time base,
+which the prescaler reaches 2^P - 1. A write of TICK sets P at the end of
+its cycle and restarts the prescaler at 0 one cycle later, so in the cycle
+between them the new P is compared with the old count, and one extra
+advance can fall there when P becomes smaller. A write of TIME_ADJUST adds its value to the time base,
 modulo 2^20, together with any advance in that cycle. After a core reset the
 time base and the prescaler start at 0 in the first cycle after the units'
 reset registers release.
