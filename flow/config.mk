@@ -46,10 +46,10 @@ export ADDITIONAL_GDS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds
 # The specification's outline: width 2.2 times the height, and the
 # synthesized cells at 50% of the core less the macros. Revision B's core
 # edge bounds every macro, so that revision B moves standard cells only.
-export POSADAS_WIDTH_A     = 3202.52
-export DIE_AREA            = 0 0 3202.52 1455.68
-export CORE_AREA           = 5.52 5.44 3197.00 1452.48
-export POSADAS_CORE_EAST_B = 3036.46
+export POSADAS_WIDTH_A     = 3226.44
+export DIE_AREA            = 0 0 3226.44 1466.56
+export CORE_AREA           = 5.52 5.44 3220.92 1463.36
+export POSADAS_CORE_EAST_B = 3059.46
 
 export POSADAS_ARRANGEMENT ?= stacked
 export POSADAS_TIER_GAP    = 20.0

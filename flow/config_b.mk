@@ -11,8 +11,8 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 # The east 5% of revision A's width is taken away, full height. Macros keep
 # their places, since every one ends west of revision B's core edge.
-export DIE_AREA            = 0 0 3041.98 1455.68
-export CORE_AREA           = 5.52 5.44 3036.46 1452.48
+export DIE_AREA            = 0 0 3064.98 1466.56
+export CORE_AREA           = 5.52 5.44 3059.46 1463.36
 
 # Pins at revision A's exact coordinates, and revision A's logic kept
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan_b.tcl
