@@ -20,12 +20,12 @@ coordinate in revision B.
 ========  ===================  =========================  =======  ==========================================
 Revision  Die (um)             Core (um)                  Start    Difference
 ========  ===================  =========================  =======  ==========================================
-A         3202.52 x 1455.68    5.52 5.44 3197.00 1452.48  50.8%    first closure, 4.66 mm2
-B         3041.98 x 1455.68    5.52 5.44 3036.46 1452.48  59.6%    4.43 mm2, revision A's netlist with
+A         3226.44 x 1466.56    5.52 5.44 3220.92 1463.36  51.2%    first closure, 4.73 mm2
+B         3064.98 x 1466.56    5.52 5.44 3059.46 1463.36  59.7%    4.49 mm2, revision A's netlist with
                                                                    resizing, buffering and hold repair only
 ========  ===================  =========================  =======  ==========================================
 
-The starting utilization is the synthesized cells, after the scan swap,
+The starting utilization is the synthesized cells, at their placed sizes,
 over the core less the macros.
 
 2. Hand-off views
@@ -157,9 +157,9 @@ Pins, west to east                                Count  x (um)
 ================================================  =====  ==================
 
 The north pins are 0.14 um by 0.49 um on met2, each on its nearest met2
-track, and the last lies about 365 um west of the 95% line at 3042.39 um.
+track, and the last lies about 365 um west of the 95% line at 3065.12 um.
 The west edge carries 120 pins of 0.8 um by 0.3 um on met3, spread evenly
-from 40 um above the south edge to 40 um below the north edge (11.56 um
+from 40 um above the south edge to 40 um below the north edge (11.65 um
 apart, on met3 tracks), from south to north: scan chains 0 to 7
 (``scan_in[i]`` then ``scan_out[i]``), ``apb_addr``, ``apb_wdata``,
 ``apb_sel``, ``apb_enable``, ``apb_write``, ``presetn``, ``pclk``,
@@ -217,7 +217,7 @@ The instances are ``u_pixel_store.g_bank[i].u_bank.u_macro`` and
 ``u_histogram.g_bank[i].u_bank.u_macro``. Every macro has a 4 um placement
 keep-out, and the core grid keeps a 2 um halo around it. The eastern
 histogram banks end with their keep-out at revision B's core edge
-(3036.46 um), so every macro keeps its place in revision B.
+(3059.46 um), so every macro keeps its place in revision B.
 
 Signals are routed on met1 to met4, with the clock tree on met3 and met4.
 Met5 carries grid straps only. Each SRAM array is closed to routing on met3
@@ -262,11 +262,11 @@ continue. Each feed point is a 1.6 um square pin on met5, listed below.
 =====  =====  =========================  ==================================
 Net    Count  y (um), every 27.2 um      x (um)
 =====  =====  =========================  ==================================
-VDD    53     32.64 to 1447.04           0.80 and 3201.72 (A), 3041.18 (B)
-VSS    53     19.04 to 1433.44           0.80 and 3201.72 (A), 3041.18 (B)
+VDD    53     32.64 to 1447.04           0.80 and 3225.64 (A), 3064.18 (B)
+VSS    54     19.04 to 1460.64           0.80 and 3225.64 (A), 3064.18 (B)
 =====  =====  =========================  ==================================
 
-The static IR analysis takes these 212 points of each revision as ideal
+The static IR analysis takes these 214 points of each revision as ideal
 sources. Its limit is a drop of 2% on each supply net, power and ground
 alike, measured from the feed points. In a hierarchy the drops of the
 levels add, so the chip must share its own drop limit between its grid and

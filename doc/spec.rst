@@ -872,16 +872,20 @@ Straight track along (+1, -1) or (-1, +1)   about two entries per 7 pixels, agai
 ------------
 
 The outline is a rectangle 2.2 times as wide as it is high, sized so that
-the synthesized cells fill half of the core less the macros. Revision A is
-3202.52 um by 1455.68 um (4,661,844 um2), with the core 5.52 um inside the
-west and east edges and 5.44 um and 3.2 um inside the south and north
-edges, 532 rows of 6,938 sites. The twelve macros take 3,039,158 um2 of
-the core's 4,618,199 um2, which leaves 1,579,041 um2 for the cells.
-Revision B takes away the east 5% of revision A's width, full height, and
-is 3041.98 um wide (4,428,149 um2, 6,589 sites, 1,346,733 um2 less the
-macros). Both outlines lie within the limits of the sign-off
-configuration (at most 4,740,000 and 4,503,000 um2, aspect 2.19 to 2.21 and
-2.08 to 2.10).
+the synthesized cells, at the sizes that placement gives them, fill half
+of the core less the macros. Revision A is 3226.44 um by 1466.56 um
+(4,731,730 um2), with the core 5.52 um inside the west and east edges and
+5.44 um and 3.2 um inside the south and north edges, 536 rows of 6,990
+sites. The twelve macros take 3,039,158 um2 of the core's 4,687,826 um2,
+which leaves 1,648,668 um2 for the cells, and the synthesized cells fill
+51.2% of it (run 040). Revision B takes away the east 5% of revision
+A's width, full height, and is 3064.98 um wide (4,494,969 um2, 6,639
+sites, 1,413,229 um2 less the macros, 59.7% at the start). Both outlines
+lie within the limits of the sign-off configuration (at most 4,740,000
+and 4,503,000 um2, aspect 2.19 to 2.21 and 2.08 to 2.10), and revision A's
+is the largest that its limit allows at this aspect. An outline derived
+from the synthesized area alone (3202.52 by 1455.68 um, run 038) came to
+53.0%, because placement sizes the cells up.
 
 14.2 Macro tiers
 ----------------
@@ -909,12 +913,12 @@ bank wrappers with their read-modify-write stages, the operation bus and
 the readout bus. The upper tier runs east to west, so that the readout
 bus, which passes from bank to bank in bank order, turns once at the east
 end. Channel 2-3 (71.7 um) carries the builder's writes and the lanes'
-second reads on port 0, and the north band (99.3 um) the lanes' reads on
+second reads on port 0, and the north band (110.2 um) the lanes' reads on
 port 1 and the pin registers. The pixel-store tier ends 525 um west of
 the histogram tiers' east end, so that a block of logic stands on each
-side of it: the builder's on the west, above a 234.5 um strip beside the
+side of it: the builder's on the west, above a 257.5 um strip beside the
 histogram tiers, and the lanes' on the east. Revision A's east strip, the
-160.5 um beyond revision B's core edge, also holds logic.
+161.5 um beyond revision B's core edge, also holds logic.
 
 This arrangement was chosen over the first pass's three mixed tiers by
 global routing in revision B's outline on two placement seeds, where it
@@ -929,21 +933,21 @@ revision B, and cells swell for routing up to 0.75 at most. The units are
 not fenced: the placer closes a region that holds cells to every other
 cell, clock and port buffers included (run 037). The pins and the macro
 faces hold them instead, and each run records their centres. The placed
-density of each region in revision A is listed below (run 038, taps and
+density of each region in revision A is listed below (run 040, taps and
 placement buffers included, from ``make regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west strip       0.206      0.132    64.2%
-hist channel     0.127      0.060    47.2%
-channel 2-3      0.229      0.128    55.8%
-west side        0.208      0.137    66.2%
-east side        0.274      0.175    63.7%
-north band       0.317      0.195    61.4%
-east strip       0.145      0.092    63.4%
+west strip       0.226      0.140    61.8%
+hist channel     0.127      0.054    42.7%
+channel 2-3      0.231      0.129    56.2%
+west side        0.217      0.140    64.7%
+east side        0.274      0.173    63.2%
+north band       0.354      0.201    56.9%
+east strip       0.145      0.085    58.8%
 other            0.074      0.000     0.0%
-total            1.579      0.918    58.1%
+total            1.649      0.924    56.1%
 ============  ========  =========  =======
 
 14.4 Power grid and pins
