@@ -134,8 +134,9 @@ R15   medium    At a 65% cap the cells need 1.272 of          4 um keep-outs, 20
                 band around the macros for keep-outs, gaps    (specification 14.2, 14.3).                   regions``; not met: revision B's blocks
                 and growth.                                                                                 beside the pixel tier exceed 70%
 R16   high      A whole-block wire total cannot show that     Capacity and wire by region and by unit       ``make budget`` on two placement seeds
-                the design routes: run 022 used 56% of all    (specification 14.5), with a budget of 65%    (runs 037, 038); not met: regions stand
-                tracks and overflowed by 74,416 edges.        of capacity.                                  at 74 to 99% of capacity
+                the design routes: run 022 used 56% of all    (specification 14.5), with a budget of 65%    (runs 037, 038, 040); not met: revision A
+                tracks and overflowed by 74,416 edges.        of capacity.                                  uses 66% in all and channel 2-3 82%,
+                                                                                                            revision B 87% in all (run 039)
 R17   medium    A 20 um gap between two banks can hold        Tier gaps keep no rows (keep-outs and the     sign-off grid check (runs 038, 039); the
                 rows whose rails the macros cut off from the  14 um row minimum); the met4 pitch over the   early sign-off on the placed layout in CI
                 grid.                                         cells comes from the drop budget (14.4).
@@ -154,10 +155,10 @@ L1    high      Each lane took the 512-signal offset table    Registered narrow 
                 and the builder's 256-signal fill table, and  table and the fill table, and a copy of the   ``2N + 48`` counts the extra cycles
                 the histogram the 320 TOF edges, about 1,850  TOF edges beside the histogram written by a
                 signals across the die.                       narrow bus (specification 4, 9.2, 9.6).
-L2    medium    The placer's congestion mode packed 100 um    Density target 0.70 with swelling capped at   run 037 (densest window 77.5%); router
-                windows of the builder's shared logic and of  0.75 (specification 14.3).                    count in the builder's window in run 038
-                the lanes to 93 to 97%, where the router
-                left 25,017 of 32,383 violations (run 035).
+L2    medium    The placer's congestion mode packed 100 um    Density target 0.70 with swelling capped at   run 037 (densest window 77.5%); the
+                windows of the builder's shared logic and of  0.75 (specification 14.3).                    builder's 400 x 300 um window at the west
+                the lanes to 93 to 97%, where the router                                                    edge holds 359 and 190 router violations
+                left 25,017 of 32,383 violations (run 035).                                                 (runs 038, 040), 25,017 in run 035
 L3    medium    The mutant that inverts the frame expiry      The expiry case runs in the ``t0frame``       run ``t0frame``; the sign-off mutant check
                 flag survived, because the expiry case ran    run.
                 outside the twelve sign-off runs.
