@@ -54,3 +54,41 @@ histogram channel.
         18    165   1356    830    465     16      0      0      0
          0      2     27   2752    994     29      0      0      0
          0      0      1      2      0      0      0      0      0
+
+Sign-off
+========
+
+The full sign-off run (configuration of commit 18c3cc6) ended SIGNOFF
+FAIL with 21 checks passed. The one failed check is clocks, whose pending
+row for revision A's clock-pin slew and port-register skew had nothing
+left under it: both pass in this layout, and the row is removed. Open,
+each with its row in ``signoff/pending``: routing (13,272 shorts among
+the router's violations), antennas (691 nets), DRC (5,330), LVS (210
+shorts and 259 wires at SRAM edges), slack, slew and capacitance, and the
+aspect goal, whose limit names figures that the command does not measure.
+The slack misses are listed below.
+
+===================================  ==========  ============================================
+Item                                 Slack (ns)  Worst path
+===================================  ==========  ============================================
+setup, func, ss_100C_1v60             -1.656     pix0 ``dout0[16]`` to its port 0 read
+                                                 register; 441 of 25,514 endpoints, -88.69
+recovery, func, ss_100C_1v60          -1.680     lane 1's reset register to its walk; 15
+                                                 endpoints
+recovery, shift, ss_100C_1v60         -2.318     ``rst_n`` to lane 1's walk; 21 endpoints
+north output budget                   -0.229     ``hist_data[9]``
+hold, ff_n40C_1v95                    +0.050
+===================================  ==========  ============================================
+
+Lane 1 stands in revision A's east strip, 1.5 mm and more from where the
+tree of its reset starts, and its recovery paths run through the
+detoured nets of channel 2-3. Static IR drop 1.06% with the met4 straps
+at 108.56 um (0.54% at 27.14 um in run 035), power 168.6 mW (both
+estimates, with the stated SRAM figures), coverage 99.6% of lines and
+99.3% of branches, mutants 28 of 30 and 19 of 20, gate simulation,
+equivalence, crossings and the grid pass.
+
+The CI run on a fresh clone of commit 18c3cc6 passed in 38.7 minutes,
+beside this sign-off run: 13 steps passed, 0 failed and 2 open (the
+router's counts after three passes, A 129,250 with open nets and B
+121,458).

@@ -1,20 +1,20 @@
 name,figure,value
-posadas_a,bench_hits_per_kcycle,645.7
+posadas_a,bench_hits_per_kcycle,625.4
 posadas_a,bench_workload_end_ns,101006
 posadas_a,bench_workload_start_ns,45443.2
-posadas_a,cell_area_um2,953312
-posadas_a,core_area_um2,4.82855e+06
-posadas_a,die_area_um2,4.87321e+06
-posadas_a,excepted_endpoints,5444
+posadas_a,cell_area_um2,989349
+posadas_a,core_area_um2,4.6878e+06
+posadas_a,die_area_um2,4.73177e+06
+posadas_a,excepted_endpoints,6194
 posadas_a,exceptions,14
-posadas_a,hold_slack_ns,0.084731
+posadas_a,hold_slack_ns,0.050078
 posadas_a,max_delays_ns,9
 posadas_a,period_ns,9.259
-posadas_a,power_mw,168.958
-posadas_a,setup_slack_ns,-3.35582
-posadas_a,synth_cells,95933
-posadas_a,timed_endpoints,52595
-posadas_a,wire_length_um,5.71517e+06
+posadas_a,power_mw,168.576
+posadas_a,setup_slack_ns,-2.31839
+posadas_a,synth_cells,89813
+posadas_a,timed_endpoints,57201
+posadas_a,wire_length_um,5.4739e+06
 posadas_b,bench_hits_per_kcycle,645.7
 posadas_b,bench_workload_end_ns,101006
 posadas_b,bench_workload_start_ns,45443.2
