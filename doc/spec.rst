@@ -983,18 +983,38 @@ mm2 of free area with the present grid (4.5 m with straps at 27.14 um),
 and the budget is 65% of it, region by region.
 ``make budget`` counts each region's capacity from the layout's tracks and
 straps, and the global route's wire in it from the route guides, and the
-global route's wire by unit. In run 037, with run 035's netlist in
-revision B's outline, every region but the tier gaps used 74 to 99% of its
-capacity, against the budget of 65%, and the builder (1.57 m), the lanes
-(0.78 and 0.67 m) and the histogram (0.56 m) held most of the wire. Run
-038 gives the figures of the present netlist.
+global route's wire by unit. With the present netlist, global routing
+uses 66% of revision A's capacity and 81% of revision B's (runs 040 and
+041), channel 2-3 82% and 89%, and the builder's strip 82% and 95%. The
+builder's own nets take 1.5 to 1.6 m, the lanes 0.5 to 0.7 m each and the
+histogram 0.5 m.
 
 14.6 Revision B regions
 -----------------------
 
 Revision B keeps the macros, the pins and the grid of revision A and loses
 the east strip, so its cells move into the other regions. The placed
-density of each region in revision B is given in run 039.
+density of each region in revision B is listed below (run 041, from
+``make REV=b regions``).
+
+============  ========  =========  =======
+Region        Free mm2  Cells mm2  Density
+============  ========  =========  =======
+west strip       0.226      0.171    75.5%
+hist channel     0.127      0.056    44.4%
+channel 2-3      0.219      0.148    67.7%
+west side        0.217      0.166    76.3%
+east side        0.210      0.159    75.8%
+north band       0.336      0.253    75.1%
+other            0.078      0.000     0.0%
+total            1.413      0.953    67.4%
+============  ========  =========  =======
+
+The west strip, both blocks beside the pixel-store tier and the north
+band stand above the 70% that review finding R15 allows, and the
+histogram channel well under it. Revision B's placement adds repair
+buffers of its own to revision A's netlist, so its total (67.4%) is above
+the 59.7% at the start.
 
 14.7 Revision B netlist
 -----------------------
