@@ -248,13 +248,13 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the
 SRAM supply pins (``vccd1``, ``vssd1``). The grid is listed below. Over
 each SRAM the met5 straps drop onto the macro's met4 supply columns.
 
-=====  ==========  ========  ========  ==========================================
-Layer  Width (um)  Pitch     Offset    Use
-=====  ==========  ========  ========  ==========================================
-met1   0.48        row       row       rails along the standard-cell rows
-met4   1.60        108.56 um 13.57 um  vertical straps over the cells
-met5   1.60        27.20 um  13.60 um  horizontal straps to the west and east edges
-=====  ==========  ========  ========  ==========================================
+=====  ==========  =========  ========  ==========================================
+Layer  Width (um)  Pitch      Offset    Use
+=====  ==========  =========  ========  ==========================================
+met1   0.48        row        row       rails along the standard-cell rows
+met4   1.60        108.56 um  13.57 um  vertical straps over the cells
+met5   1.60        27.20 um   13.60 um  horizontal straps to the west and east edges
+=====  ==========  =========  ========  ==========================================
 
 The block is fed at both ends of every met5 strap, where the chip grid must
 continue. Each feed point is a 1.6 um square pin on met5, listed below.
@@ -275,9 +275,8 @@ this block. The figures of the full sign-off runs are listed below.
 ===========================  ===========  ===========  ========
 Figure                       Revision A   Revision B   Run
 ===========================  ===========  ===========  ========
-Power (estimate)             172 mW       179 mW       022, 034
-Static IR drop, VDD          0.56%        0.52%        022, 034
-Static IR drop, VSS          0.56%        0.50%        022, 034
+Power (estimate)             168.6 mW     172.0 mW     040, 041
+Static IR drop (worst rail)  1.06%        1.10%        040, 041
 ===========================  ===========  ===========  ========
 
 Both are estimates. The IR analysis takes the stated 4 mW for each
@@ -321,32 +320,32 @@ Chains    Ports                              Clock  Flip-flops each
 --------------
 
 The block is not signed off, and every miss stands in ``signoff/pending``
-with its figure. The open items are listed below. Hold is met at every
-corner and mode in both revisions, the final netlists of both revisions
-pass the equivalence check with the RTL, and revision B passes the frozen
-check against revision A (logic and pins). Reset recovery and the output
-budgets are met in both revisions. The figures are those of run 035.
+with its figure. The open items are listed below, with the figures of runs
+040 (A) and 041 (B). Hold is met at every corner and mode in both
+revisions, the final netlists of both revisions pass the equivalence check
+with the RTL, and revision B passes the frozen check against revision A
+(logic and pins).
 
 =================  =================================================================
 Item               State
 =================  =================================================================
-Routing            The router leaves 32,383 violations in A and 335,921 in B,
-                   because global routing overflows in the channels between the
-                   SRAM tiers and around the builder's logic in every floorplan
-                   tried (runs 002 to 035).
-Setup              At ss_100C_1v60 on the routed layouts, A misses by 3.356 ns
-                   (1,540 of 23,586 endpoints) and B by 2.094 ns (3,833). After
-                   the clock tree, before routing, A is at -0.22 ns and B at
-                   -0.78 ns.
-Antennas           786 nets in A and 928 in B are over the ratio.
-DRC and LVS        Spacing, short and hole faults lie at the routing violations,
-                   with 245 shorts in A and 1,845 in B. Where the router breaks the
-                   SRAM array obstructions its wires touch the macros' inner metal.
-Slew and load      Slew is over the limit on 101 pins in A and 38 in B, and
-                   capacitance on 22 and 2, on nets that the router detoured.
-Clocks             Clock-pin slew at tt is 572 ps on 91 of 11,421 pins in A,
-                   against 150 ps. B stays within the limit.
-Throughput         631 hits per 1000 cycles on 24-hit clusters with two lanes,
-                   against the 1000 that the limit sets for four lanes.
-Utilization        Revision A starts at 46.2% against 50% +/- 2.
+Routing            The router leaves 19,961 violations in A and 47,202 in B after
+                   the routing ECO. Global routing overflows by 71,613 and 107,267
+                   edges, and uses 66% and 81% of the capacity that the wire
+                   budget counts, against its 65%.
+Setup              At ss_100C_1v60 on the routed layouts, A misses by 1.656 ns
+                   (441 of 25,514 endpoints) and B by 1.489 ns (614). After the clock tree,
+                   before routing, A is at +0.34 ns and B at +0.28 ns.
+Reset recovery     A misses by 1.680 ns at 15 registers of lane 1, which stands in
+                   revision A's east strip, on detoured nets. B meets it.
+Output budget      A misses the north output budget by 0.229 ns at
+                   ``hist_data[9]``. B meets it.
+Antennas           691 nets in A and 742 in B are over the ratio.
+DRC and LVS        Spacing, short and hole faults lie at the routing violations:
+                   5,330 DRC faults and 210 shorts in A, 15,996 and 940 in B. Where the router
+                   breaks the SRAM array obstructions its wires touch the macros'
+                   inner metal.
+Slew and load      Slew is over the limit on 57 pins in A and capacitance on 9,
+                   on nets that the router detoured. In B slew is over on 152 pins
+                   and capacitance on 22.
 =================  =================================================================

@@ -59,3 +59,18 @@ lanes 0.74 and 0.58 m, the histogram 0.55 m. The router's violations by
       3748    718    807   1055   1473    568     11      0      0
        874     66     97   3121   1017    178      1      0      0
          7      1     48     31     17      6      0      0      0
+
+Sign-off
+========
+
+The full sign-off run (configuration of commit c6ede84, whose pending list
+still held revision A's clocks row, which does not apply to revision B)
+ended SIGNOFF OPEN with 23 checks passed. Open, each with its row in
+``signoff/pending``: routing (27,722 shorts among the router's
+violations), antennas (742 nets), DRC (15,996), LVS (940 shorts and 962
+wires at SRAM edges), setup at ss_100C_1v60 (-1.489 ns at 614 of 25,514
+endpoints, -113.5 ns in all, worst at pix3's port 1 read register), slew
+(152 pins at ss) and capacitance (22), and the aspect goal. Reset recovery,
+the output budgets, the clock pins and port registers, hold (+0.098 ns),
+the frozen check (logic and pins), equivalence, static IR drop (1.10%) and
+power (172.0 mW, both estimates) pass.

@@ -15,19 +15,19 @@ posadas_a,setup_slack_ns,-2.31839
 posadas_a,synth_cells,89813
 posadas_a,timed_endpoints,57201
 posadas_a,wire_length_um,5.4739e+06
-posadas_b,bench_hits_per_kcycle,645.7
+posadas_b,bench_hits_per_kcycle,625.4
 posadas_b,bench_workload_end_ns,101006
 posadas_b,bench_workload_start_ns,45443.2
-posadas_b,cell_area_um2,1.0278e+06
-posadas_b,core_area_um2,4.58624e+06
-posadas_b,die_area_um2,4.62955e+06
-posadas_b,excepted_endpoints,5444
+posadas_b,cell_area_um2,1.0126e+06
+posadas_b,core_area_um2,4.4524e+06
+posadas_b,die_area_um2,4.49498e+06
+posadas_b,excepted_endpoints,6194
 posadas_b,exceptions,14
-posadas_b,hold_slack_ns,0.094003
+posadas_b,hold_slack_ns,0.098116
 posadas_b,max_delays_ns,9
 posadas_b,period_ns,9.259
-posadas_b,power_mw,179.764
-posadas_b,setup_slack_ns,-2.09437
-posadas_b,synth_cells,101506
-posadas_b,timed_endpoints,52595
-posadas_b,wire_length_um,7.45368e+06
+posadas_b,power_mw,172.003
+posadas_b,setup_slack_ns,-1.48861
+posadas_b,synth_cells,104873
+posadas_b,timed_endpoints,57201
+posadas_b,wire_length_um,5.75167e+06

@@ -7,112 +7,117 @@ and counts every event in a 4096-bin time-of-flight histogram. It is one
 flat sky130hd block at 108 MHz with twelve SRAM macros, closed as revision A
 and re-closed as revision B in an outline 5% narrower.
 
-![Revision A routed (run 035)](doc/posadas_a.png)
+![Revision A routed (run 040)](doc/posadas_a.png)
 
-The picture is revision A after detailed routing in run 035: three SRAM
-tiers against the south edge, the west block, the channels between the
-tiers, the east strip and the north pins.
+The picture is revision A after detailed routing in run 040: the eight
+histogram banks in two tiers that face one channel, the four pixel-store
+banks above them, the builder's logic on the west, the lanes' on the east
+and in the north band, and the north pins over the units that use them.
 
 ## Status
 
 The block is **not signed off**. Both revisions have a routed layout, a
-GDS and the hand-off views, but the router stops on both with violations
-left, because global routing overflows in the channels between the SRAM
-tiers and around the builder's logic in every floorplan tried (runs 002 to
-035). The full sign-off runs of both revisions (run 035) end OPEN: every
-item that misses is listed in `signoff/pending`, and the misses are those
-that follow from the route (routing, antennas, DRC, LVS, setup slack, slew
-and capacitance, and revision A's clock-pin slew) and the throughput goal
-of four lanes. Function, equivalence, crossings, coverage, mutants, gate
-simulation, grid, power, IR drop, hold and reset recovery in both
-revisions, the output budgets, and revision B's clock pins and frozen
-check pass. The hand-off views come from these layouts that do not close,
-so their timing is an estimate.
+GDS and the hand-off views, but the router leaves violations on both, and
+the sign-off runs end with the items that follow from the route open
+(routing, antennas, DRC, LVS, setup slack, in revision A reset recovery
+and one output budget, slew and capacitance), and with the aspect goal,
+whose locked limit names figures that the command does not measure. Every
+miss is listed in `signoff/pending` with its figure. Function,
+equivalence, crossings, coverage, mutants, gate simulation, grid, power,
+IR drop, hold, the clock pins and port registers, and revision B's frozen
+check pass.
 
-Closed since the first full pass: the SRAM arrays are closed to the router
-on met3 and met4, the metal fill is on the kit's fill layers, each SRAM
-clock has its own buffer, revision B starts from revision A's final
-netlist and keeps its logic, the valid pins have flip-flops of their own,
-revision B meets hold and the port-register skew, CI routes both
-revisions in detail and proves both final netlists, and the hand-off views
-are built by `make REV=a handoff` and `make REV=b handoff`. Revision B
-drops revision A's repair buffers and buffers its nets for its own layout,
-holds its channels and bands to 75% in global placement, gives its large
-reset nets a placed buffer tree, keeps a buffer on every loaded input, and
-builds its clock tree to the 150 ps clock-pin limit (runs 027 to 034).
-The lane's cycles outside its passes have an assertion of their own,
-beside the close-time bound. Each unit of the clk domain now leaves reset
-through a register of its own, so reset recovery no longer depends on one
-net across the die: it passes in both revisions, where revision B missed
-it by 0.72 ns at 19 lane 0 registers in run 034 (run 035).
+Revision A's full sign-off run (run 040) ended FAIL only on a pending row
+that nothing failed under any more (its clock pins now pass, and the row
+is removed), and is open otherwise: its router leaves 19,961 violations
+after the routing ECO, setup misses by 1.66 ns at 441 of 25,514 endpoints
+on detoured nets, and lane 1's reset recovery by 1.68 ns. Revision B (run
+041) leaves 47,202 violations after the ECO (335,921 in run 035), and its
+full sign-off run ends OPEN with 23 checks passed: setup misses by 1.49 ns
+at 614 endpoints, and reset recovery, the output budgets, the clock pins,
+hold and the frozen check pass.
 
-That RTL change gave global placement a new arrangement in both
-revisions. Revision A's global wire fell by 8% and its overflow by a third
-(74,416 edges against 112,560 in run 022), but its router left 32,383
-violations against 23,266, most of them at one spot where the builder's
-shared logic meets the north-west pixel-store bank, and its setup miss
-grew from 1.65 to 3.36 ns on nets detoured there. Revision B's arrangement
-put lane 0 beside the builder in the west block, and its router left
-335,921 violations against 137,117 in run 034. The layouts of run 035
-are the ones this README and the hand-off views carry.
+The RTL is frozen at commit 87cabd5: the changes that the first layouts
+called for have landed (runs 036a and 036b), and a further change needs a
+reason from a report, a review or a failing test. The offset table, the
+builder's fill table and the TOF edges no longer cross the die (about
+1,850 signals); the histogram's read-modify-write stage stands in each bank
+wrapper behind one narrow bus (47 nets to the banks, 376 before); the
+lanes read any pixel bank, with port 0 as a second read port, so that
+every cluster closes within 2N + 48 cycles with no exception; and the
+frame expiry case runs in a sign-off bench run. Synthesis gives 89,825
+cells.
 
-What keeps the route from closing is the size of the builder and the
-lanes, and bringing it down needs a decision above this block. Half of
-revision A's wire is inside the builder and the two lanes (run
-020), which synthesize to about 32,800 and 25,000 cells each against the
-plan's 16,000 and 15,000. Layout changes that spread them pushed other
-logic into the channels and made the overflow worse (runs 021, 023 and
-024), and a timing repair on the routed layout lost in the reroute what
-it gained (run 026). A lane whose covariance products take two cycles
-(run 029) took 5,187 cells off, but needed more wire than the present
-lane wherever placement put it (runs 030 and 033), so it was not kept.
-The builder's 32 entries alone take about 20,200 of its cells, and the
-changes found that keep the specification's behaviour take about 4% off
-(run 032), so a builder near the plan needs a change of the
-specification's section 7 (fewer entries, a smaller window or fewer root
-labels), which the requirements' 32 open clusters bound.
+The floorplan was set again (run 037): the specification's outline
+(50% starting utilization, within the die area and aspect goals), two
+histogram tiers facing one channel with the pixel-store tier above, which
+overflowed a third less than the first pass's three mixed tiers on two
+placement seeds, met4 straps at 108.56 um instead of 27.14 um (9.9% more
+routing resources, IR drop 1.1%), and a placement density of 0.70 with
+cell swelling capped at 0.75 (the densest 100 um window from 97% to 78%).
 
-The targets against the measured results are listed below. Both
-revisions come from run 035: revision A built by the RTL and flow of
-commit 1550765, and revision B from that layout by the same flow. Both
-were signed off in full with the configuration, bench and pending list of
-that commit.
+What keeps the route from closing is wire demand against the tracks that
+the macros leave. The specification's budget is 65% of each region's
+capacity. The global route uses 66% of revision A's capacity and 81% of
+revision B's by that count, channel 2-3 82% and 89%, the builder's strip
+82% and 95%, and the builder's own nets are 1.5 to 1.6 m of about 5.5 m
+(`make budget`, runs 040 and 041). Of the attempts made, different in
+kind, the netlist (runs 036a, 036b), the arrangement (run 037), the grid
+(run 037), the placement density (run 037) and the width of channel 2-3
+(run 039) were judged at global routing; all but the last lowered
+overflow, and none closed the route. A
+builder near the plan's size needs a change of the specification's section
+7 (fewer entries, a smaller window or fewer root labels), which the
+requirements' 32 open clusters bound; that decision is above this block.
+The hand-off views of both revisions were built from these layouts, so
+their timing and parasitics are estimates. `make signoff` from a clean
+checkout was not run at this commit, and there is no release yet.
+
+The targets against the measured results are listed below. Revision A
+comes from run 040 and revision B from run 041, both built by the RTL and
+flow of commit 18c3cc6 (revision B from revision A's final netlist).
+Revision A was signed off with the configuration of that commit and
+revision B with that of commit c6ede84, which differs from it only in run
+records and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A -0.22 ns, B -0.78 ns | 035 |
-| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -3.36 ns (1,540 of 23,586 endpoints), B -2.09 ns (3,833), on extracted layouts with shorts | 035 |
-| Reset recovery, ss_100C_1v60 | >= 0 | passes in A and B | 035 |
-| Hold, ff_n40C_1v95 | >= 0 | A +0.085 ns, B +0.094 ns | 035 |
-| Output budget, north buses | 4.2 ns | met in A and B | 035 |
-| Cells | about 88,000 (limit 176,000) | 91,537 synthesized, LANES = 2 | 036 |
-| Throughput, 24-hit clusters | 1000 hits per kcycle | 631 (two lanes) | bench run `workload` |
-| Outline A | width 2.2 x height, 50% start | 3274.3 x 1488.32 um, 46.2% | 035 |
-| Outline B | 5% narrower, about 58% | 3110.585 x 1488.32 um, 60.0% placed | 035 |
-| Global routing overflow | 0 | A 74,416 edges, B 194,413 edges | 035 |
-| Router violations | 0 | A 32,383, B 335,921 | 035 |
-| Antennas | clean | A 786, B 928 nets over | 035 |
-| LVS | clean | A 245 shorts, B 1,845; metal fill on the fill layers passes | 035 |
-| Clock-pin slew, tt | 150 ps | A 572 ps on 91 of 11,421 pins; B passes | 035 |
-| Port-register skew | 0.5 ns | passes in A and B | 035 |
-| Static IR drop | 2% per rail | A 0.54%, B 0.62% (estimate: SRAM power from the stated figures) | 035 |
-| Power | estimate | A 169 mW, B 180 mW | 035 |
-| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 035 |
-| Equivalence, final netlist | proven | equivalent (exit 0) for A and B, and in both sign-off runs | 035 |
-| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal | 035 (CI) |
-| Scan shift, every chain | passes | 16 chains, 11,421 flip-flops (A final netlist) | 035 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 035 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.6% branches (coverage check alone, bench of commit 96909b5); 98.7% and 97.9% in the full runs of run 035, before the bench's oldest-cluster case | 035 |
+| Core clock, ss_100C_1v60, setup after the tree | within 5% of 9.259 ns (-0.46 ns) | A +0.34 ns, B +0.28 ns | 040, 041 |
+| Core clock, ss_100C_1v60, setup routed | 9.259 ns, WNS >= 0 | A -1.66 ns (441 of 25,514 endpoints), B -1.49 ns (614), on detoured nets | 040, 041 |
+| Reset recovery, ss_100C_1v60 | >= 0 | A -1.68 ns at 15 lane 1 registers (func), -2.32 ns (shift); B passes | 040, 041 |
+| Hold, ff_n40C_1v95 | >= 0 | A +0.050 ns, B +0.098 ns | 040, 041 |
+| Output budget, north buses | 4.2 ns | A misses by 0.23 ns at hist_data[9]; B met | 040, 041 |
+| Cells | about 88,000 (limit 176,000) | 89,813 synthesized (sign-off count), LANES = 2 | 040 |
+| Close time | 2N + 48 for every cluster | lane assertion on every close, no exception; review cases 36 and 56 cycles against 58 and 78 | 036b |
+| Throughput, 24-hit clusters | at least 500 hits per kcycle (two lanes) | 625.4 | bench run `workload` |
+| Outline A | at most 4,740,000 um2, aspect 2.19 to 2.21, 50 +/- 2% | 3226.44 x 1466.56 um (4,731,730 um2, 2.200), 51.2% | 040 |
+| Outline B | at most 4,503,000 um2, aspect 2.08 to 2.10 | 3064.98 x 1466.56 um (4,494,969 um2, 2.090), 67.4% placed | 041 |
+| Wire budget | 65% of each region's capacity | A 66% in all, channel 2-3 82%; B 81%, up to 95% | 040, 041 |
+| Global routing overflow | 0 | A 71,613 edges, B 107,267 | 040, 041 |
+| Router violations | 0 | A 19,961, B 47,202 | 040, 041 |
+| Antennas | clean | A 691 nets over, B 742 | 040, 041 |
+| DRC | clean | A 5,330, B 15,996 | 040, 041 |
+| LVS | clean | A 210 shorts and 259 wires at SRAM edges, B 940 and 962 | 040, 041 |
+| Clock-pin slew, tt; port-register skew | 150 ps; 0.5 ns | A and B pass | 040, 041 |
+| Static IR drop | 2% per rail | A 1.06%, B 1.10% (estimate: SRAM power from the stated figures) | 040, 041 |
+| Power | estimate | A 168.6 mW, B 172.0 mW | 040, 041 |
+| Revision B frozen logic | resizing, buffering and hold repair only | passes (logic and pins) | 041 |
+| Equivalence, final netlist | proven | equivalent (exit 0) for A and B | 040, 041 |
+| Revision B, pins unmoved | no north or west pin moved | 150 north and 120 west pins equal (placed and final DEFs) | 041 |
+| Scan shift, every chain | passes | 16 chains, 12,364 flip-flops (A final netlist) | 040 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 040 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.3% branches | 040 |
 
-The mutant check passes with two survivors, which no test can tell apart
-from the design: `opened_last` without its reset is loaded in every cycle
-and read only for open entries, and there are none in the first cycle
-after reset, and `sign_change[11]` held at 0 changes only widths of 13
-bits or less, for which the CORDIC's normalising shift is 0 either way.
-The inverted expiry flag that survived run 035 is now caught by the
-t0frame run, which waits out a frame of 2^20 time base advances at P = 0
-(about 31 s of the bench's 69 s in Verilator). With that bench the design,
-bench and mutant checks alone give 29 of 30 and 19 of 20.
+The mutant check passes with three survivors. `opened_last` without its
+reset is loaded in every cycle and read only for open entries, and
+`sign_change[11]` held at 0 changes only widths of 13 bits or less, for
+which the CORDIC's normalising shift is 0 either way; no test can tell
+either from the design. The third, a lane's read request held at 1 where
+the pixel store picks which of two lanes on one bank takes port 1, shows
+only when two lanes meet on one bank, which the bench does not bring
+about; it needs a directed case that the bench does not have yet. The
+inverted expiry flag that survived run 035 is caught by the t0frame run.
+
 
 ## Use
 
@@ -122,13 +127,14 @@ and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks (test command): lock, design, bench and mutant sign-off; revision A placed, early sign-off, floorplan check, routed (three router passes) and its final netlist proved equal to the RTL; revision B from that netlist placed, early sign-off, pin comparison, routed (three router passes) and its final netlist proved equal to the RTL |
+| `make ci` | the landing checks (test command): lock, design, bench, mutant and coverage sign-off; revision A placed, early sign-off, floorplan check, routed (three router passes) and its final netlist proved equal to the RTL; revision B from that netlist placed, early sign-off, pin comparison, routed (three router passes) and its final netlist proved equal to the RTL |
 | `make REV=a place` | synthesis and layout of revision A through placement; `cts`, `grt`, `route`, `final` go further |
 | `make REV=a final` | revision A to GDS, with the routing ECO stage |
 | `make REV=b final` | revision B to GDS, from revision A's final netlist |
 | `make REV=a handoff` | the hand-off views of a revision in `build/posadas_a/handoff` (GDS, netlist, LEF, floorplan DEF, SPEF and Liberty at three corners, SDC of both modes) |
 | `make REV=a placement-table` | the pin and macro placement of a revision's final layout as tables in `doc/placement_a.rst` (`REV=b` for `doc/placement_b.rst`), which the integration notes include |
 | `make REV=a regions` | placed cell area and density of each logic region, as in the specification's region tables |
+| `make REV=a budget` | routing capacity and global route wire of each region, and wire by unit, from the global route |
 | `make REV=a equivalence` | equivalence of a revision's final netlist with the RTL (`REV=b` for revision B) |
 | `make signoff` | both revisions to GDS and hand-off views, then the sign-off command on each and the project's own checks |
 | `make -f tools/sim.mk sim` | the testbench runs in the simulator |
