@@ -283,20 +283,35 @@ timing:
 equivalence:
 	$(call EQUIV_RUN,$(RESULTS)/6_final.v,$(BUILD)/equivalence,$(BUILD_A)/synth_stages)
 
+# The whole sign-off: both revisions to GDS and hand-off views, the sign-off
+# command at each level, then the project's own checks. Every step runs,
+# whatever an earlier one gave; the target fails if any of them failed, and
+# the last lines list each step's result. SIGNOFF_FLAGS passes options to the
+# sign-off command, such as --record for a release run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = \
+    "sign-off, revision A|signoff run $(SIGNOFF_FLAGS) signoff/posadas_a.toml" \
+    "sign-off, revision B|signoff run $(SIGNOFF_FLAGS) signoff/posadas_b.toml" \
+    "equivalence, revision A|$(MAKE) --no-print-directory REV=a equivalence" \
+    "equivalence, revision B|$(MAKE) --no-print-directory REV=b equivalence" \
+    "scan shift|tools/scan_shift_check.sh" \
+    "reset X|tools/reset_x_check.sh" \
+    "pin comparison|python3 scripts/compare_pins.py $(BUILD_A)/final.def build/posadas_b/final.def" \
+    "floorplan check|python3 scripts/check_floorplan.py $(BUILD_A)/final.def --revision a --config flow/config.mk --netlist $(BUILD_A)/synth.v"
+
 signoff:
 	$(MAKE) REV=a final
 	$(MAKE) REV=b final
 	$(MAKE) REV=a handoff
 	$(MAKE) REV=b handoff
-	signoff run signoff/posadas_a.toml
-	signoff run signoff/posadas_b.toml
-	$(MAKE) REV=a equivalence
-	$(MAKE) REV=b equivalence
-	tools/scan_shift_check.sh
-	tools/reset_x_check.sh
-	python3 scripts/compare_pins.py $(BUILD_A)/final.def build/posadas_b/final.def
-	python3 scripts/check_floorplan.py $(BUILD_A)/final.def --revision a \
-	    --config flow/config.mk --netlist $(BUILD_A)/synth.v
+	@status=0; results=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%|*}; command=$${step#*|}; \
+	    echo "== $$name: $$command"; \
+	    if eval "$$command"; then result=passed; else result=FAILED; status=1; fi; \
+	    results="$$results$$name: $$result\n"; \
+	done; \
+	printf "== make signoff\n$$results"; exit $$status
 
 # Placed cell area by logic region, as in the specification's region tables
 regions:
