@@ -265,7 +265,7 @@ module posadas_tb;
   endclass
 
   class readout_record;
-    longint      start_cycle;
+    longint      start_ps;
     bit          clear;
     logic [31:0] value[$];
     longint      word_cycle[$];
@@ -281,6 +281,7 @@ module posadas_tb;
 
     logic [63:0]   received_word[$];
     longint        received_cycle[$];
+    longint        received_ps[$];
     int            received_frame[$];
 
     longint        hits_accepted     = 0;
@@ -288,6 +289,7 @@ module posadas_tb;
     int            binned_expected   = 0;
     int            unbinned_expected = 0;
     longint        bin_cycles[READOUT_WORDS][$];
+    longint        bin_ps[READOUT_WORDS][$];
     longint        bin_removed[READOUT_WORDS];
 
     function new();
@@ -300,6 +302,7 @@ module posadas_tb;
       expected.delete();
       received_word.delete();
       received_cycle.delete();
+      received_ps.delete();
       received_frame.delete();
       readouts.delete();
       versions.delete();
@@ -397,9 +400,23 @@ module posadas_tb;
       return count;
     endfunction
 
-    // Each readout word lies between the count before the readout started and
-    // the count before the word was taken, less what earlier readouts cleared.
-    function void check_histogram();
+    function longint count_until_ps(int bin, longint limit_ps);
+      longint count;
+      count = 0;
+      for (int i = 0; i < bin_ps[bin].size(); i++) begin
+        if (bin_ps[bin][i] <= limit_ps) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Word k must count every event of bin k that transferred at least 20
+    // cycles before the pclk edge that took the READOUT write, and none that
+    // transferred 8 cycles or less before the word itself. Events between
+    // may fall in this readout or the next. Earlier readouts with CLEAR
+    // remove what they reported.
+    function void check_histogram(longint period_ps);
       int     bin;
       longint value;
       longint low;
@@ -412,6 +429,7 @@ module posadas_tb;
       unbinned_expected = 0;
       for (int k = 0; k < READOUT_WORDS; k++) begin
         bin_cycles[k].delete();
+        bin_ps[k].delete();
         bin_removed[k] = 0;
       end
       foreach (received_word[r]) begin
@@ -421,6 +439,7 @@ module posadas_tb;
         end else begin
           binned_expected++;
           bin_cycles[bin].push_back(received_cycle[r]);
+          bin_ps[bin].push_back(received_ps[r]);
         end
       end
 
@@ -433,8 +452,8 @@ module posadas_tb;
         end
         for (int k = 0; k < READOUT_WORDS; k++) begin
           value = longint'(readouts[n].value[k]);
-          low   = count_before(k, readouts[n].start_cycle) - bin_removed[k];
-          high  = count_before(k, readouts[n].word_cycle[k]) - bin_removed[k];
+          low   = count_until_ps(k, readouts[n].start_ps - 20 * period_ps) - bin_removed[k];
+          high  = count_before(k, readouts[n].word_cycle[k] - 8) - bin_removed[k];
           if (low != high) begin
             racing++;
             if (value != low && value != high) begin
@@ -462,9 +481,9 @@ module posadas_tb;
       end
     endfunction
 
-    function void check_segment(bit complete);
+    function void check_segment(bit complete, longint period_ps);
       check_events(complete);
-      check_histogram();
+      check_histogram(period_ps);
     endfunction
 
     function void print_figures();
@@ -953,6 +972,7 @@ module posadas_tb;
         if (event_ready === 1'b1) begin
           board.received_word.push_back(event_data);
           board.received_cycle.push_back(cycle);
+          board.received_ps.push_back(longint'($realtime * 1000.0));
           board.received_frame.push_back(board.frames.size() - 1);
           last_event_cycle = cycle;
         end else begin
@@ -1067,11 +1087,14 @@ module posadas_tb;
   endfunction
 
   // Bench bookkeeping that a register write implies
+  readout_record readout_starting = null;
+
   function automatic void note_write_start(logic [11:0] addr, logic [31:0] data);
     offset_version version;
     if (addr == ADDR_CONTROL && data[1] && board.active_readout == null) begin
       board.active_readout             = new();
-      board.active_readout.start_cycle = cycle;
+      board.active_readout.start_ps    = longint'($realtime * 1000.0);
+      readout_starting                 = board.active_readout;
       board.active_readout.clear       = data[2];
       board.readouts.push_back(board.active_readout);
     end
@@ -1158,6 +1181,13 @@ module posadas_tb;
       apb_write  = request.write;
       apb_addr   = request.addr;
       apb_wdata  = request.data;
+
+      // A readout's lower bound is the edge that samples apb_sel
+      @(posedge pclk);
+      if (readout_starting != null) begin
+        readout_starting.start_ps = longint'($realtime * 1000.0);
+        readout_starting          = null;
+      end
 
       // Access phase
       @(negedge pclk);
@@ -1261,7 +1291,7 @@ module posadas_tb;
   // ---------------------------------------------------------------------------
 
   task automatic core_reset_begin();
-    board.check_segment(0);
+    board.check_segment(0, clk_high_ps + clk_low_ps);
     hit_flush_asked++;
     reset_expectations();
     quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1519,7 +1549,7 @@ module posadas_tb;
     wait_readout();
     reg_read(ADDR_STATUS, status);
 
-    board.check_segment(1);
+    board.check_segment(1, clk_high_ps + clk_low_ps);
 
     carried = 0;
     foreach (board.received_word[r]) begin
