@@ -2028,6 +2028,122 @@ module posadas_tb;
     wait_quiet(100);
   endtask
 
+  // Two lanes on one pixel bank. Clusters A and B are grids of seeds two
+  // pixels apart (4 x 3 and 3 x 3), joined by the hits between them, so
+  // every seed holds a one-word entry. Between two seeds three single hits
+  // open entries of their own, so that every seed entry of A and B takes
+  // the same start bank and both lanes read that bank in most cycles of
+  // their walks. The single hits lie 4000 ticks back and close at the next
+  // seed. A long margin keeps A and B open until the lanes have read the
+  // single hits. The stacked hits of traffic cluster E, one tick past the
+  // close age of the seeds, close A and B in one cycle and keep the builder
+  // writing every bank while both lanes read. The builder describes A
+  // first, and B about ten cycles later, one cycle for each entry of B.
+  // With lane1_first, cluster C closes 10 ticks earlier, when the stacked
+  // hits of D arrive, and holds lane 0, so lane 1 takes A and lane 0 takes
+  // B once C is done.
+  localparam int SHARED_WINDOW = 10;
+  localparam int SHARED_MARGIN = 2000;
+  localparam int SHARED_AGE    = SHARED_WINDOW + SHARED_MARGIN;
+
+  function automatic void shared_bank_stack(int group, int col, int row, int count,
+                                            int toa_offset);
+    for (int i = 0; i < count; i++) begin
+      stimulus.pixel(group, col + i % 2, row + (i / 2) % 2, toa_offset);
+    end
+  endfunction
+
+  task automatic shared_bank_closes(bit lane1_first);
+    int           group;
+    int           fillers;
+    int           seed_col[2] = '{20, 60};
+    int           columns[2]  = '{4, 3};
+    int           grid_root[2];
+    int           most;
+    bank_counts_t counts;
+
+    flush_clusters();
+    wait_quiet(100);
+    reg_write(ADDR_MARGIN, 32'(SHARED_MARGIN));
+
+    group = stimulus.new_group();
+    if (lane1_first) begin
+      stimulus.pixel(group, 100, 100, -10);
+    end
+
+    // Seeds of A and B in turn, three single hits after each
+    fillers = 0;
+    for (int i = 0; i < 12; i++) begin
+      for (int cluster = 0; cluster < 2; cluster++) begin
+        if (i >= 3 * columns[cluster]) begin
+          continue;
+        end
+        if (i > 0 || cluster > 0) begin
+          repeat (3) begin
+            stimulus.pixel(group, 150 + 5 * (fillers % 20), 150 + 5 * (fillers / 20), -4000);
+            fillers++;
+          end
+        end
+        stimulus.pixel(group, seed_col[cluster] + 2 * (i % columns[cluster]),
+                       20 + 2 * (i / columns[cluster]), 0);
+      end
+    end
+
+    // Hits that join each grid
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      for (int i = 0; i < 2 * (columns[cluster] - 1); i++) begin
+        stimulus.pixel(group, seed_col[cluster] + 1 + 2 * (i % (columns[cluster] - 1)),
+                       21 + 2 * (i / (columns[cluster] - 1)), 0);
+      end
+    end
+    stimulus.commit(0);
+    wait_stimulus_done();
+
+    // Both grids in the model: one root each, every seed entry on one bank
+    foreach (seed_col[cluster]) begin
+      grid_root[cluster] = -1;
+      for (int e = 0; e < MODEL_ENTRIES; e++) begin
+        if (board.builder.is_open[e] && board.builder.words[e].size() > 0 &&
+            board.builder.words[e][0].col == seed_col[cluster] &&
+            board.builder.words[e][0].row == 20) begin
+          grid_root[cluster] = board.builder.root[e];
+        end
+      end
+      if (grid_root[cluster] < 0) begin
+        fail($sformatf("shared bank: no open entry holds the seed at (%0d, 20) in the model",
+                       seed_col[cluster]));
+        return;
+      end
+      counts = board.builder.bank_words_of(grid_root[cluster]);
+      most   = 0;
+      foreach (counts[b]) begin
+        most = counts[b] > most ? counts[b] : most;
+      end
+      if (most != 3 * columns[cluster]) begin
+        fail($sformatf("shared bank: grid at column %0d has bank words %0d %0d %0d %0d",
+                       seed_col[cluster], counts[0], counts[1], counts[2], counts[3]));
+      end
+      $display("shared bank: grid at column %0d, bank words %0d %0d %0d %0d", seed_col[cluster],
+               counts[0], counts[1], counts[2], counts[3]);
+    end
+
+    // Traffic that closes the grids while the lanes read them. The lanes
+    // finish the single hits in the pause before it.
+    wait_cycles(1200);
+    if (lane1_first) begin
+      shared_bank_stack(group, 200, 40, 10, SHARED_AGE - 9);
+    end
+    shared_bank_stack(group, 200, 80, 160, SHARED_AGE + 1);
+    stimulus.commit(0);
+    $display("shared bank: traffic from cycle %0d, lane %0d first", cycle, lane1_first ? 1 : 0);
+    wait_stimulus_done();
+    $display("shared bank: traffic until cycle %0d", cycle);
+
+    flush_clusters();
+    wait_quiet(300);
+    reg_write(ADDR_MARGIN, 32'd16);
+  endtask
+
   task automatic test_tracks();
     int step_col[8] = '{1, -1, 0, 0, 1, -1, 1, -1};
     int step_row[8] = '{0, 0, 1, -1, 1, -1, -1, 1};
@@ -2154,6 +2270,10 @@ module posadas_tb;
       stimulus.commit(0);
       wait_stimulus_done();
     end
+
+    // Two lanes on one bank, lane 0 first and then lane 1 first
+    shared_bank_closes(0);
+    shared_bank_closes(1);
     finish_run();
   endtask
 
