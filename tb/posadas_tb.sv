@@ -265,7 +265,7 @@ module posadas_tb;
   endclass
 
   class readout_record;
-    longint      start_cycle;
+    longint      start_ps;
     bit          clear;
     logic [31:0] value[$];
     longint      word_cycle[$];
@@ -281,6 +281,7 @@ module posadas_tb;
 
     logic [63:0]   received_word[$];
     longint        received_cycle[$];
+    longint        received_ps[$];
     int            received_frame[$];
 
     longint        hits_accepted     = 0;
@@ -288,6 +289,7 @@ module posadas_tb;
     int            binned_expected   = 0;
     int            unbinned_expected = 0;
     longint        bin_cycles[READOUT_WORDS][$];
+    longint        bin_ps[READOUT_WORDS][$];
     longint        bin_removed[READOUT_WORDS];
 
     function new();
@@ -300,6 +302,7 @@ module posadas_tb;
       expected.delete();
       received_word.delete();
       received_cycle.delete();
+      received_ps.delete();
       received_frame.delete();
       readouts.delete();
       versions.delete();
@@ -397,9 +400,23 @@ module posadas_tb;
       return count;
     endfunction
 
-    // Each readout word lies between the count before the readout started and
-    // the count before the word was taken, less what earlier readouts cleared.
-    function void check_histogram();
+    function longint count_until_ps(int bin, longint limit_ps);
+      longint count;
+      count = 0;
+      for (int i = 0; i < bin_ps[bin].size(); i++) begin
+        if (bin_ps[bin][i] <= limit_ps) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Word k must count every event of bin k that transferred at least 20
+    // cycles before the pclk edge that took the READOUT write, and none that
+    // transferred 8 cycles or less before the word itself. Events between
+    // may fall in this readout or the next. Earlier readouts with CLEAR
+    // remove what they reported.
+    function void check_histogram(longint period_ps);
       int     bin;
       longint value;
       longint low;
@@ -412,6 +429,7 @@ module posadas_tb;
       unbinned_expected = 0;
       for (int k = 0; k < READOUT_WORDS; k++) begin
         bin_cycles[k].delete();
+        bin_ps[k].delete();
         bin_removed[k] = 0;
       end
       foreach (received_word[r]) begin
@@ -421,6 +439,7 @@ module posadas_tb;
         end else begin
           binned_expected++;
           bin_cycles[bin].push_back(received_cycle[r]);
+          bin_ps[bin].push_back(received_ps[r]);
         end
       end
 
@@ -433,8 +452,8 @@ module posadas_tb;
         end
         for (int k = 0; k < READOUT_WORDS; k++) begin
           value = longint'(readouts[n].value[k]);
-          low   = count_before(k, readouts[n].start_cycle) - bin_removed[k];
-          high  = count_before(k, readouts[n].word_cycle[k]) - bin_removed[k];
+          low   = count_until_ps(k, readouts[n].start_ps - 20 * period_ps) - bin_removed[k];
+          high  = count_before(k, readouts[n].word_cycle[k] - 8) - bin_removed[k];
           if (low != high) begin
             racing++;
             if (value != low && value != high) begin
@@ -462,9 +481,9 @@ module posadas_tb;
       end
     endfunction
 
-    function void check_segment(bit complete);
+    function void check_segment(bit complete, longint period_ps);
       check_events(complete);
-      check_histogram();
+      check_histogram(period_ps);
     endfunction
 
     function void print_figures();
@@ -953,6 +972,7 @@ module posadas_tb;
         if (event_ready === 1'b1) begin
           board.received_word.push_back(event_data);
           board.received_cycle.push_back(cycle);
+          board.received_ps.push_back(longint'($realtime * 1000.0));
           board.received_frame.push_back(board.frames.size() - 1);
           last_event_cycle = cycle;
         end else begin
@@ -1067,11 +1087,14 @@ module posadas_tb;
   endfunction
 
   // Bench bookkeeping that a register write implies
+  readout_record readout_starting = null;
+
   function automatic void note_write_start(logic [11:0] addr, logic [31:0] data);
     offset_version version;
     if (addr == ADDR_CONTROL && data[1] && board.active_readout == null) begin
       board.active_readout             = new();
-      board.active_readout.start_cycle = cycle;
+      board.active_readout.start_ps    = longint'($realtime * 1000.0);
+      readout_starting                 = board.active_readout;
       board.active_readout.clear       = data[2];
       board.readouts.push_back(board.active_readout);
     end
@@ -1158,6 +1181,13 @@ module posadas_tb;
       apb_write  = request.write;
       apb_addr   = request.addr;
       apb_wdata  = request.data;
+
+      // A readout's lower bound is the edge that samples apb_sel
+      @(posedge pclk);
+      if (readout_starting != null) begin
+        readout_starting.start_ps = longint'($realtime * 1000.0);
+        readout_starting          = null;
+      end
 
       // Access phase
       @(negedge pclk);
@@ -1261,7 +1291,7 @@ module posadas_tb;
   // ---------------------------------------------------------------------------
 
   task automatic core_reset_begin();
-    board.check_segment(0);
+    board.check_segment(0, clk_high_ps + clk_low_ps);
     hit_flush_asked++;
     reset_expectations();
     quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1519,7 +1549,7 @@ module posadas_tb;
     wait_readout();
     reg_read(ADDR_STATUS, status);
 
-    board.check_segment(1);
+    board.check_segment(1, clk_high_ps + clk_low_ps);
 
     carried = 0;
     foreach (board.received_word[r]) begin
@@ -1998,6 +2028,122 @@ module posadas_tb;
     wait_quiet(100);
   endtask
 
+  // Two lanes on one pixel bank. Clusters A and B are grids of seeds two
+  // pixels apart (4 x 3 and 3 x 3), joined by the hits between them, so
+  // every seed holds a one-word entry. Between two seeds three single hits
+  // open entries of their own, so that every seed entry of A and B takes
+  // the same start bank and both lanes read that bank in most cycles of
+  // their walks. The single hits lie 4000 ticks back and close at the next
+  // seed. A long margin keeps A and B open until the lanes have read the
+  // single hits. The stacked hits of traffic cluster E, one tick past the
+  // close age of the seeds, close A and B in one cycle and keep the builder
+  // writing every bank while both lanes read. The builder describes A
+  // first, and B about ten cycles later, one cycle for each entry of B.
+  // With lane1_first, cluster C closes 10 ticks earlier, when the stacked
+  // hits of D arrive, and holds lane 0, so lane 1 takes A and lane 0 takes
+  // B once C is done.
+  localparam int SHARED_WINDOW = 10;
+  localparam int SHARED_MARGIN = 2000;
+  localparam int SHARED_AGE    = SHARED_WINDOW + SHARED_MARGIN;
+
+  function automatic void shared_bank_stack(int group, int col, int row, int count,
+                                            int toa_offset);
+    for (int i = 0; i < count; i++) begin
+      stimulus.pixel(group, col + i % 2, row + (i / 2) % 2, toa_offset);
+    end
+  endfunction
+
+  task automatic shared_bank_closes(bit lane1_first);
+    int           group;
+    int           fillers;
+    int           seed_col[2] = '{20, 60};
+    int           columns[2]  = '{4, 3};
+    int           grid_root[2];
+    int           most;
+    bank_counts_t counts;
+
+    flush_clusters();
+    wait_quiet(100);
+    reg_write(ADDR_MARGIN, 32'(SHARED_MARGIN));
+
+    group = stimulus.new_group();
+    if (lane1_first) begin
+      stimulus.pixel(group, 100, 100, -10);
+    end
+
+    // Seeds of A and B in turn, three single hits after each
+    fillers = 0;
+    for (int i = 0; i < 12; i++) begin
+      for (int cluster = 0; cluster < 2; cluster++) begin
+        if (i >= 3 * columns[cluster]) begin
+          continue;
+        end
+        if (i > 0 || cluster > 0) begin
+          repeat (3) begin
+            stimulus.pixel(group, 150 + 5 * (fillers % 20), 150 + 5 * (fillers / 20), -4000);
+            fillers++;
+          end
+        end
+        stimulus.pixel(group, seed_col[cluster] + 2 * (i % columns[cluster]),
+                       20 + 2 * (i / columns[cluster]), 0);
+      end
+    end
+
+    // Hits that join each grid
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      for (int i = 0; i < 2 * (columns[cluster] - 1); i++) begin
+        stimulus.pixel(group, seed_col[cluster] + 1 + 2 * (i % (columns[cluster] - 1)),
+                       21 + 2 * (i / (columns[cluster] - 1)), 0);
+      end
+    end
+    stimulus.commit(0);
+    wait_stimulus_done();
+
+    // Both grids in the model: one root each, every seed entry on one bank
+    foreach (seed_col[cluster]) begin
+      grid_root[cluster] = -1;
+      for (int e = 0; e < MODEL_ENTRIES; e++) begin
+        if (board.builder.is_open[e] && board.builder.words[e].size() > 0 &&
+            board.builder.words[e][0].col == seed_col[cluster] &&
+            board.builder.words[e][0].row == 20) begin
+          grid_root[cluster] = board.builder.root[e];
+        end
+      end
+      if (grid_root[cluster] < 0) begin
+        fail($sformatf("shared bank: no open entry holds the seed at (%0d, 20) in the model",
+                       seed_col[cluster]));
+        return;
+      end
+      counts = board.builder.bank_words_of(grid_root[cluster]);
+      most   = 0;
+      foreach (counts[b]) begin
+        most = counts[b] > most ? counts[b] : most;
+      end
+      if (most != 3 * columns[cluster]) begin
+        fail($sformatf("shared bank: grid at column %0d has bank words %0d %0d %0d %0d",
+                       seed_col[cluster], counts[0], counts[1], counts[2], counts[3]));
+      end
+      $display("shared bank: grid at column %0d, bank words %0d %0d %0d %0d", seed_col[cluster],
+               counts[0], counts[1], counts[2], counts[3]);
+    end
+
+    // Traffic that closes the grids while the lanes read them. The lanes
+    // finish the single hits in the pause before it.
+    wait_cycles(1200);
+    if (lane1_first) begin
+      shared_bank_stack(group, 200, 40, 10, SHARED_AGE - 9);
+    end
+    shared_bank_stack(group, 200, 80, 160, SHARED_AGE + 1);
+    stimulus.commit(0);
+    $display("shared bank: traffic from cycle %0d, lane %0d first", cycle, lane1_first ? 1 : 0);
+    wait_stimulus_done();
+    $display("shared bank: traffic until cycle %0d", cycle);
+
+    flush_clusters();
+    wait_quiet(300);
+    reg_write(ADDR_MARGIN, 32'd16);
+  endtask
+
   task automatic test_tracks();
     int step_col[8] = '{1, -1, 0, 0, 1, -1, 1, -1};
     int step_row[8] = '{0, 0, 1, -1, 1, -1, -1, 1};
@@ -2124,6 +2270,10 @@ module posadas_tb;
       stimulus.commit(0);
       wait_stimulus_done();
     end
+
+    // Two lanes on one bank, lane 0 first and then lane 1 first
+    shared_bank_closes(0);
+    shared_bank_closes(1);
     finish_run();
   endtask
 
