@@ -163,3 +163,25 @@ L3    medium    The mutant that inverts the frame expiry      The expiry case ru
                 flag survived, because the expiry case ran    run.
                 outside the twelve sign-off runs.
 ====  ========  ============================================  ============================================  ===========================================
+
+6. Findings of the release
+==========================
+
+Probes of the bench at the release found the faults below.
+
+====  ========  ============================================  ============================================  ============================================
+ID    Severity  Failing case                                  Fix                                           Covered by
+====  ========  ============================================  ============================================  ============================================
+V1    medium    The bench never brought two lanes onto one    A directed case in the tracks run closes two  run tracks (lane 1 held twice, lane 0 never,
+                pixel bank, so port sharing, holds and the    clusters with their entries in one bank, in   the pause not reached); the mutant still
+                write pause went unexercised, and a mutant    both lane orders, while the builder writes    survives, since it changes only the port of
+                in the start-order record survived.           there.                                        one cycle
+V2    low       The start order is registered, so a lane      Sections 8.2 and 9.9 state the registered     lane assertion at exactly ``2N + 48`` on
+                that starts an entry ranks by its previous    order, and the close bound rests on the       every close of the twelve runs
+                start in that cycle, which section 8.2 did    write pause alone (h <= 20).
+                not say, and the 2E hold count of 9.9 did
+                not hold.
+V3    medium    The readout check took its lower bound at     The check judges the interface's window       run readout; a histogram that counts an
+                the start of the READOUT write, which the     (2.5): 20 cycles before the write, 8 cycles   undue event fails it
+                interface does not promise.                   before the word.
+====  ========  ============================================  ============================================  ============================================

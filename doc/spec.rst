@@ -477,11 +477,14 @@ Priority  Use of port 0
 3         builder write of this cycle
 ========  ======================================================
 
-Of two lanes that ask for one bank, port 1 goes to the lane that started
-its current entry first (the lower-numbered lane when both started in the
-same cycle). A lane whose bank has port 1 taken by another lane and port 0
-taken by a waiting write is held: it asks for the same word again in the
-next cycle. A repeated request does not count as an entry start.
+Of two lanes that ask for one bank, port 1 goes to the lane whose entry
+started first, by the start order registered at the end of the previous
+cycle (the lower-numbered lane when both started in the same cycle). A
+lane that starts a new entry therefore ranks by its previous entry's start
+in that first cycle, and takes its place in the order from the next one. A
+lane whose bank has port 1 taken by another lane and port 0 taken by a
+waiting write is held: it asks for the same word again in the next cycle.
+A repeated request does not count as an entry start.
 
 Both ports are registered in the bank wrapper, each in flip-flops beside
 the macro with no logic in front, because the data is valid only after the
@@ -685,12 +688,12 @@ A lane is held only when the other lane reads the same bank on port 1 and
 port 0 writes a word that waited from the previous cycle (8.2). Each hold
 ends the coincidence of the two lanes' banks, since the held lane repeats
 its word while the other moves on, and only a new entry start can bring
-them back into one bank. The lane that started its entry later is the one
-held, so every hold of a lane falls on a distinct entry start of its own
-in that close. A cluster of ``E`` entries is therefore held at most ``2E``
-times, which keeps every cluster of up to 11 entries within the bound.
+them back into one bank. Since the order is registered (8.2), the held
+lane is the later starter except in the first cycle of an entry, so a
+hold can fall on an entry start of either lane, and the number of entries
+alone does not bound ``h``.
 
-The write pause of section 8.3 bounds ``h`` for larger clusters. The pause
+The write pause of section 8.3 bounds ``h`` for every cluster. The pause
 request leaves the lane in the cycle after the 15th hold and the hit
 ingress registers it, so no hit enters the builder's prepare stage after
 the end of that cycle. A hold needs a write that waited, and a write that
