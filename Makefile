@@ -287,7 +287,9 @@ equivalence:
 # command at each level, then the project's own checks. Every step runs,
 # whatever an earlier one gave; the target fails if any of them failed, and
 # the last lines list each step's result. SIGNOFF_FLAGS passes options to the
-# sign-off command, such as --record for a release run.
+# sign-off command, such as --record for a release run. The floorplan check
+# reads the placed layout, because its utilization is the starting one, and
+# repair after placement removes or renames about 15,000 synthesized cells.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = \
     "sign-off, revision A|signoff run $(SIGNOFF_FLAGS) signoff/posadas_a.toml" \
@@ -297,7 +299,7 @@ SIGNOFF_STEPS = \
     "scan shift|tools/scan_shift_check.sh" \
     "reset X|tools/reset_x_check.sh" \
     "pin comparison|python3 scripts/compare_pins.py $(BUILD_A)/final.def build/posadas_b/final.def" \
-    "floorplan check|python3 scripts/check_floorplan.py $(BUILD_A)/final.def --revision a --config flow/config.mk --netlist $(BUILD_A)/synth.v"
+    "floorplan check|python3 scripts/check_floorplan.py $(BUILD_A)/placed.def --revision a --config flow/config.mk --netlist $(BUILD_A)/synth.v"
 
 signoff:
 	$(MAKE) REV=a final
