@@ -47,8 +47,9 @@ posadas_func.sdc               constraints of the functional mode
 posadas_shift.sdc              constraints of the scan shift mode
 =============================  ===========================================================
 
-The timing models and parasitics are taken from a layout that is not signed
-off. The router leaves violations on both revisions (section 8.3), so their
+The views are those of release 1.0 (run 042), which rebuilt them from a
+clean checkout equal to those of runs 040 and 041. The timing models and
+parasitics are taken from a layout that is not signed off. The router leaves violations on both revisions (section 8.3), so their
 figures are estimates. The SRAMs have a typical Liberty view only
 (TT_1p8V_25C), which stands in at every corner with a 10% derate, so every
 figure that rests on them is also an estimate.
@@ -321,7 +322,7 @@ Chains    Ports                              Clock  Flip-flops each
 
 The block is not signed off, and every miss stands in ``signoff/pending``
 with its figure. The open items are listed below, with the figures of runs
-040 (A) and 041 (B). Hold is met at every corner and mode in both
+040 (A) and 041 (B), which the release run (run 042) repeated. Hold is met at every corner and mode in both
 revisions, the final netlists of both revisions pass the equivalence check
 with the RTL, and revision B passes the frozen check against revision A
 (logic and pins).

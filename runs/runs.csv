@@ -68,4 +68,6 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 039_revision_b,2026-12-26,detailed route and routing ECO (sign-off stopped),0.21,,,127944,78292,,
 040_revision_a,2026-12-26,sign-off FAIL (21 passed; clocks failed on a stale pending row; 7 open),-1.656,-88.69,0.050,71613,19961,89813,989349
 041_revision_b,2026-12-26,sign-off OPEN (23 passed; 7 open),-1.489,-113.5,0.098,107267,47202,,
+042_release_1_0_a,2026-12-26,release 1.0 (commit 8788f64): sign-off OPEN (21 passed; 7 open); --release FAIL; floorplan check failed on its input,-1.656,-88.69,0.050,71613,19961,89813,989349
+042_release_1_0_b,2026-12-26,release 1.0 (commit 8788f64): sign-off OPEN (22 passed; 7 open); --release FAIL,-1.489,-113.5,0.098,107267,47202,,
 043_soft_channel,2026-12-26,global route (revision B; not taken),0.18,,,112768,,,

@@ -13,29 +13,42 @@ The picture is revision A after detailed routing in run 040: the eight
 histogram banks in two tiers that face one channel, the four pixel-store
 banks above them, the builder's logic on the west, the lanes' on the east
 and in the north band, and the north pins over the units that use them.
+The release run (run 042) rebuilt the same layout.
 
 ## Status
 
-The block is **not signed off**. Both revisions have a routed layout, a
-GDS and the hand-off views, but the router leaves violations on both, and
-the sign-off runs end with the items that follow from the route open
-(routing, antennas, DRC, LVS, setup slack, in revision A reset recovery
-and one output budget, slew and capacitance), and with the aspect goal,
-whose locked limit names figures that the command does not measure. Every
-miss is listed in `signoff/pending` with its figure. Function,
-equivalence, crossings, coverage, mutants, gate simulation, grid, power,
-IR drop, hold, the clock pins and port registers, and revision B's frozen
-check pass.
+Release 1.0 is commit 8788f64 (run 042). The block is **not signed off**.
+Both revisions have a routed layout, a GDS and the hand-off views, but the
+router leaves violations on both, and the sign-off runs end with the items
+that follow from the route open (routing, antennas, DRC, LVS, setup slack,
+in revision A reset recovery and one output budget, slew and capacitance),
+and with the aspect goal, whose locked limit names figures that the
+command does not measure. Every miss is listed in `signoff/pending` with
+its figure. Function, equivalence, crossings, coverage, mutants, gate
+simulation, grid, power, IR drop, hold, the clock pins and port registers,
+and revision B's frozen check pass.
 
-Revision A's full sign-off run (run 040) ended FAIL only on a pending row
-that nothing failed under any more (its clock pins now pass, and the row
-is removed), and is open otherwise: its router leaves 19,961 violations
-after the routing ECO, setup misses by 1.66 ns at 441 of 25,514 endpoints
-on detoured nets, and lane 1's reset recovery by 1.68 ns. Revision B (run
-041) leaves 47,202 violations after the ECO (335,921 in run 035), and its
-full sign-off run ends OPEN with 23 checks passed: setup misses by 1.49 ns
-at 614 endpoints, and reset recovery, the output budgets, the clock pins,
-hold and the frozen check pass.
+The release run was `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 8788f64, in 2 h 57 min. It rebuilt both revisions and
+every hand-off view equal byte for byte to those of runs 040 and 041 (the
+GDS files differ only in their date fields). The sign-off command ended
+SIGNOFF OPEN at both levels, with 21 checks passed in revision A and 22 in
+revision B (the lock item stands N/A in a checkout with no copy of the
+lock beside it, and passed in the working checkout). With `--release`,
+where an open item fails, both ended SIGNOFF FAIL. Of the project's own
+checks, equivalence of both revisions, scan shift, the reset X check and
+the pin comparison passed. The floorplan check failed, because that
+commit's target gave it the final layout, on which repair has removed
+15,286 of the synthesized cells that its utilization counts (44.4%). On
+the placed layout of the same build it passes at 51.2%, as in CI, and
+commit b655112 gives the target the placed layout.
+
+Revision A's router leaves 19,961 violations after the routing ECO, setup
+misses by 1.66 ns at 441 of 25,514 endpoints on detoured nets, and lane
+1's reset recovery by 1.68 ns. Revision B leaves 47,202 violations after
+the ECO (335,921 in run 035), setup misses by 1.49 ns at 614 endpoints,
+and reset recovery, the output budgets, the clock pins, hold and the
+frozen check pass.
 
 The RTL is frozen at commit 87cabd5: the changes that the first layouts
 called for have landed (runs 036a and 036b), and a further change needs a
@@ -65,20 +78,30 @@ revision B's by that count, channel 2-3 82% and 89%, the builder's strip
 kind, the netlist (runs 036a, 036b), the arrangement (run 037), the grid
 (run 037), the placement density (run 037) and the width of channel 2-3
 (run 039) were judged at global routing; all but the last lowered
-overflow, and none closed the route. A
+overflow, and none closed the route. Keeping channel 2-3 free of cells
+(run 043) moved them into the north band and the west strip and raised
+revision B's overflow by 5%. Met1 and met3, the horizontal layers, stand
+at 90 to 92% of their global routing resources against 64% on met4
+(revision B, run 041). A
 builder near the plan's size needs a change of the specification's section
 7 (fewer entries, a smaller window or fewer root labels), which the
 requirements' 32 open clusters bound; that decision is above this block.
 The hand-off views of both revisions were built from these layouts, so
-their timing and parasitics are estimates. `make signoff` from a clean
-checkout was not run at this commit, and there is no release yet.
+their timing and parasitics are estimates.
 
-The targets against the measured results are listed below. Revision A
-comes from run 040 and revision B from run 041, both built by the RTL and
-flow of commit 18c3cc6 (revision B from revision A's final netlist).
-Revision A was signed off with the configuration of that commit and
-revision B with that of commit c6ede84, which differs from it only in run
-records and documents.
+Since the release, the bench brings two lanes onto one pixel bank in the
+tracks run and judges each readout word by the interface's window, and the
+specification states that the pixel store's start order is registered
+(review findings V1 to V3). No design, layout or constraint file changed,
+and the make target of the floorplan check now reads the placed layout
+(commit b655112). The twelve bench runs pass at commit e22ddcf, and CI
+passed on a clean copy of commit b655112 (13 passed, 0 failed, 2 open,
+36 min).
+
+The targets against the measured results are listed below. The layout
+figures come from the release run (run 042) at commit 8788f64, which
+repeated those of runs 040 (revision A) and 041 (revision B) exactly; the
+run column names the run that first gave each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -112,10 +135,12 @@ The mutant check passes with three survivors. `opened_last` without its
 reset is loaded in every cycle and read only for open entries, and
 `sign_change[11]` held at 0 changes only widths of 13 bits or less, for
 which the CORDIC's normalising shift is 0 either way; no test can tell
-either from the design. The third, a lane's read request held at 1 where
-the pixel store picks which of two lanes on one bank takes port 1, shows
-only when two lanes meet on one bank, which the bench does not bring
-about; it needs a directed case that the bench does not have yet. The
+either from the design. The third, lane 1's read request held at 1 where
+the pixel store records which lane started its entry first, changes only
+which lane takes port 0 in the first cycle after lane 1 resumes. The words
+read, the event values, the order rules and the close bound stay the
+same, so no test at the ports can tell. The tracks run now brings two
+lanes onto one bank, and the mutant survives it (review finding V1). The
 inverted expiry flag that survived run 035 is caught by the t0frame run.
 
 
@@ -136,7 +161,7 @@ and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 | `make REV=a regions` | placed cell area and density of each logic region, as in the specification's region tables |
 | `make REV=a budget` | routing capacity and global route wire of each region, and wire by unit, from the global route |
 | `make REV=a equivalence` | equivalence of a revision's final netlist with the RTL (`REV=b` for revision B) |
-| `make signoff` | both revisions to GDS and hand-off views, then the sign-off command on each and the project's own checks |
+| `make signoff` | both revisions to GDS and hand-off views, then the sign-off command on each and the project's own checks; every step runs, and the last lines list each result (`SIGNOFF_FLAGS=--record` records the figures, as in the release run) |
 | `make -f tools/sim.mk sim` | the testbench runs in the simulator |
 | `tools/scan_shift_check.sh` | shift through every scan chain of revision A's final netlist |
 | `tools/reset_x_check.sh` | four-state check that no control output is unknown after reset |
