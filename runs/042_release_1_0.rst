@@ -61,6 +61,26 @@ B           SIGNOFF FAIL     23 passed; failed: routing, antenna, drc, lvs, slac
                              goals stopped with an error on the aspect limit; lock N/A
 ==========  ===============  ================================================================
 
+The last lines of the four sign-off runs are quoted below, ``make
+signoff``'s first, then the two ``--release`` runs.
+
+::
+
+    SIGNOFF OPEN posadas_a (not signed off): 21 passed; open: routing, antenna,
+      drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt,
+      levels, faults, record
+    SIGNOFF OPEN posadas_b (not signed off): 22 passed; open: routing, antenna,
+      drc, lvs, slack, electrical, goals; not applicable: lock, rebuilt, levels,
+      faults, record
+    SIGNOFF FAIL posadas_a (not signed off): 23 passed; failed: routing, antenna,
+      drc, lvs, slack, electrical, goals; not applicable: frozen, rebuilt,
+      levels, faults
+    SIGNOFF FAIL posadas_b (not signed off): 23 passed; failed: routing, antenna,
+      drc, lvs, slack, electrical, goals; not applicable: lock, rebuilt, levels,
+      faults
+    ERROR goals        2 of 3 items passed, 0 s
+            error aspect: this run measured no figure width_um; ...
+
 Revision A's release run read the build of runs 040 and 041 in the
 working checkout at commit 8788f64, whose final DEF is the clean
 checkout's (equal byte for byte), and took 56 min. Revision B's ran in the
