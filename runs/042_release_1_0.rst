@@ -46,8 +46,11 @@ The floorplan check failed on its input, not on the floorplan. The target
 step of commit 8788f64 gave it the final DEF, on which repair after
 placement has removed or renamed 15,286 of the synthesized cells, so only
 73,103 were counted. The same check on the placed DEF of the same build
-passes every item at 51.2% (844,356 um2 of 88,389 synthesized cells over
-1,648,638 um2), as it does in CI. Commit b655112 gives it the placed DEF.
+passes at 51.2% (844,356 um2 of 88,389 synthesized cells over 1,648,638
+um2), as it does in CI, with every other item passed except the signal
+wiring, which it notes as not yet drawn. Commit b655112 gives it the
+placed DEF. On the final DEF every item other than the utilization
+passed, the wiring included (119,839 routed nets on met1 to met4).
 
 Each revision was also run with ``signoff run --release``. Every open item
 fails there, so both ended SIGNOFF FAIL, as listed below.
