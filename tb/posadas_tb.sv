@@ -2035,16 +2035,29 @@ module posadas_tb;
   // the same start bank and both lanes read that bank in most cycles of
   // their walks. The single hits lie 4000 ticks back and close at the next
   // seed. A long margin keeps A and B open until the lanes have read the
-  // single hits. The stacked hits of traffic cluster E, one tick past the
-  // close age of the seeds, close A and B in one cycle and keep the builder
-  // writing every bank while both lanes read. The builder describes A
-  // first, and B about ten cycles later, one cycle for each entry of B.
-  // With lane1_first, cluster C closes 10 ticks earlier, when the stacked
-  // hits of D arrive, and holds lane 0, so lane 1 takes A and lane 0 takes
-  // B once C is done.
+  // single hits. The traffic, one tick past the close age of the seeds,
+  // closes A and B in one cycle and keeps the builder writing while both
+  // lanes read. The builder describes A first, and B about ten cycles
+  // later, one cycle for each entry of B. With lane1_first, cluster C
+  // closes 10 ticks earlier, when the stacked hits of D arrive, and holds
+  // lane 0, so lane 1 takes A and lane 0 takes B once C is done.
+  //
+  // A hold needs a write to the lanes' bank that waited from the previous
+  // cycle, and a single stack writes each bank only every fourth cycle, so
+  // the lower lane of two that start together always ranks first and is
+  // never held. The traffic is therefore a set of stacks, each topped up
+  // until its next word falls in one bank. Every round over the stacks then
+  // writes one bank in consecutive cycles, and from the third such write on
+  // the holds fall on either lane. The first round writes the bank below
+  // the grids' bank and starts SHARED_GAP cycles after the top-up, which
+  // places the second round in the cycles in which both lanes read. Both
+  // settings were taken from a scan of the bank offset and the gap.
   localparam int SHARED_WINDOW = 10;
   localparam int SHARED_MARGIN = 2000;
   localparam int SHARED_AGE    = SHARED_WINDOW + SHARED_MARGIN;
+  localparam int SHARED_STACKS = 8;
+  localparam int SHARED_ROUNDS = 28;
+  localparam int SHARED_GAP    = 5;
 
   function automatic void shared_bank_stack(int group, int col, int row, int count,
                                             int toa_offset);
@@ -2059,7 +2072,10 @@ module posadas_tb;
     int           seed_col[2] = '{20, 60};
     int           columns[2]  = '{4, 3};
     int           grid_root[2];
+    int           grid_bank;
     int           most;
+    int           next_start;
+    int           top_up;
     bank_counts_t counts;
 
     flush_clusters();
@@ -2117,7 +2133,10 @@ module posadas_tb;
       counts = board.builder.bank_words_of(grid_root[cluster]);
       most   = 0;
       foreach (counts[b]) begin
-        most = counts[b] > most ? counts[b] : most;
+        if (counts[b] > most) begin
+          most      = counts[b];
+          grid_bank = b;
+        end
       end
       if (most != 3 * columns[cluster]) begin
         fail($sformatf("shared bank: grid at column %0d has bank words %0d %0d %0d %0d",
@@ -2133,8 +2152,27 @@ module posadas_tb;
     if (lane1_first) begin
       shared_bank_stack(group, 200, 40, 10, SHARED_AGE - 9);
     end
-    shared_bank_stack(group, 200, 80, 160, SHARED_AGE + 1);
+
+    // Stacks opened in turn, then topped up to the bank below the grids'
+    next_start = board.builder.opened + (lane1_first ? 1 : 0);
+    for (int stack = 0; stack < SHARED_STACKS; stack++) begin
+      stimulus.pixel(group, 200, 60 + 10 * stack, SHARED_AGE + 1);
+    end
+    for (int stack = 0; stack < SHARED_STACKS; stack++) begin
+      top_up = ((grid_bank - 1 - next_start - stack - 1) % 4 + 4) % 4;
+      repeat (top_up) begin
+        stimulus.pixel(group, 200, 60 + 10 * stack, SHARED_AGE + 1);
+      end
+    end
     stimulus.commit(0);
+
+    // Rounds over the stacks
+    for (int round = 0; round < SHARED_ROUNDS; round++) begin
+      for (int stack = 0; stack < SHARED_STACKS; stack++) begin
+        stimulus.pixel(group, 200 + round % 2, 60 + 10 * stack + (round / 2) % 2, SHARED_AGE + 1);
+      end
+    end
+    stimulus.commit(SHARED_GAP);
     $display("shared bank: traffic from cycle %0d, lane %0d first", cycle, lane1_first ? 1 : 0);
     wait_stimulus_done();
     $display("shared bank: traffic until cycle %0d", cycle);
