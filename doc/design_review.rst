@@ -172,10 +172,12 @@ Probes of the bench at the release found the faults below.
 ====  ========  ============================================  ============================================  ============================================
 ID    Severity  Failing case                                  Fix                                           Covered by
 ====  ========  ============================================  ============================================  ============================================
-V1    medium    The bench never brought two lanes onto one    A directed case in the tracks run closes two  run tracks (lane 1 held twice, lane 0 never,
-                pixel bank, so port sharing, holds and the    clusters with their entries in one bank, in   the pause not reached); the mutant still
-                write pause went unexercised, and a mutant    both lane orders, while the builder writes    survives, since it changes only the port of
-                in the start-order record survived.           there.                                        one cycle
+V1    medium    The bench never brought two lanes onto one    A directed case in the tracks run closes two  run tracks (lane 0 held 4 times, lane 1 6
+                pixel bank, so port sharing, holds and the    clusters with their entries in one bank, in   times in one close); a design that drops a
+                write pause went unexercised, and a mutant    both lane orders, while eight traffic stacks  waiting write fails it. The pause (15 holds)
+                in the start-order record survived.           write that bank in rounds.                    is not reached, so a design without it
+                                                                                                            passes; the mutant survives, since it
+                                                                                                            changes only the port of one cycle
 V2    low       The start order is registered, so a lane      Sections 8.2 and 9.9 state the registered     lane assertion at exactly ``2N + 48`` on
                 that starts an entry ranks by its previous    order, and the close bound rests on the       every close of the twelve runs
                 start in that cycle, which section 8.2 did    write pause alone (h <= 20).

@@ -94,7 +94,7 @@ tracks run and judges each readout word by the interface's window, and the
 specification states that the pixel store's start order is registered
 (review findings V1 to V3). No design, layout or constraint file changed,
 and the make target of the floorplan check now reads the placed layout
-(commit b655112). The twelve bench runs pass at commit e22ddcf, and CI
+(commit b655112). The twelve bench runs pass at commit 9b81d67, and CI
 passed on a clean copy of commit b655112 (13 passed, 0 failed, 2 open,
 36 min).
 
@@ -140,7 +140,10 @@ the pixel store records which lane started its entry first, changes only
 which lane takes port 0 in the first cycle after lane 1 resumes. The words
 read, the event values, the order rules and the close bound stay the
 same, so no test at the ports can tell. The tracks run now brings two
-lanes onto one bank, and the mutant survives it (review finding V1). The
+lanes onto one bank and holds each (4 and 6 holds in one close), and the
+mutant survives it. The write pause at 15 holds is not reached by any
+bench run, so a design without it would pass the bench (review finding
+V1). The
 inverted expiry flag that survived run 035 is caught by the t0frame run.
 
 
