@@ -95,8 +95,8 @@ specification states that the pixel store's start order is registered
 (review findings V1 to V3). No design, layout or constraint file changed,
 and the make target of the floorplan check now reads the placed layout
 (commit b655112). The twelve bench runs pass at commit 9b81d67, and CI
-passed on a clean copy of commit b655112 (13 passed, 0 failed, 2 open,
-36 min).
+passed on a clean copy of commit 1876aed (13 passed, 0 failed, 2 open,
+27 min), with the same three mutant survivors.
 
 The targets against the measured results are listed below. The layout
 figures come from the release run (run 042) at commit 8788f64, which
