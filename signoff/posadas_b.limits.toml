@@ -108,6 +108,6 @@ max    = 4503000
 
 [[goal]]
 figure = "aspect"
-value  = "width_um / height_um"
+value  = "die_width_um / die_height_um"
 min    = 2.08
 max    = 2.10
