@@ -20,7 +20,7 @@ EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 include tools/flow.mk
 
 .PHONY: synth views gds-tech netlist floorplan place cts grt route final handoff placement-table \
-        ci-flow ci signoff equivalence timing regions budget picture power-sources clean-layout FORCE
+        ci-flow ci signoff equivalence timing stage-slack regions budget picture power-sources clean-layout FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -279,6 +279,27 @@ timing:
 	    $(LAYOUT_RUN) $(PATHS_SCRIPT) > $(BUILD)/reports/$(STAGE)_timing.txt
 	tclsh scripts/unit_paths.tcl $(BUILD)/reports/$(STAGE)_paths.tsv >> $(BUILD)/reports/$(STAGE)_timing.txt
 	grep -v "^\[INFO" $(BUILD)/reports/$(STAGE)_timing.txt
+
+# Worst setup and hold of a saved stage in both modes at both sign-off
+# corners, one session each, as in make stage-slack STAGE=4_cts. A routed
+# stage is extracted with the corner's rules, an earlier one estimated from
+# placement. Every session's figures are gathered in one file.
+SLACK_SESSIONS = $(foreach mode,func shift,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(mode).$(corner)))
+SLACK_DIR      = $(BUILD)/reports/slack_$(STAGE)
+
+stage-slack:
+	rm -rf $(SLACK_DIR)
+	mkdir -p $(SLACK_DIR)
+	$(MAKE) --no-print-directory REV=$(REV) STAGE=$(STAGE) -j 4 \
+	    $(addprefix $(SLACK_DIR)/,$(addsuffix .log,$(SLACK_SESSIONS)))
+	cat $(addprefix $(SLACK_DIR)/,$(addsuffix .log,$(SLACK_SESSIONS))) | grep '^SLACK ' > $(SLACK_DIR)/figures.txt
+	cat $(SLACK_DIR)/figures.txt
+
+$(SLACK_DIR)/%.log:
+	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) SDC_FILE=constraints/posadas_$(basename $*).sdc SDC_SCAN_FREE=0 \
+	LIB_FILES="$(CORNER_LIBS_$(subst .,,$(suffix $*)))" ODB_FILE=$(RESULTS)/$(STAGE).odb \
+	$(if $(filter 5_% 6_%,$(STAGE)),RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RCX_$(subst .,,$(suffix $*))).calibre EXTRACT_ARGS="$(EXTRACT_ARGS)" SPEF_FILE=$(SLACK_DIR)/$*.spef) \
+	    $(LAYOUT_RUN_SLACK) scripts/stage_slack.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 
 equivalence:
 	$(call EQUIV_RUN,$(RESULTS)/6_final.v,$(BUILD)/equivalence,$(BUILD_A)/synth_stages)

@@ -45,6 +45,16 @@ signoff_step() {
   step "$key" signoff run "$@"
 }
 
+# Worst setup and hold of a saved stage, in both modes at both corners.
+# Arguments: revision, stage, and the name of the stage in the step keys.
+slack_steps() {
+  local figures=build/posadas_$1/reports/slack_$2/figures.txt
+  step "slack_$1_$3" make REV=$1 stage-slack STAGE=$2
+  step "slack_$1_$3_setup" tclsh scripts/slack_judge.tcl "$figures" setup
+  step "slack_$1_$3_hold"  tclsh scripts/slack_judge.tcl "$figures" hold
+  sed 's/^/    /' "$figures" 2>/dev/null
+}
+
 # Lock, design, bench, mutants and, since the RTL freeze, coverage, beside
 # the layout steps. The sign-off run's own verdict line is kept and judged
 # once the layout steps are done.
@@ -61,6 +71,7 @@ signoff_step signoff_a_early signoff/posadas_a.toml --early build/posadas_a/plac
 step floorplan_a       python3 scripts/check_floorplan.py build/posadas_a/placed.def --revision a \
                          --config flow/config.mk --netlist build/posadas_a/synth.v
 step flow_a_grt        make REV=a grt
+slack_steps a 4_cts cts
 
 # Revision A through detailed routing and the final netlist against the
 # RTL. The router stops after three passes and the routing ECO is left out,
@@ -72,6 +83,7 @@ step flow_a_final      make REV=a final ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_IT
 step flow_a_route      python3 scripts/route_violations.py \
                          $LAYOUT_A/reports/sky130hd/posadas/base/5_route_drc.rpt \
                          $LAYOUT_A/logs/sky130hd/posadas/base/5_2_route.log
+slack_steps a 6_final route
 step equivalence_a     make REV=a equivalence
 
 # Revision B from revision A's final netlist and placed pins
@@ -79,6 +91,7 @@ step flow_b_place      make REV=b place ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_IT
 signoff_step signoff_b_early signoff/posadas_b.toml --early build/posadas_b/placed.def --out "$OUT/so_b_early"
 step pins_b            python3 scripts/compare_pins.py build/posadas_a/placed.def build/posadas_b/placed.def
 step flow_b_grt        make REV=b grt ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
+slack_steps b 4_cts cts
 
 # Revision B through detailed routing, with the same router passes as A
 LAYOUT_B=build/posadas_b
@@ -86,6 +99,7 @@ step flow_b_final      make REV=b final ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_IT
 step flow_b_route      python3 scripts/route_violations.py \
                          $LAYOUT_B/reports/sky130hd/posadas/base/5_route_drc.rpt \
                          $LAYOUT_B/logs/sky130hd/posadas/base/5_2_route.log
+slack_steps b 6_final route
 step equivalence_b     make REV=b equivalence
 
 # Function checks started first
