@@ -35,6 +35,9 @@ LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) \
 LAYOUT_RUN       = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 LAYOUT_RUN_ROUTE = $(LAYOUT_EXE) -exit -no_init -threads $(ROUTE_CORES)
 
+# Four slack sessions run side by side
+LAYOUT_RUN_SLACK = $(LAYOUT_EXE) -exit -no_init -threads 2
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
