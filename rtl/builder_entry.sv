@@ -51,7 +51,9 @@ module builder_entry
   input  logic [ENTRY_BITS-1:0]  merged_root,
 
   // Age of the seed
+  input  logic [TOA_BITS-1:0]    age_time,
   input  logic [TOA_BITS-1:0]    age_threshold,
+  input  logic                   age_limit_negative,
   output logic                   aged,
 
   // State
@@ -263,15 +265,21 @@ module builder_entry
   // Age
   // ---------------------------------------------------------------------------
 
+  logic [TOA_BITS-1:0] age;
   logic [TOA_BITS-1:0] age_margin;
 
+  assign age        = age_time - seed;
   assign age_margin = age_threshold - seed;
 
+  // The margin wraps when the age and the limit differ in sign, and the age
+  // alone then decides.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aged <= 1'b0;
-    end else begin
+    end else if (age[TOA_BITS-1] == age_limit_negative) begin
       aged <= !age_margin[TOA_BITS-1];
+    end else begin
+      aged <= !age[TOA_BITS-1];
     end
   end
 

@@ -528,10 +528,9 @@ module cluster_builder
   // oldest latest seed is found bit by bit from the age comparators, three
   // cycles a bit. The old roots of a trial are registered in the settle
   // cycle and judged in the next. The entries cannot change meanwhile, because the waiting
-  // hit stops the pipeline and timed closes and flush are held back. Ages
-  // are searched from -2^18 to 2^18 - 1, the range in which the modular
-  // comparators order them correctly.
-  localparam int SEARCH_BITS = TOA_BITS - 1;
+  // hit stops the pipeline and timed closes and flush are held back. The
+  // search covers every signed age, from -2^19 to 2^19 - 1.
+  localparam int SEARCH_BITS = TOA_BITS;
 
   logic                   search_abort;
   logic [4:0]             search_bit;
@@ -626,6 +625,8 @@ module cluster_builder
   logic [TOA_BITS-1:0] age_time;
   logic [TOA_BITS-1:0] age_limit;
   logic [TOA_BITS-1:0] age_threshold;
+  logic                age_limit_negative;
+  logic [TOA_BITS-1:0] new_root_age;
   logic [TOA_BITS-1:0] new_root_margin;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -648,24 +649,29 @@ module cluster_builder
     end
   end
 
-  // An entry is aged when age_time - limit - seed is not negative, so each
-  // entry needs only the sign of one difference.
+  // An entry is aged when its signed age is at least the limit. The margin
+  // age_time - limit - seed gives that by its sign unless it wraps, which
+  // needs the age and the limit to differ in sign.
   always_comb begin
     if (search_state == SEARCH_TRY) begin
-      age_limit = TOA_BITS'($signed({~search_trial[SEARCH_BITS-1], search_trial[SEARCH_BITS-2:0]}));
+      age_limit = {~search_trial[SEARCH_BITS-1], search_trial[SEARCH_BITS-2:0]};
     end else begin
       age_limit = close_limit;
     end
   end
 
-  assign age_threshold   = age_time - age_limit;
-  assign new_root_margin = age_threshold - match_toa;
+  assign age_limit_negative = age_limit[TOA_BITS-1];
+  assign age_threshold      = age_time - age_limit;
+  assign new_root_age       = age_time - match_toa;
+  assign new_root_margin    = age_threshold - match_toa;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_root_aged <= 1'b0;
-    end else begin
+    end else if (new_root_age[TOA_BITS-1] == age_limit_negative) begin
       new_root_aged <= !new_root_margin[TOA_BITS-1];
+    end else begin
+      new_root_aged <= !new_root_age[TOA_BITS-1];
     end
   end
 
@@ -718,53 +724,55 @@ module cluster_builder
     builder_entry #(
       .INDEX (entry)
     ) u_entry (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .scan_en         (scan_en),
-      .prepare_col     (prepare_col),
-      .prepare_row     (prepare_row),
-      .window_low      (prepare_low),
-      .window_span     (window_span),
-      .prepare_window  (entry_prepare_window[entry]),
-      .match_load      (match_load),
-      .bypass_adjacent (bypass_adjacent),
-      .bypass_window   (bypass_window),
-      .bypass_side_col (bypass_side_col),
-      .bypass_side_row (bypass_side_row),
-      .bypass_pos_col  (bypass_pos_col),
-      .bypass_pos_row  (bypass_pos_row),
-      .match_adjacent  (entry_adjacent[entry]),
-      .match_window    (entry_window[entry]),
-      .match_inside    (entry_inside[entry]),
-      .match_side_col  (entry_side_col[entry]),
-      .match_side_row  (entry_side_row[entry]),
-      .match_pos_col   (entry_pos_col[entry]),
-      .match_pos_row   (entry_pos_row[entry]),
-      .open_write      (open_select[entry]),
-      .record_write    (record_select[entry]),
-      .root_write      (root_write[entry]),
-      .root_own        (!match_any),
-      .close_write     (close_write[entry]),
-      .close_overflow  (close_overflow[entry]),
-      .release_write   (release_valid && release_mask[entry]),
-      .descriptor_take (descriptor_take[entry]),
-      .new_origin_col  (new_origin_col),
-      .new_origin_row  (new_origin_row),
-      .write_bits      (write_bits),
-      .new_seed        (new_seed),
-      .new_start       (start_count),
-      .merged_root     (merged_root),
-      .age_threshold   (age_threshold),
-      .aged            (entry_aged[entry]),
-      .is_free         (entry_free[entry]),
-      .is_open         (entry_open[entry]),
-      .is_closing      (entry_closing[entry]),
-      .pending         (entry_pending[entry]),
-      .overflow        (entry_overflow[entry]),
-      .root            (entry_root[entry]),
-      .fill            (entry_count[entry]),
-      .start           (entry_start[entry]),
-      .seed            (entry_seed[entry])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .prepare_col        (prepare_col),
+      .prepare_row        (prepare_row),
+      .window_low         (prepare_low),
+      .window_span        (window_span),
+      .prepare_window     (entry_prepare_window[entry]),
+      .match_load         (match_load),
+      .bypass_adjacent    (bypass_adjacent),
+      .bypass_window      (bypass_window),
+      .bypass_side_col    (bypass_side_col),
+      .bypass_side_row    (bypass_side_row),
+      .bypass_pos_col     (bypass_pos_col),
+      .bypass_pos_row     (bypass_pos_row),
+      .match_adjacent     (entry_adjacent[entry]),
+      .match_window       (entry_window[entry]),
+      .match_inside       (entry_inside[entry]),
+      .match_side_col     (entry_side_col[entry]),
+      .match_side_row     (entry_side_row[entry]),
+      .match_pos_col      (entry_pos_col[entry]),
+      .match_pos_row      (entry_pos_row[entry]),
+      .open_write         (open_select[entry]),
+      .record_write       (record_select[entry]),
+      .root_write         (root_write[entry]),
+      .root_own           (!match_any),
+      .close_write        (close_write[entry]),
+      .close_overflow     (close_overflow[entry]),
+      .release_write      (release_valid && release_mask[entry]),
+      .descriptor_take    (descriptor_take[entry]),
+      .new_origin_col     (new_origin_col),
+      .new_origin_row     (new_origin_row),
+      .write_bits         (write_bits),
+      .new_seed           (new_seed),
+      .new_start          (start_count),
+      .merged_root        (merged_root),
+      .age_time           (age_time),
+      .age_threshold      (age_threshold),
+      .age_limit_negative (age_limit_negative),
+      .aged               (entry_aged[entry]),
+      .is_free            (entry_free[entry]),
+      .is_open            (entry_open[entry]),
+      .is_closing         (entry_closing[entry]),
+      .pending            (entry_pending[entry]),
+      .overflow           (entry_overflow[entry]),
+      .root               (entry_root[entry]),
+      .fill               (entry_count[entry]),
+      .start              (entry_start[entry]),
+      .seed               (entry_seed[entry])
     );
 
     assign root_bus[entry*ENTRY_BITS +: ENTRY_BITS]       = entry_root[entry];
