@@ -276,19 +276,21 @@ package posadas_model_pkg;
       end
     endfunction
 
-    // Oldest latest seed, lowest root on a tie
-    function int oldest_root();
-      int          best_root;
-      logic [19:0] best_seed;
-      logic [19:0] candidate;
+    // Largest age of the latest seed, lowest root on a tie. Ages are taken
+    // at the waiting hit's ToA, because seeds compared with each other are
+    // ordered wrongly when their ages lie more than 2^19 apart.
+    function int oldest_root(logic [19:0] now);
+      int best_root;
+      int best_age;
+      int age;
       best_root = -1;
-      best_seed = '0;
+      best_age  = 0;
       for (int e = 0; e < MODEL_ENTRIES; e++) begin
         if (is_open[e] && root[e] == e) begin
-          candidate = latest_seed_of(e);
-          if (best_root < 0 || toa_diff(candidate, best_seed) < 0) begin
+          age = toa_diff(now, latest_seed_of(e));
+          if (best_root < 0 || age > best_age) begin
             best_root = e;
-            best_seed = candidate;
+            best_age  = age;
           end
         end
       end
@@ -356,7 +358,7 @@ package posadas_model_pkg;
           if (matched != '0) begin
             close_cluster(merged_root, 1);
           end else begin
-            close_cluster(oldest_root(), 1);
+            close_cluster(oldest_root(h.toa), 1);
           end
           continue;
         end
