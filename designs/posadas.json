@@ -75,7 +75,8 @@
       "+test=config",
       "+test=registers",
       "+test=extremes",
-      "+test=octants"
+      "+test=octants",
+      "+test=ages"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3250,6 +3250,285 @@ module posadas_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Signed ages across half the ToA range
+  // ---------------------------------------------------------------------------
+
+  localparam int HALF_RANGE    = 1 << 19;
+  localparam int QUARTER_RANGE = 1 << 18;
+  localparam int AGES_TOT      = 200;
+
+  // Expected event of a directed case. A position of -1 is not checked.
+  typedef struct {
+    logic [19:0] toa;
+    int          count;
+    int          status;
+    int          x16;
+    int          y16;
+  } expected_event_t;
+
+  expected_event_t ages_wanted[$];
+  int              ages_first       = 0;
+  int              ages_model_first = 0;
+  int              ages_wrong       = 0;
+
+  function automatic void ages_hit(int col, int row, logic [19:0] toa);
+    planned_hit_t item;
+    item.col        = col;
+    item.row        = row;
+    item.tot        = AGES_TOT;
+    item.flags      = 0;
+    item.group      = -1;
+    item.toa_offset = int'(toa);
+    item.gap        = 0;
+    stimulus.queue.push_back(item);
+  endfunction
+
+  // A lone hit gives a capture point at its pixel while every offset is 0
+  function automatic void ages_expect(logic [19:0] toa, int count, int status, int col, int row);
+    expected_event_t item;
+    item.toa    = toa;
+    item.count  = count;
+    item.status = status;
+    item.x16    = count == 1 ? 16 * col : -1;
+    item.y16    = count == 1 ? 16 * row : -1;
+    ages_wanted.push_back(item);
+  endfunction
+
+  task automatic ages_begin();
+    wait_quiet(300);
+    ages_first       = board.received_word.size();
+    ages_model_first = board.expected.size();
+    ages_wanted.delete();
+  endtask
+
+  // Each word must match one expected event, and each expected event one word
+  function automatic bit ages_compare(string label, logic [63:0] words[$]);
+    bit used[$];
+    bit found;
+    bit good;
+    good = 1;
+    foreach (ages_wanted[w]) begin
+      used.push_back(0);
+    end
+    foreach (words[r]) begin
+      found = 0;
+      foreach (ages_wanted[w]) begin
+        if (!found && !used[w] && words[r][39:20] == ages_wanted[w].toa &&
+            int'(words[r][19:10]) == ages_wanted[w].count &&
+            int'(words[r][1:0]) == ages_wanted[w].status &&
+            (ages_wanted[w].x16 < 0 || int'(words[r][63:52]) == ages_wanted[w].x16) &&
+            (ages_wanted[w].y16 < 0 || int'(words[r][51:40]) == ages_wanted[w].y16)) begin
+          used[w] = 1;
+          found   = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s: unexpected event %s", label, bench_log::event_text(words[r])));
+        good = 0;
+      end
+    end
+    foreach (ages_wanted[w]) begin
+      if (!used[w]) begin
+        fail($sformatf("%s: no event with toa %0d count %0d status %0d at x16 %0d y16 %0d",
+                       label, ages_wanted[w].toa, ages_wanted[w].count, ages_wanted[w].status,
+                       ages_wanted[w].x16, ages_wanted[w].y16));
+        good = 0;
+      end
+    end
+    return good;
+  endfunction
+
+  // Flush, take every event of the case, and compare both the design's
+  // events and the model's clusters with the list
+  task automatic ages_end(string label);
+    longint      deadline;
+    logic [63:0] design_words[$];
+    logic [63:0] model_words[$];
+    string       seen;
+    bit          design_good;
+    bit          model_good;
+
+    // Events closed by age may all be out before the flush, so the wait
+    // after it is not cut short by the count alone.
+    wait_stimulus_done();
+    flush_clusters();
+    deadline = cycle + 5000;
+    while (board.received_word.size() < ages_first + ages_wanted.size() && cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+    wait_quiet(300);
+
+    // Short cases list every event, the overflow cases their overflow events
+    seen = "";
+    for (int r = ages_first; r < board.received_word.size(); r++) begin
+      design_words.push_back(board.received_word[r]);
+      if (ages_wanted.size() <= 4 || board.received_word[r][0]) begin
+        seen = $sformatf("%s (%0d, %0d) toa %0d count %0d status %0d;", seen,
+                         board.received_word[r][63:52], board.received_word[r][51:40],
+                         board.received_word[r][39:20], board.received_word[r][19:10],
+                         board.received_word[r][1:0]);
+      end
+    end
+    for (int c = ages_model_first; c < board.expected.size(); c++) begin
+      model_words.push_back(event_word(board.expected[c],
+                                       board.versions[board.versions.size() - 1].offsets));
+    end
+    design_good = ages_compare(label, design_words);
+    model_good  = ages_compare({label, ", model"}, model_words);
+    if (!design_good || !model_good) begin
+      ages_wrong++;
+    end
+    $display("ages %s: design %s, model %s, %0d events:%s", label, design_good ? "ok" : "WRONG",
+             model_good ? "ok" : "WRONG", design_words.size(), seen);
+  endtask
+
+  // Cluster A opens at ToA L. A far hit at L + 2^19 + x makes A's age
+  // x - 2^19, which is negative for x >= 0, so the next hit beside A at ToA
+  // L must join it. For x < 0 the age is 2^19 + x and A closes first.
+  task automatic close_rule_case(int x, logic [19:0] toa);
+    logic [19:0] far_toa;
+    string       label;
+    far_toa = toa + 20'(HALF_RANGE) + 20'(x);
+    label   = $sformatf("close rule x %0d L %0d", x, toa);
+    ages_begin();
+    ages_hit(40, 60, toa);
+    ages_hit(50, 160, far_toa);
+    ages_hit(41, 60, toa);
+    if (x >= 0) begin
+      ages_expect(toa, 2, 0, -1, -1);
+    end else begin
+      ages_expect(toa, 1, 0, 40, 60);
+      ages_expect(toa, 1, 0, 41, 60);
+    end
+    ages_expect(far_toa, 1, 0, 50, 160);
+    ages_end(label);
+  endtask
+
+  // With no hit held, the current time is the time base less the lag of
+  // hit A. The adjust is reckoned from a TIME read taken before it, so the
+  // idle age starts at x - 2^19 plus the few ticks of the write, and grows
+  // from there until the second hit arrives 100 cycles later.
+  task automatic idle_close_case(int x, logic [19:0] toa);
+    logic [31:0] time_before;
+    logic [31:0] time_after;
+    logic [31:0] taken;
+    logic [19:0] lag;
+    logic [19:0] adjust;
+    int          reached;
+    string       label;
+
+    ages_begin();
+    reg_write(ADDR_CONTROL, CONTROL_CAPTURE_ARM);
+    ages_hit(40, 60, toa);
+    wait_stimulus_done();
+    reg_read(ADDR_CAPTURE_TIME, taken);
+    lag = taken[19:0] - toa;
+    reg_read(ADDR_TIME, time_before);
+    adjust = toa + 20'(HALF_RANGE) + 20'(x) - (time_before[19:0] - lag);
+    reg_write(ADDR_TIME_ADJUST, 32'(adjust));
+    reg_read(ADDR_TIME, time_after);
+    reached = toa_diff(time_after[19:0] - lag, toa + 20'(HALF_RANGE));
+    wait_cycles(100);
+    ages_hit(41, 60, toa);
+    ages_expect(toa, 2, 0, -1, -1);
+    label = $sformatf("idle close x %0d (%0d at the TIME read) L %0d", x, reached, toa);
+    ages_end(label);
+  endtask
+
+  // Hits 0 to 31 open a root each, hit 0 at ToA S + 100 and the others at
+  // S + 1 to S + 31 in shuffled order. A far hit at S - 2^18 - D puts every
+  // age between -2^19 and -2^18, so no cluster is old and the one at S + 1
+  // holds the largest age. It must close with the overflow status and the
+  // hit must wait for its entry.
+  task automatic overflow_choice_case(logic [19:0] base, int distance);
+    int          order[$];
+    int          pick;
+    int          swap;
+    logic [19:0] toa;
+    logic [19:0] far_toa;
+    string       label;
+
+    for (int i = 1; i < MODEL_ENTRIES; i++) begin
+      order.push_back(i);
+    end
+    for (int i = order.size() - 1; i > 0; i--) begin
+      pick        = random_below(i + 1);
+      swap        = order[i];
+      order[i]    = order[pick];
+      order[pick] = swap;
+    end
+
+    far_toa = base - 20'(QUARTER_RANGE) - 20'(distance);
+    label   = $sformatf("overflow choice S %0d D %0d", base, distance);
+    ages_begin();
+    for (int i = 0; i < MODEL_ENTRIES; i++) begin
+      toa = base + 20'(i == 0 ? 100 : order[i - 1]);
+      ages_hit(10 + 30 * (i % 8), 10 + 30 * (i / 8), toa);
+      ages_expect(toa, 1, toa == base + 20'd1 ? 1 : 0, 10 + 30 * (i % 8), 10 + 30 * (i / 8));
+    end
+    ages_hit(250, 250, far_toa);
+    ages_expect(far_toa, 1, 0, 250, 250);
+    ages_end(label);
+  endtask
+
+  // Cluster B at ToA N - 10 comes first, then 31 clusters at N + 2^19 - 2,
+  // and a far hit at N. B's age is 10 and the others' is 2 - 2^19, so B is
+  // the oldest, although its seed is 2^19 + 8 after theirs modulo 2^20.
+  task automatic overflow_span_case(logic [19:0] now);
+    logic [19:0] early_toa;
+    logic [19:0] late_toa;
+    string       label;
+
+    early_toa = now - 20'd10;
+    late_toa  = now + 20'(HALF_RANGE) - 20'd2;
+    label     = $sformatf("overflow span N %0d", now);
+    ages_begin();
+    for (int i = 0; i < MODEL_ENTRIES; i++) begin
+      ages_hit(10 + 30 * (i % 8), 10 + 30 * (i / 8), i == 0 ? early_toa : late_toa);
+      ages_expect(i == 0 ? early_toa : late_toa, 1, i == 0 ? 1 : 0,
+                  10 + 30 * (i % 8), 10 + 30 * (i / 8));
+    end
+    ages_hit(250, 250, now);
+    ages_expect(now, 1, 0, 250, 250);
+    ages_end(label);
+  endtask
+
+  task automatic test_ages();
+    int          close_offset[14] = '{-3, -2, -1, 0, 1, 2, 5, 9, 13, 17, 18, 19, 20, 21};
+    logic [19:0] close_toa[4]     = '{20'd1000, 20'hFFFFA, 20'h80002, 20'd777777};
+    int          idle_offset[6]   = '{0, 5, 20, 35, 60, 500};
+    logic [19:0] base[6]          = '{20'd675031, 20'd675031, 20'd675031, 20'd0,
+                                      20'd1048500, 20'd300000};
+    int          distance[6]      = '{1, QUARTER_RANGE / 2, QUARTER_RANGE - 400, 5000,
+                                      200000, QUARTER_RANGE - 401};
+
+    // Close rule with hits one a cycle
+    configure(0, 3, 15);
+    foreach (close_offset[i]) begin
+      close_rule_case(close_offset[i], close_toa[i % 4]);
+    end
+
+    // Close rule on the idle time
+    configure(4, 20, 20);
+    foreach (idle_offset[i]) begin
+      idle_close_case(idle_offset[i], 20'(5000 + 170000 * i));
+    end
+
+    // Overflow choice with every entry open
+    configure(0, 2, 200);
+    foreach (base[i]) begin
+      overflow_choice_case(base[i], distance[i]);
+    end
+    overflow_span_case(20'd4242);
+    overflow_span_case(20'hFFFF0);
+
+    $display("ages: %0d of %0d cases wrong", ages_wrong,
+             $size(close_offset) + $size(idle_offset) + $size(base) + 2);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection and watchdog
   // ---------------------------------------------------------------------------
 
@@ -3290,6 +3569,7 @@ module posadas_tb;
       "registers": test_registers();
       "extremes":  test_extremes();
       "octants":   test_octants();
+      "ages":      test_ages();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
