@@ -75,8 +75,7 @@
       "+test=config",
       "+test=registers",
       "+test=extremes",
-      "+test=octants",
-      "+test=ages"
+      "+test=octants"
     ]
   },
   "spec": "doc/spec.rst",

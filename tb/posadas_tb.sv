@@ -1828,6 +1828,10 @@ module posadas_tb;
       waiting_extension(reference);
     end
     oldest_cluster_search();
+
+    // Signed ages across half the ToA range
+    flush_clusters();
+    signed_age_cases();
     finish_run();
   endtask
 
@@ -3494,7 +3498,7 @@ module posadas_tb;
     ages_end(label);
   endtask
 
-  task automatic test_ages();
+  task automatic signed_age_cases();
     int          close_offset[14] = '{-3, -2, -1, 0, 1, 2, 5, 9, 13, 17, 18, 19, 20, 21};
     logic [19:0] close_toa[4]     = '{20'd1000, 20'hFFFFA, 20'h80002, 20'd777777};
     int          idle_offset[6]   = '{0, 5, 20, 35, 60, 500};
@@ -3525,7 +3529,6 @@ module posadas_tb;
 
     $display("ages: %0d of %0d cases wrong", ages_wrong,
              $size(close_offset) + $size(idle_offset) + $size(base) + 2);
-    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3569,7 +3572,6 @@ module posadas_tb;
       "registers": test_registers();
       "extremes":  test_extremes();
       "octants":   test_octants();
-      "ages":      test_ages();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 
