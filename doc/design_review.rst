@@ -167,7 +167,7 @@ L3    medium    The mutant that inverts the frame expiry      The expiry case ru
 6. Findings of the release
 ==========================
 
-Probes of the bench at the release found the faults below.
+Probes of the bench and of the RTL after the release found the faults below.
 
 ====  ========  ============================================  ============================================  ============================================
 ID    Severity  Failing case                                  Fix                                           Covered by
@@ -186,4 +186,15 @@ V2    low       The start order is registered, so a lane      Sections 8.2 and 9
 V3    medium    The readout check took its lower bound at     The check judges the interface's window       run readout; a histogram that counts an
                 the start of the READOUT write, which the     (2.5): 20 cycles before the write, 8 cycles   undue event fails it
                 interface does not promise.                   before the word.
+V4    high      The builder took the sign of one 20-bit       Each entry corrects the difference's sign by  run overflow, 28 directed cases (close rule
+                difference to order signed ages, which wraps  its overflow, using the sign of the age       with x from -3 to 21, idle close, overflow
+                near half the ToA range. A cluster whose      itself, the new root's age is judged the      choice with every age below -2^18, span);
+                latest seed was aged -2^19 to -2^19 + W + M   same way, and the oldest-cluster search       the builder before the fix fails 20 of them.
+                read as old and closed early, and with every  tries all 20 bits (sections 7.4 and 7.5).     The idle cases reach the age only within a
+                age below -2^18 the oldest-cluster search                                                   few ticks of x
+                marked no root and closed entry 0.
+V5    medium    The reference model chose the overflow        The model takes the largest signed age at     run overflow, two span cases checked against
+                victim by comparing seeds, which picks the    the waiting hit's ToA, as section 7.4         an explicit list of events as well as the
+                wrong cluster when open seeds lie more than   states.                                       model
+                2^19 apart.
 ====  ========  ============================================  ============================================  ============================================
