@@ -87,6 +87,14 @@ must match events by content. An event leaves the port only when the
 histogram can take it, so every event that transfers is binned or counted
 in UNBINNED.
 
+The latency of an event is counted from the hit that closes its cluster,
+the first hit whose ToA puts the cluster's latest seed more than ``W + M``
+ticks back. For a cluster of ``N`` hits in one builder entry, whose closing
+hit transfers at edge ``t`` and finds no other hit held in the block, no
+other cluster closing or queued, a lane idle and the event port free, the
+event is first offered in cycle ``t + 2N + 42``. Each further entry of the
+cluster adds one cycle (specification 7.7).
+
 With the two lanes that the block is built with, the sustained rate is at
 least one hit in two cycles on clusters of 24 hits (specification 12).
 
@@ -264,7 +272,13 @@ events of two lanes ready together             taken in round-robin order
 a frame longer than 2^20 ticks                 events on that ``t0`` are not binned (UNBINNED)
 register write during traffic                  as in section 3.2
 FLUSH against a hit                            the hit in the match stage joins its cluster, then every
-                                               open cluster closes, and later hits start new clusters
+                                               open cluster closes, and later hits start new clusters.
+                                               A hit that waits for a free entry (specification 7.4)
+                                               is not recorded before the flush and starts a new
+                                               cluster once an entry is free. The flush makes no
+                                               overflow close for it, but one already chosen, in the
+                                               cycle before or by a search that the flush waits for,
+                                               is still made
 hit that needs an entry when none is free      with any entry closing, the hit waits and ``hit_ready``
                                                falls while it waits, otherwise the hit's merged cluster,
                                                or the open cluster with the oldest latest seed, closes

@@ -15,7 +15,9 @@ configuration port on its own 25 MHz clock ``pclk``.
 
 The data flow is hit ingress, cluster builder, pixel store, close queue,
 close lanes, event output and histogram. The number of close lanes is the
-package parameter ``LANES`` (2 to 4, built with 2, the value whose synthesized size comes nearest the planned 88,000 cells).
+package parameter ``LANES``, which is 2. That is the value whose synthesized
+size comes nearest the planned 88,000 cells, and the one for which the close
+bound of section 9.9 is derived.
 
 Revision A is the first closure. Revision B re-closes the frozen revision A
 netlist in an outline that is 5% narrower, with every north and west pin at
@@ -278,8 +280,9 @@ The time base is a 20-bit counter in the clk domain. A prescaler counts
 cycles from 0 to 2^P - 1, and the time base advances by one in the cycle in
 which the prescaler reaches 2^P - 1. A write of TICK sets P at the end of
 its cycle and restarts the prescaler at 0 one cycle later, so in the cycle
-between them the new P is compared with the old count, and one extra
-advance can fall there when P becomes smaller. A write of TIME_ADJUST adds its value to the time base,
+between them the time base advances when the old count's low P bits, with
+the new P, are all ones, and one extra advance can fall there when P
+becomes smaller. A write of TIME_ADJUST adds its value to the time base,
 modulo 2^20, together with any advance in that cycle. After a core reset the
 time base and the prescaler start at 0 in the first cycle after the units'
 reset registers release.
@@ -427,15 +430,31 @@ entries of a cluster judged old in the previous cycle, match no hit.
 ---------
 
 A FLUSH write closes every open cluster at the end of the cycle after the
-write, after the hit in the match stage in that cycle is recorded.
+write, after the hit in the match stage in that cycle is recorded. A hit
+that waits for a free entry (7.4) is not recorded before the flush, and the
+flush makes no overflow close for it. An overflow close that was chosen for
+it in the cycle before the flush is still made. While the oldest cluster
+search of 7.4 runs, the flush waits until it ends, and the cluster that the
+search chose closes with the overflow status together with the others. The
+waiting hit starts a new cluster once an entry is free.
 
 7.7 Descriptors
 ---------------
 
 For each closed cluster the builder sends one descriptor to the close
-queue, at most one a cycle: the mask of its entries, its earliest seed ToA
-and the overflow bit. Entries return to free when the lane that read them
-releases them.
+queue, which holds the mask of its entries, its earliest seed ToA and the
+overflow bit. The builder describes one cluster at a time. It takes a
+cluster two cycles after the cycle in which the cluster closes (7.5), reads
+the seeds of its entries one entry a cycle to find the earliest, and sends
+the descriptor in the cycle after the last entry. A cluster of ``E``
+entries that closes in cycle ``c`` therefore reaches the close queue in
+cycle ``c + E + 3``, ``E - 1`` cycles later than a cluster of one entry.
+A cluster that closes in the same cycle as another, or while another is
+being described, waits. The builder takes the next cluster in the cycle after the
+last entry of the one before, and of the clusters that wait, the one with
+the lowest-numbered entry goes first.
+
+Entries return to free when the lane that read them releases them.
 
 8. Pixel store
 ==============
@@ -484,7 +503,10 @@ lane that starts a new entry therefore ranks by its previous entry's start
 in that first cycle, and takes its place in the order from the next one. A
 lane whose bank has port 1 taken by another lane and port 0 taken by a
 waiting write is held: it asks for the same word again in the next cycle.
-A repeated request does not count as an entry start.
+A repeated request does not count as an entry start. With more than two
+lanes, all rank by the same registered start order. The first takes port 1,
+the second takes port 0 unless a waiting write has it, and the others are
+held.
 
 Both ports are registered in the bank wrapper, each in flip-flops beside
 the macro with no logic in front, because the data is valid only after the
@@ -704,9 +726,12 @@ ingress passes on at its end and at the end of the next two cycles. Each write w
 even when one of these hits waits for a free entry. Hence ``h <= 20`` and
 a close takes at most ``2N + 28 + 20 = 2N + 48`` cycles. The pause count
 is set as 48 less the 28 cycles without a read request less these five,
-so a longer schedule outside the passes lowers it by as much. This derivation is for two lanes, the
-built value of ``LANES``. With three or more lanes a bank can have a third
-reader, whose holds do not need a write.
+so a longer schedule outside the passes lowers it by as much.
+
+The derivation covers two lanes, the value of ``LANES`` (section 1), and
+it does not hold for more. With three or more lanes a lane that ranks third
+on a bank is held without any write (8.2), so the write pause does not
+bound those holds.
 
 Two of the cycles outside the passes are the offset table read (9.6).
 
@@ -727,9 +752,10 @@ from different lanes is free.
 
 ``t0`` is registered at its pin. At each rising edge of the registered
 strobe, T0_PREVIOUS takes T0_LATEST, and T0_LATEST takes the time base of
-that cycle. A frame counter, restarted at each t0, counts time base
-advances, and sets T0_LATEST_EXPIRED when it reaches 2^20. The expired flag
-moves to the previous latch with its value.
+that cycle. A core reset clears the pin register, so a t0 that is high when
+the reset ends counts as a rising edge. A frame counter, restarted at each
+t0, counts time base advances, and sets T0_LATEST_EXPIRED when it reaches
+2^20. The expired flag moves to the previous latch with its value.
 
 An advance is a cycle in which the time base is exactly one more than in
 the cycle before, whatever made it so. A tick in the cycle of a
@@ -836,11 +862,11 @@ in the request cycle. SWEEP_BUSY is set until the last row has been issued,
 ==========================
 
 A cluster of ``N`` hits takes one builder cycle per hit, and a lane closes
-it within ``2N + 48`` cycles (9.9). Four lanes therefore sustain one hit per
-cycle on 24-hit clusters, and two lanes half of that. When the lane is not
-held, a close takes ``2N + 28`` cycles. The event is taken in the cycle in
-which it is offered when the output is free, and the lane takes its next
-descriptor in the following cycle, so on the sustained workload a lane
+it within ``2N + 48`` cycles (9.9). The two lanes therefore sustain one hit
+in two cycles on 24-hit clusters. When the lane is not held, a close takes
+``2N + 28`` cycles. The event is taken in the cycle in which it is offered
+when the output is free, and the lane takes its next descriptor in the
+following cycle, so on the sustained workload a lane
 spends ``2N + 29`` cycles on each cluster, dispatch included (77 cycles for
 24 hits, 0.62 hits a cycle for two lanes). The sustained workload of the
 testbench measures ``hits_per_kcycle``, 1000 times the hits accepted over
