@@ -16,23 +16,23 @@ failed=0
 listed=0
 
 listed_key() {
-  grep -Eq "^$1[[:space:]]" signoff/pending
+  awk -v key="$1" '$1 == key { found = 1 } END { exit !found }' signoff/pending
 }
 
 step() {
   local key=$1
   shift
-  local log="$OUT/$key.log"
+  local log="$OUT/${key//[:\/]/_}.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    printf '%-28s pass    %5d s\n' "$key" $((SECONDS - start))
+    printf '%-44s pass    %5d s\n' "$key" $((SECONDS - start))
     passed=$((passed + 1))
   elif listed_key "$key"; then
-    printf '%-28s open    %5d s   listed in signoff/pending\n' "$key" $((SECONDS - start))
+    printf '%-44s open    %5d s   listed in signoff/pending\n' "$key" $((SECONDS - start))
     tail -3 "$log" | sed 's/^/    /'
     listed=$((listed + 1))
   else
-    printf '%-28s FAIL    %5d s   see %s\n' "$key" $((SECONDS - start)) "$log"
+    printf '%-44s FAIL    %5d s   see %s\n' "$key" $((SECONDS - start)) "$log"
     tail -15 "$log" | sed 's/^/    /'
     failed=$((failed + 1))
   fi
@@ -45,13 +45,21 @@ signoff_step() {
   step "$key" signoff run "$@"
 }
 
-# Worst setup and hold of a saved stage, in both modes at both corners.
-# Arguments: revision, stage, and the name of the stage in the step keys.
+# Worst setup and hold of a saved stage, in both modes at both corners,
+# each judged alone, so that signoff/pending lists a miss by its check, mode
+# and corner as the sign-off command does. Arguments: revision, stage, and
+# the name of the stage in the step keys.
 slack_steps() {
   local figures=build/posadas_$1/reports/slack_$2/figures.txt
+  local check mode corner
   step "slack_$1_$3" make REV=$1 stage-slack STAGE=$2
-  step "slack_$1_$3_setup" tclsh scripts/slack_judge.tcl "$figures" setup
-  step "slack_$1_$3_hold"  tclsh scripts/slack_judge.tcl "$figures" hold
+  for check in setup hold; do
+    for mode in func shift; do
+      for corner in ss_100C_1v60 ff_n40C_1v95; do
+        step "slack_$1_$3:$check/$mode/$corner" tclsh scripts/slack_judge.tcl "$figures" $check $mode $corner
+      done
+    done
+  done
   sed 's/^/    /' "$figures" 2>/dev/null
 }
 

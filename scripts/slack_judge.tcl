@@ -3,11 +3,16 @@
 # slack_judge.tcl            Fails on a negative slack of one check
 # =============================================================================
 
-# Arguments: the figures of make stage-slack and the check (setup or hold).
-# Both modes at both corners must be present, and every line must parse.
+# Arguments: the figures of make stage-slack, the check (setup or hold) and
+# optionally one mode and corner. Every session judged must be present, and
+# every line must parse.
 
-lassign $argv figures check
-set expected {func.ss_100C_1v60 func.ff_n40C_1v95 shift.ss_100C_1v60 shift.ff_n40C_1v95}
+lassign $argv figures check mode_wanted corner_wanted
+if {$mode_wanted ne ""} {
+    set expected [list $mode_wanted.$corner_wanted]
+} else {
+    set expected {func.ss_100C_1v60 func.ff_n40C_1v95 shift.ss_100C_1v60 shift.ff_n40C_1v95}
+}
 
 set channel [open $figures r]
 set lines [split [string trim [read $channel]] "\n"]
@@ -20,7 +25,7 @@ foreach line $lines {
         puts "unparsed line: $line"
         exit 1
     }
-    if {$kind ne $check} {
+    if {$kind ne $check || "$mode.$corner" ni $expected} {
         continue
     }
     dict set found $mode.$corner $value
