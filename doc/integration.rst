@@ -9,7 +9,7 @@ Posadas-CEP is the event processor of the neutron camera readout chip. It
 groups pixel hits from the matrix periphery into clusters, sends one 64-bit
 event with the capture point of each cluster, and counts every event in a
 4096-bin time-of-flight histogram. It is one flat sky130hd block of about
-90,000 sky130_fd_sc_hd cells and twelve SRAM macros, with a 108 MHz core
+97,000 sky130_fd_sc_hd cells and twelve SRAM macros, with a 108 MHz core
 clock and an APB port on its own 25 MHz clock.
 
 The block ships in two revisions, listed below. Revision B gives up the
@@ -20,8 +20,8 @@ coordinate in revision B.
 ========  ===================  =========================  =======  ==========================================
 Revision  Die (um)             Core (um)                  Start    Difference
 ========  ===================  =========================  =======  ==========================================
-A         3226.44 x 1466.56    5.52 5.44 3220.92 1463.36  51.2%    first closure, 4.73 mm2
-B         3064.98 x 1466.56    5.52 5.44 3059.46 1463.36  59.7%    4.49 mm2, revision A's netlist with
+A         3226.44 x 1466.56    5.52 5.44 3220.92 1463.36  52.6%    first closure, 4.73 mm2
+B         3064.98 x 1466.56    5.52 5.44 3059.46 1463.36  61.3%    4.49 mm2, revision A's netlist with
                                                                    resizing, buffering and hold repair only
 ========  ===================  =========================  =======  ==========================================
 
@@ -47,8 +47,7 @@ posadas_func.sdc               constraints of the functional mode
 posadas_shift.sdc              constraints of the scan shift mode
 =============================  ===========================================================
 
-The views are those of release 1.0 (run 042), which rebuilt them from a
-clean checkout equal to those of runs 040 and 041. The timing models and
+The views are built from the layouts of run 044. The timing models and
 parasitics are taken from a layout that is not signed off. The router leaves violations on both revisions (section 8.3), so their
 figures are estimates. The SRAMs have a typical Liberty view only
 (TT_1p8V_25C), which stands in at every corner with a 10% derate, so every
@@ -321,32 +320,34 @@ Chains    Ports                              Clock  Flip-flops each
 --------------
 
 The block is not signed off, and every miss stands in ``signoff/pending``
-with its figure. The open items are listed below, with the figures of runs
-040 (A) and 041 (B), which the release run (run 042) repeated. Hold is met at every corner and mode in both
-revisions, the final netlists of both revisions pass the equivalence check
-with the RTL, and revision B passes the frozen check against revision A
-(logic and pins).
+with its figure, under the key of the failing item. The open items are
+listed below, with the figures of run 044. Hold is met at every corner
+and mode in both revisions (+0.031 ns in A and +0.059 ns in B at
+ff_n40C_1v95), the output budgets are met, the final netlists of both
+revisions pass the equivalence check with the RTL, and revision B passes
+the frozen check against revision A (logic and pins).
 
 =================  =================================================================
 Item               State
 =================  =================================================================
-Routing            The router leaves 19,961 violations in A and 47,202 in B after
-                   the routing ECO. Global routing overflows by 71,613 and 107,267
-                   edges, and uses 66% and 81% of the capacity that the wire
+Routing            The router leaves 4,864 violations in A and 47,124 in B after
+                   the routing ECO. Global routing overflows by 72,836 and 109,404
+                   edges, and uses 68% and 80% of the capacity that the wire
                    budget counts, against its 65%.
-Setup              At ss_100C_1v60 on the routed layouts, A misses by 1.656 ns
-                   (441 of 25,514 endpoints) and B by 1.489 ns (614). After the clock tree,
-                   before routing, A is at +0.34 ns and B at +0.28 ns.
-Reset recovery     A misses by 1.680 ns at 15 registers of lane 1, which stands in
-                   revision A's east strip, on detoured nets. B meets it.
-Output budget      A misses the north output budget by 0.229 ns at
-                   ``hist_data[9]``. B meets it.
-Antennas           691 nets in A and 742 in B are over the ratio.
+Setup              At ss_100C_1v60 on the routed layouts, A misses by 1.766 ns
+                   (250 of 25,516 endpoints) and B by 1.303 ns (766). After the
+                   clock tree, before routing, A is at +0.288 ns and B at +0.241 ns.
+Reset recovery     In shift mode, A misses by 0.838 ns at 35 registers of lane 1
+                   and B by 0.162 ns at 5 registers of lane 0, on the routed reset
+                   tree. Both meet it in func mode.
+Antennas           765 nets in A and 848 in B are over the ratio.
 DRC and LVS        Spacing, short and hole faults lie at the routing violations:
-                   5,330 DRC faults and 210 shorts in A, 15,996 and 940 in B. Where the router
-                   breaks the SRAM array obstructions its wires touch the macros'
-                   inner metal.
-Slew and load      Slew is over the limit on 57 pins in A and capacitance on 9,
-                   on nets that the router detoured. In B slew is over on 152 pins
-                   and capacitance on 22.
+                   1,814 DRC faults and 368 shorts in A, 15,242 and 772 in B.
+                   Where the router breaks the SRAM array obstructions its wires
+                   touch the macros' inner metal.
+Slew and load      Slew is over the limit on 73 pins in A and capacitance on 15,
+                   on nets that the router detoured. In B slew is over on 174 pins
+                   and capacitance on 44.
+Floorplan          The starting utilization of A is 52.6%, over the 50 +/- 2% of
+                   the specification, in an outline at its die area limit.
 =================  =================================================================

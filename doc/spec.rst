@@ -906,10 +906,12 @@ of the core less the macros. Revision A is 3226.44 um by 1466.56 um
 (4,731,730 um2), with the core 5.52 um inside the west and east edges and
 5.44 um and 3.2 um inside the south and north edges, 536 rows of 6,990
 sites. The twelve macros take 3,039,158 um2 of the core's 4,687,826 um2,
-which leaves 1,648,668 um2 for the cells, and the synthesized cells fill
-51.2% of it (run 040). Revision B takes away the east 5% of revision
-A's width, full height, and is 3064.98 um wide (4,494,969 um2, 6,639
-sites, 1,413,229 um2 less the macros, 59.7% at the start). Both outlines
+which leaves 1,648,668 um2 for the cells. The synthesized cells fill
+52.6% of it (run 044), over the 50 +/- 2% that the outline was sized for,
+because the netlist has grown since and the die area limit keeps the
+outline from growing with it. Revision B takes away the east 5% of
+revision A's width, full height, and is 3064.98 um wide (4,494,969 um2,
+6,639 sites, 1,413,229 um2 less the macros, 61.3% at the start). Both outlines
 lie within the limits of the sign-off configuration (at most 4,740,000
 and 4,503,000 um2, aspect 2.19 to 2.21 and 2.08 to 2.10), and revision A's
 is the largest that its limit allows at this aspect. An outline derived
@@ -962,21 +964,21 @@ revision B, and cells swell for routing up to 0.75 at most. The units are
 not fenced: the placer closes a region that holds cells to every other
 cell, clock and port buffers included (run 037). The pins and the macro
 faces hold them instead, and each run records their centres. The placed
-density of each region in revision A is listed below (run 040, taps and
+density of each region in revision A is listed below (run 044, taps and
 placement buffers included, from ``make regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west strip       0.226      0.140    61.8%
-hist channel     0.127      0.054    42.7%
-channel 2-3      0.231      0.129    56.2%
-west side        0.217      0.140    64.7%
+west strip       0.226      0.145    63.9%
+hist channel     0.127      0.057    45.0%
+channel 2-3      0.231      0.126    54.7%
+west side        0.217      0.142    65.2%
 east side        0.274      0.173    63.2%
-north band       0.354      0.201    56.9%
-east strip       0.145      0.085    58.8%
+north band       0.354      0.215    60.6%
+east strip       0.145      0.090    62.1%
 other            0.074      0.000     0.0%
-total            1.649      0.924    56.1%
+total            1.649      0.948    57.5%
 ============  ========  =========  =======
 
 14.4 Power grid and pins
@@ -1013,37 +1015,38 @@ and the budget is 65% of it, region by region.
 ``make budget`` counts each region's capacity from the layout's tracks and
 straps, and the global route's wire in it from the route guides, and the
 global route's wire by unit. With the present netlist, global routing
-uses 66% of revision A's capacity and 81% of revision B's (runs 040 and
-041), channel 2-3 82% and 89%, and the builder's strip 82% and 95%. The
-builder's own nets take 1.5 to 1.6 m, the lanes 0.5 to 0.7 m each and the
-histogram 0.5 m.
+uses 68% of revision A's capacity and 80% of revision B's (run 044),
+channel 2-3 81% and 95%, and the builder's strip in tier 2 west 86% and
+94%. The builder's own nets take 1.6 to 1.7 m, the lanes 0.6 to 0.73 m
+each and the histogram 0.5 m.
 
 14.6 Revision B regions
 -----------------------
 
 Revision B keeps the macros, the pins and the grid of revision A and loses
 the east strip, so its cells move into the other regions. The placed
-density of each region in revision B is listed below (run 041, from
+density of each region in revision B is listed below (run 044, from
 ``make REV=b regions``).
 
 ============  ========  =========  =======
 Region        Free mm2  Cells mm2  Density
 ============  ========  =========  =======
-west strip       0.226      0.171    75.5%
-hist channel     0.127      0.056    44.4%
-channel 2-3      0.219      0.148    67.7%
-west side        0.217      0.166    76.3%
-east side        0.210      0.159    75.8%
-north band       0.336      0.253    75.1%
-other            0.078      0.000     0.0%
-total            1.413      0.953    67.4%
+west strip       0.226      0.172    76.1%
+hist channel     0.127      0.058    45.4%
+channel 2-3      0.219      0.148    67.8%
+west side        0.217      0.166    76.7%
+east side        0.210      0.161    76.5%
+north band       0.336      0.256    76.1%
+east strip       0.004      0.000     0.5%
+other            0.074      0.000     0.0%
+total            1.413      0.962    68.0%
 ============  ========  =========  =======
 
 The west strip, both blocks beside the pixel-store tier and the north
 band stand above the 70% that review finding R15 allows, and the
 histogram channel well under it. Revision B's placement adds repair
-buffers of its own to revision A's netlist, so its total (67.4%) is above
-the 59.7% at the start.
+buffers of its own to revision A's netlist, so its total (68.0%) is above
+the 61.3% at the start.
 
 14.7 Revision B netlist
 -----------------------

@@ -71,3 +71,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 042_release_1_0_a,2026-12-26,release 1.0 (commit 8788f64): sign-off OPEN (21 passed; 7 open); --release FAIL; floorplan check failed on its input,-1.656,-88.69,0.050,71613,19961,89813,989349
 042_release_1_0_b,2026-12-26,release 1.0 (commit 8788f64): sign-off OPEN (22 passed; 7 open); --release FAIL,-1.489,-113.5,0.098,107267,47202,,
 043_soft_channel,2026-12-26,global route (revision B; not taken),0.18,,,112768,,,
+044_signed_ages_a,2026-12-27,sign-off OPEN (23 passed; 6 open; pending rows by item); floorplan check failed (starting utilization 52.6%),-1.766,-116.4,0.031,72836,4864,97458,1010104
+044_signed_ages_b,2026-12-27,sign-off OPEN (24 passed; 6 open; pending rows by item),-1.303,-192.7,0.059,109404,47124,,1025360
