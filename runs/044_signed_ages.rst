@@ -206,7 +206,10 @@ tree's figures are equal. The setup figures include reset recovery.
 
 Commit 613cf8e split each stage's slack into one step for each check,
 mode and corner, and listed the four routed misses and the floorplan
-check in ``signoff/pending`` under those keys.
+check in ``signoff/pending`` under those keys. CI then passed on a clean
+copy of commit 1a87128 in 24.1 min: 44 steps passed, 0 failed and 7 open
+(the floorplan check, both routers' counts, 51,420 and 124,779, and the
+four routed setup misses, with the figures above).
 
 Not checked
 ===========

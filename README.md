@@ -29,14 +29,14 @@ IR drop, hold, the clock pins and port registers, the goals (die area,
 aspect and throughput) and revision B's frozen check pass. Of the
 project's own checks, equivalence of both revisions, scan shift, the reset
 X check and the pin comparison pass, and the floorplan check fails: the
-synthesized netlist grew by 7,645 cells with the builder's age fix, and
-its starting utilization is 52.6% against 50 +/- 2%, in an outline that
+netlist synthesized again with the builder's age fix has 7,645 more
+cells, and its starting utilization is 52.6% against 50 +/- 2%, in an outline that
 the die area limit keeps from growing.
 
 The figures below come from run 044, `make signoff SIGNOFF_FLAGS=--record`
 at commit fcd42de, whose design, constraints and flow are those of the
 current commit. Release 1.0 (commit 8788f64, run 042) was laid out from
-the RTL before that fix and is superseded by it. No ECO or metal-change
+the RTL before the builder's age fix (below). No ECO or metal-change
 script stands outside the flow, whose routing ECO stage is part of every
 layout.
 
@@ -96,7 +96,9 @@ half the ToA range (V4, V5), of which the builder before the fix fails 20.
 The twelve bench runs pass. The first CI run with its slack steps, on a
 clean copy of commit 0d34697, failed on the floorplan check and on the
 routed setup of both revisions, which `signoff/pending` now lists by check,
-mode and corner (run 044).
+mode and corner (run 044). CI then passed on a clean copy of commit
+1a87128 (44 passed, 0 failed, 7 open, 24 min), with the same three mutant
+survivors.
 
 The targets against the measured results are listed below. The layout
 figures come from run 044 at commit fcd42de; the run column names the run
