@@ -207,7 +207,9 @@ TOF_EDGE k                         every event that transfers at the edge of tha
 OFFSET i                           a close whose lane registers its asymmetry index in that
                                    cycle or later, at least eight cycles before the event is
                                    first offered on the port (specification 9.6)
-FLUSH                              at the end of the next cycle (specification 7.6)
+FLUSH                              at the end of the second cycle after the write; while an
+                                   oldest-cluster search runs, the flush waits for the search
+                                   to end (specification 7.6)
 =================================  ==============================================================
 
 A read of TOF_EDGE returns the register's value, not the histogram's copy.

@@ -208,10 +208,11 @@ An access takes about 7 pclk cycles.
 ============
 
 All registers are in the clk domain. A write takes effect at the end of the
-clk cycle in which the bridge performs it. The commands that a write
-starts (TIME_ADJUST, READOUT, CAPTURE_ARM and FLUSH) act one cycle later,
-from a registered strobe. Two tables reach their users
-later, through registered narrow paths rather than as wide buses. The
+clk cycle in which the bridge performs it. The commands TIME_ADJUST,
+READOUT and CAPTURE_ARM act one cycle later, from a registered strobe.
+FLUSH acts at the end of the second cycle after the write (7.6). Two
+tables reach their users later, through registered narrow paths rather
+than as wide buses. The
 histogram bins against its own copy of the TOF edges, which takes a
 TOF_EDGE write one cycle after the register (11.2). Each lane reads one
 OFFSET entry through a read port of its own, shortly before it forms the
@@ -429,9 +430,10 @@ entries of a cluster judged old in the previous cycle, match no hit.
 7.6 Flush
 ---------
 
-A FLUSH write closes every open cluster at the end of the cycle after the
-write, after the hit in the match stage in that cycle is recorded. A hit
-that waits for a free entry (7.4) is not recorded before the flush, and the
+A FLUSH write that the bridge performs in cycle ``w`` closes every open
+cluster at the end of cycle ``w + 2``, the second cycle after the write,
+after the hit in the match stage in that cycle is recorded. A hit that
+waits for a free entry (7.4) is not recorded before the flush, and the
 flush makes no overflow close for it. An overflow close that was chosen for
 it in the cycle before the flush is still made. While the oldest cluster
 search of 7.4 runs, the flush waits until it ends, and the cluster that the
@@ -534,9 +536,10 @@ the holds.
 9.1 Dispatch
 ------------
 
-The close queue holds up to 32 descriptors in the order in which clusters
-closed. The oldest goes to the lowest-numbered idle lane. When a lane has
-read its cluster twice, it releases the cluster's entries.
+The close queue holds up to 32 descriptors in the order in which the
+builder sends them (7.7). The oldest goes to the lowest-numbered idle
+lane. When a lane has read its cluster twice, it releases the cluster's
+entries.
 
 9.2 Read walk
 -------------
