@@ -20,7 +20,8 @@ EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
 include tools/flow.mk
 
 .PHONY: synth views gds-tech netlist floorplan place cts grt route final handoff placement-table \
-        ci-flow ci signoff equivalence timing stage-slack regions budget picture power-sources clean-layout FORCE
+        ci-flow ci signoff equivalence timing stage-slack regions budget picture power-sources clean-layout \
+        gds-antenna gds-antenna-case FORCE
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -304,6 +305,23 @@ $(SLACK_DIR)/%.log:
 equivalence:
 	$(call EQUIV_RUN,$(RESULTS)/6_final.v,$(BUILD)/equivalence,$(BUILD_A)/synth_stages)
 
+# Antenna ratios measured on a revision's final GDS, with the metal that a
+# router short joins to a net and the metal and gates inside the SRAMs, which
+# the sign-off antenna check does not see (it reads the database's nets one at
+# a time, and a macro through its LEF). Fails while any island is over its
+# ratio. The case target checks the measurement on three drawn gates.
+TECH_LEF         := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+GDS_PYTHON       := $(or $(PYTHON_EXE),python3)
+GDS_ANTENNA_JOBS ?= 6
+
+gds-antenna:
+	mkdir -p $(BUILD)/reports
+	$(GDS_PYTHON) scripts/gds_antenna.py $(BUILD)/final.gds posadas $(TECH_LEF) \
+	    $(BUILD)/reports/gds_antenna.tsv --jobs $(GDS_ANTENNA_JOBS)
+
+gds-antenna-case:
+	$(GDS_PYTHON) tests/cases/gds_antenna_case.py scripts/gds_antenna.py $(TECH_LEF) build/gds_antenna_case
+
 # The whole sign-off: both revisions to GDS and hand-off views, the sign-off
 # command at each level, then the project's own checks. Every step runs,
 # whatever an earlier one gave; the target fails if any of them failed, and
@@ -319,6 +337,8 @@ SIGNOFF_STEPS = \
     "equivalence, revision B|$(MAKE) --no-print-directory REV=b equivalence" \
     "scan shift|tools/scan_shift_check.sh" \
     "reset X|tools/reset_x_check.sh" \
+    "GDS antennas, revision A|$(MAKE) --no-print-directory REV=a gds-antenna" \
+    "GDS antennas, revision B|$(MAKE) --no-print-directory REV=b gds-antenna" \
     "pin comparison|python3 scripts/compare_pins.py $(BUILD_A)/final.def build/posadas_b/final.def" \
     "floorplan check|python3 scripts/check_floorplan.py $(BUILD_A)/placed.def --revision a --config flow/config.mk --netlist $(BUILD_A)/synth.v"
 

@@ -38,6 +38,12 @@ step() {
   fi
 }
 
+# Output and exit status of a step that ran in the background
+background_result() {
+  cat "$1"
+  test "$(cat "$2" 2>/dev/null)" = 0
+}
+
 # A sign-off run whose verdict is PARTIAL or OPEN exits 0, and FAIL exits 1
 signoff_step() {
   local key=$1
@@ -73,6 +79,10 @@ slack_steps() {
 ) &
 function_job=$!
 
+# The GDS antenna measurement on three drawn gates, two of them over the
+# ratio on met2
+step gds_antenna_case  make gds-antenna-case
+
 # Revision A through global routing
 step flow_a_place      make REV=a place
 signoff_step signoff_a_early signoff/posadas_a.toml --early build/posadas_a/placed.def --out "$OUT/so_a_early"
@@ -94,6 +104,14 @@ step flow_a_route      python3 scripts/route_violations.py \
 slack_steps a 6_final route
 step equivalence_a     make REV=a equivalence
 
+# Antenna ratios on revision A's GDS, beside revision B's layout, on three
+# workers; judged once revision B is done
+(
+  make REV=a gds-antenna GDS_ANTENNA_JOBS=3 > "$OUT/gds_antenna_a.run.log" 2>&1
+  echo $? > "$OUT/gds_antenna_a.status"
+) &
+antenna_job=$!
+
 # Revision B from revision A's final netlist and placed pins
 step flow_b_place      make REV=b place ROUTE_ECO_PASSES=0 DETAILED_ROUTE_END_ITERATION=3
 signoff_step signoff_b_early signoff/posadas_b.toml --early build/posadas_b/placed.def --out "$OUT/so_b_early"
@@ -109,6 +127,10 @@ step flow_b_route      python3 scripts/route_violations.py \
                          $LAYOUT_B/logs/sky130hd/posadas/base/5_2_route.log
 slack_steps b 6_final route
 step equivalence_b     make REV=b equivalence
+
+# The GDS antenna measurement of revision A, started after its layout
+wait "$antenna_job"
+step gds_antenna_a     background_result "$OUT/gds_antenna_a.run.log" "$OUT/gds_antenna_a.status"
 
 # Function checks started first
 wait "$function_job"
