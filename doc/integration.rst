@@ -340,7 +340,10 @@ Setup              At ss_100C_1v60 on the routed layouts, A misses by 1.766 ns
 Reset recovery     In shift mode, A misses by 0.838 ns at 35 registers of lane 1
                    and B by 0.162 ns at 5 registers of lane 0, on the routed reset
                    tree. Both meet it in func mode.
-Antennas           765 nets in A and 848 in B are over the ratio.
+Antennas           The sign-off check finds 765 nets in A and 848 in B over the
+                   ratio. Measured on the GDS, where the router's shorts join
+                   nets and the SRAMs' own metal and gates count, 770 islands in
+                   A and 631 in B are over it, from met1 to met4 (run 045).
 DRC and LVS        Spacing, short and hole faults lie at the routing violations:
                    1,814 DRC faults and 368 shorts in A, 15,242 and 772 in B.
                    Where the router breaks the SRAM array obstructions its wires

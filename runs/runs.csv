@@ -73,3 +73,5 @@ run,date,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cells,area_um2
 043_soft_channel,2026-12-26,global route (revision B; not taken),0.18,,,112768,,,
 044_signed_ages_a,2026-12-27,sign-off OPEN (23 passed; 6 open; pending rows by item); floorplan check failed (starting utilization 52.6%),-1.766,-116.4,0.031,72836,4864,97458,1010104
 044_signed_ages_b,2026-12-27,sign-off OPEN (24 passed; 6 open; pending rows by item),-1.303,-192.7,0.059,109404,47124,,1025360
+045_gds_antennas_a,2026-12-27,GDS antenna measurement of run 044's layout: 770 islands over the ratio (no new layout),,,,,,,
+045_gds_antennas_b,2026-12-27,GDS antenna measurement of run 044's layout: 631 islands over the ratio (no new layout),,,,,,,

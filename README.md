@@ -28,7 +28,15 @@ equivalence, crossings, coverage, mutants, gate simulation, grid, power,
 IR drop, hold, the clock pins and port registers, the goals (die area,
 aspect and throughput) and revision B's frozen check pass. Of the
 project's own checks, equivalence of both revisions, scan shift, the reset
-X check and the pin comparison pass, and the floorplan check fails: the
+X check and the pin comparison pass, and the GDS antenna measurement and
+the floorplan check fail. The sign-off antenna check reads the database
+one net at a time, and an SRAM through its LEF, so it does not count the
+metal that a router short joins to a net in the GDS; the project's
+measurement of the final GDS (`make REV=a gds-antenna`, run 045) stands in
+for it and finds 770 islands over the antenna ratio in revision A and 631
+in revision B, among them islands that the router's met2 shorts make, and
+`signoff/pending` lists both with a reason that starts with 'tool:'. For
+the floorplan check, the
 netlist synthesized again with the builder's age fix has 7,645 more
 cells, and its starting utilization is 52.6% against 50 +/- 2%, in an outline that
 the die area limit keeps from growing.
@@ -101,8 +109,10 @@ mode and corner (run 044). CI then passed on a clean copy of commit
 survivors.
 
 The targets against the measured results are listed below. The layout
-figures come from run 044 at commit fcd42de; the run column names the run
-that gave each figure.
+figures come from run 044 at commit fcd42de, and the GDS antenna figures
+from run 045, which measured the same layouts built again from commit
+ac023d7 (equal router counts); the run column names the run that gave
+each figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -119,7 +129,8 @@ that gave each figure.
 | Wire budget | 65% of each region's capacity | A 68% in all, channel 2-3 81%; B 80%, up to 95% | 044 |
 | Global routing overflow | 0 | A 72,836 edges, B 109,404 | 044 |
 | Router violations | 0 | A 4,864, B 47,124 (sign-off count 6,856 and 40,637) | 044 |
-| Antennas | clean | A 765 nets over, B 848 | 044 |
+| Antennas, sign-off check | clean | A 765 nets over, B 848 | 044 |
+| Antennas, measured on the GDS | clean | A 770 islands over (met1 13, met2 68, met3 635, met4 54; worst 4,211 against 400), B 631 (18, 28, 539, 46; worst 3,965) | 045 |
 | DRC | clean | A 1,814, B 15,242 | 044 |
 | LVS | clean | A 368 shorts and 178 wires at SRAM edges, B 772 and 1,179 | 044 |
 | Clock-pin slew, tt; port-register skew | 150 ps; 0.5 ns | A and B pass | 044 |
@@ -156,7 +167,7 @@ and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks (test command): lock, design, bench, mutant and coverage sign-off; revision A placed, early sign-off, floorplan check, routed (three router passes) and its final netlist proved equal to the RTL; revision B from that netlist placed, early sign-off, pin comparison, routed (three router passes) and its final netlist proved equal to the RTL; worst setup and hold of each revision after the clock tree and after routing, in both modes at ss_100C_1v60 and ff_n40C_1v95, each failing unless `signoff/pending` lists it by its check, mode and corner |
+| `make ci` | the landing checks (test command): lock, design, bench, mutant and coverage sign-off; revision A placed, early sign-off, floorplan check, routed (three router passes) and its final netlist proved equal to the RTL; revision B from that netlist placed, early sign-off, pin comparison, routed (three router passes) and its final netlist proved equal to the RTL; worst setup and hold of each revision after the clock tree and after routing, in both modes at ss_100C_1v60 and ff_n40C_1v95, each failing unless `signoff/pending` lists it by its check, mode and corner; the GDS antenna measurement on three drawn gates and on revision A's GDS |
 | `make REV=a place` | synthesis and layout of revision A through placement; `cts`, `grt`, `route`, `final` go further |
 | `make REV=a final` | revision A to GDS, with the routing ECO stage |
 | `make REV=b final` | revision B to GDS, from revision A's final netlist |
@@ -164,6 +175,8 @@ and the sky130A kit with its SRAM macros in `$PDK_ROOT`.
 | `make REV=a placement-table` | the pin and macro placement of a revision's final layout as tables in `doc/placement_a.rst` (`REV=b` for `doc/placement_b.rst`), which the integration notes include |
 | `make REV=a regions` | placed cell area and density of each logic region, as in the specification's region tables |
 | `make REV=a budget` | routing capacity and global route wire of each region, and wire by unit, from the global route |
+| `make REV=a gds-antenna` | antenna ratios measured on a revision's final GDS, with router shorts and the SRAMs' metal and gates, in `build/posadas_a/reports/gds_antenna.tsv`; fails while any island is over |
+| `make gds-antenna-case` | the GDS antenna measurement on three drawn gates, two of them over the ratio |
 | `make REV=a equivalence` | equivalence of a revision's final netlist with the RTL (`REV=b` for revision B) |
 | `make REV=a stage-slack STAGE=4_cts` | worst setup and hold of a saved stage (`4_cts` or `6_final`) in both modes at ss_100C_1v60 and ff_n40C_1v95, in `build/posadas_a/reports/slack_4_cts/figures.txt` |
 | `make signoff` | both revisions to GDS and hand-off views, then the sign-off command on each and the project's own checks; every step runs, and the last lines list each result (`SIGNOFF_FLAGS=--record` records the figures, as in the release run) |
