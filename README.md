@@ -104,9 +104,11 @@ half the ToA range (V4, V5), of which the builder before the fix fails 20.
 The twelve bench runs pass. The first CI run with its slack steps, on a
 clean copy of commit 0d34697, failed on the floorplan check and on the
 routed setup of both revisions, which `signoff/pending` now lists by check,
-mode and corner (run 044). CI then passed on a clean copy of commit
-1a87128 (44 passed, 0 failed, 7 open, 24 min), with the same three mutant
-survivors.
+mode and corner (run 044). CI, now with the GDS antenna measurement on drawn
+gates and on revision A's GDS, passed on a clean copy of commit ed37cb0
+(45 passed, 0 failed, 8 open, 28 min), with the same three mutant
+survivors; its layout of revision A, routed with three router passes,
+has 572 antenna islands over the ratio (listed as gds_antenna_a).
 
 The targets against the measured results are listed below. The layout
 figures come from run 044 at commit fcd42de, and the GDS antenna figures
